@@ -1,0 +1,171 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by reading it against the
+requirements, and a second reading added four cases. Each finding below gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. The status column says whether that test has run on
+the design as it stands, and with what result.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A 36,900-symbol sector leaves a 36-step last block, and the next
+       sector follows after 64 idle cycles. Its first block would be decoded
+       into a reorder bank while both banks still hold unread steps of the
+       previous sector. Any last-block length plus gap below 128 does it.
+     - High
+     - The reorder banks form one circular buffer interleaved by word, so a
+       pass's writes alternate banks every cycle and the reader, which needs
+       one word every second cycle, always finds a cycle in which its bank
+       is idle. The reorder unit asserts that no bank is read and written in
+       one cycle and that no unread word is overwritten. The cycle model
+       sweeps sector lengths 1 to 1,024 and gaps 64 to 300.
+     - Cycle model sweep (Schedule results). Bench run ``turnaround``: six
+       equal sectors for each last-block length of 1, 36, 63, 64, 95, 96,
+       127, 128, 255 and 256, after exactly 64 idle cycles, bit-exact at a
+       constant latency.
+     - Planned
+   * - 2
+     - A 513-symbol sector, then 1-symbol sectors 65 cycles apart. The four
+       survivor banks hold the long sector's three blocks and the first
+       short sector, and the next short sector has no bank.
+     - High
+     - ``in_ready`` falls at ``in_sos`` while the next survivor bank is
+       held. The specification gives the stall-free sector length from the
+       cycle model.
+     - Bench run ``short``: a 513-symbol sector, twenty 1-symbol sectors,
+       then 2, 255 and 256 symbols, 64 cycles apart, every symbol once, in
+       order and bit-exact, ``in_ready`` low only at ``in_sos``.
+     - Planned
+   * - 3
+     - A survivor word with one runner-up and a 4-bit difference per state
+       caps every LLR at 15 and can trace a competitor that differs in the
+       wrong track.
+     - High
+     - Each state stores its predecessor and a 3-bit code per track, whose
+       competitor is the predecessor with that track's bit inverted. The
+       code levels are offset by the step number modulo 4, so the minimum
+       over codes can give every magnitude from 0 to 31.
+     - Bench run ``review`` (directed cases a and b) and run ``workload``
+       (magnitudes 16 to 31 occur).
+     - Planned
+   * - 4
+     - A copy command reaching ``clk`` one cycle after ``in_eos`` loads new
+       weights while the sector's last symbols are in the network, and one
+       reaching it 58 cycles after ``in_eos`` holds ``in_ready`` low at the
+       next ``in_sos``.
+     - High
+     - A commanded copy starts only with no sector open and the network
+       empty, lasts at most 12 cycles of ``in_ready`` low and always
+       finishes. A command that meets ``in_sos`` waits for the sector-end
+       copy.
+     - Bench run ``review``: the command's arrival swept from ``in_eos`` to
+       70 cycles later, one ``hclk`` cycle at a time, every output checked
+       against the set the specification assigns.
+     - Planned
+   * - 5
+     - ``rst_n`` falls just before an edge, and the ``in_ready`` register
+       still loads 1, so a symbol is taken and then dropped. On the AHB
+       side a request forwarded just before the reset is seen gets no
+       acknowledge.
+     - Medium
+     - ``in_ready`` is its register ANDed with the inverted synchronized
+       reset. The slave answers ERROR for a request still waiting when it
+       sees the ``clk`` reset. Each reset's minimum length covers both
+       clocks' synchronizers.
+     - Bench run ``reset_clk``: ``rst_n`` pulsed at many offsets of
+       continuous traffic, AHB accesses in each ``hclk`` cycle around it,
+       and an access in the first cycle after the reset ends.
+     - Planned
+   * - 6
+     - The limits gave the ``in_*`` ports an input budget only, so
+       ``in_ready`` had no output budget.
+     - Medium
+     - The limits give ``in_*`` an output budget of 360 ps as well.
+     - Early sign-off run: ``in_ready`` carries the 360 ps output delay.
+     - Planned
+   * - 7
+     - A 1,000-symbol sector with one stall spans cycles 0 to 1,000, and
+       dividing by 1,000 gives a throughput of 1.0.
+     - Medium
+     - The figure divides by the cycles from the first to the last symbol,
+       both included.
+     - Bench run ``workload`` computes the figure so, and fails on any
+       ``in_ready`` low inside a sector.
+     - Planned
+   * - 8
+     - Two predecessors at path metric 100 with network metrics 250 and 230
+       and prior terms of 40: the second saturation turns a 20-point win
+       into a tie.
+     - Medium, kept
+     - None. Without the second saturation two candidates can differ by
+       574, and a 10-bit modulo comparison then picks the worse path. The
+       reference model saturates in the same place.
+     - Bench run ``review`` (directed case c) and run ``priors`` with both
+       priors at -32, bit-exact.
+     - Planned
+   * - 9
+     - The locked cell limit of 164,000 lets synthesis reach 246,000 cells
+       against a planned 82,000.
+     - Medium, kept
+     - None. The limit is a ceiling. The size is steered by ``N_HIDDEN``
+       and reported against 82,000.
+     - Cell counts at the first synthesis for ``N_HIDDEN`` 3 to 7, in
+       runs/ and the README.
+     - Planned
+   * - 10
+     - ``in_valid`` drops for 100 cycles inside a sector, so a block is
+       complete late and cannot be decoded by its symbol's fixed output
+       time. An output built only on the fixed latency would send reorder
+       words that are not yet written.
+     - High
+     - Each block's output starts at the latest of its fixed time, the
+       first cycle its decoded steps can be read, and the end of the
+       previous block's output. The fixed latency is promised for sectors
+       without ``in_valid`` gaps.
+     - Cycle model run with gaps inside a sector. Bench run ``gaps``.
+     - Planned
+   * - 11
+     - An AHB address phase in the first ``hclk`` cycle after ``hresetn``
+       rises completes on the bus while the slave's registers are still in
+       reset, and the write is lost.
+     - High
+     - The address-phase register is reset directly by ``hresetn``, which
+       AHB releases in step with ``hclk``. A captured access holds
+       ``ahb_hreadyout`` low until the slave's synchronized reset ends, and
+       is then served.
+     - Bench run ``reset_ahb``: an access in the first cycle after
+       ``hresetn`` rises is served and its write lands.
+     - Planned
+   * - 12
+     - A 3-bit difference code gives only eight magnitudes, because a
+       minimum is always one of its inputs.
+     - High
+     - The code levels are offset by the step number modulo 4, so that the
+       32 magnitudes occur within the same 8-bit field.
+     - Reference model test of the quantizer levels, and run ``workload``
+       (every magnitude from 0 to 31 occurs).
+     - Planned
+   * - 13
+     - The last symbol of a sector has no following step, so no stored
+       difference rates its bits, and a one-symbol sector never gets a real
+       LLR.
+     - High
+     - At the sector's last step the differences between the best final
+       state and the final states with each track's bit inverted are taken,
+       and two final tracers start from those states.
+     - Bench run ``review`` (directed case d) and run ``short``
+       (one-symbol sectors), bit-exact.
+     - Planned

@@ -1,0 +1,329 @@
+Tellurite-DET specification
+===========================
+
+Tellurite-DET is the joint detector of a two-track (TDMR) hard-disk read
+channel. Each ``clk`` cycle it accepts one joint symbol, which holds an
+equalized sample from each of the two readers and a prior LLR for each track.
+A two-layer network turns a window of samples into sixteen branch metrics, a
+4-state add-compare-select (ACS) keeps the path metrics, and a block traceback
+with soft output returns a hard decision and a 6-bit LLR for each track, in
+bit order and at a fixed latency. Weights, the zone and head select and the
+status are reached over an AHB-Lite slave on ``hclk``.
+
+The block is one flat level, ``tellurite_det``, built on ASAP7 and closed at
+900 ps at the SS corner. The ports and registers are specified in the
+interface document, and the floorplan, clocks and power in the integration
+notes. This document fixes the function bit-exactly. The reference model
+(``model/detector.py``) implements it, and the RTL must match the model on
+every output bit in every cycle in which ``out_valid`` is high.
+
+Sizing parameter
+----------------
+
+``N_HIDDEN`` is the number of hidden neurons. It is a parameter of the top
+level, allowed from 3 to 7. The weight-set layout in the weight store does not
+depend on it, so software writes the same layout for every size and the slots
+of absent neurons are ignored.
+
+Normal operation
+----------------
+
+A sector is a run of symbols from the one with ``in_sos`` to the one with
+``in_eos`` (a one-symbol sector has both). The source leaves at least 64
+cycles between the ``in_eos`` symbol and the next ``in_sos`` symbol. Within a
+sector, symbol *k* (from 0) carries the samples ``y0[k]`` and ``y1[k]`` and
+the prior LLRs ``p0[k]`` and ``p1[k]``. The block returns, for every symbol,
+the bits ``b0[k]`` and ``b1[k]`` and the LLRs ``l0[k]`` and ``l1[k]``, in the
+same order, with ``out_sos`` on the first and ``out_eos`` on the last.
+
+When the sector has no gap in ``in_valid`` between its first and last symbol,
+every symbol leaves exactly ``LATENCY`` = 840 cycles after it was accepted:
+a symbol whose ``in_valid`` and ``in_ready`` are sampled high at a rising
+edge of ``clk`` has its result on ``out_*``, with ``out_valid`` high, at the
+rising edge 840 edges later. The decoder's iteration schedule allows
+1,060 cycles. The section on output timing gives the rule for sectors with
+gaps.
+
+Arithmetic
+----------
+
+All quantities are integers. ``>>`` is an arithmetic shift right (floor
+division by a power of two). ``sat(x, lo, hi)`` limits *x* to the range
+[*lo*, *hi*].
+
+Sample window
+~~~~~~~~~~~~~
+
+The window for bit *k* holds five samples of each reader, centred on *k*::
+
+    x[i]     = y0[k - 2 + i]      i = 0 .. 4
+    x[5 + i] = y1[k - 2 + i]      i = 0 .. 4
+
+A sample outside the sector (index below 0 or beyond the last symbol) reads
+as zero. Samples are 6-bit two's complement (-32 to 31).
+
+Hidden layer
+~~~~~~~~~~~~
+
+Neuron *j* (0 to ``N_HIDDEN`` - 1) has ten weights ``w[j][i]`` and a bias
+``a[j]``, all 6-bit two's complement::
+
+    acc[j] = sum(w[j][i] * x[i] for i in 0..9) + 16 * a[j]
+    h[j]   = sat((acc[j] + 8) >> 4, 0, 255)
+
+The shift rounds half up, the lower limit is the ReLU and the upper one
+saturates to 8 bits unsigned. ``acc`` lies within -10,432 to 10,736, so 15
+bits hold it.
+
+Output layer
+~~~~~~~~~~~~
+
+Output *m* (0 to 15) has ``N_HIDDEN`` weights ``v[m][j]`` and a bias
+``c[m]``, all 6-bit two's complement::
+
+    z[m] = sum(v[m][j] * h[j] for j in 0..N_HIDDEN-1) + 32 * c[m]
+    n[m] = sat((z[m] + 16) >> 5, 0, 255)
+
+``z`` lies within -58,144 to 56,327 at ``N_HIDDEN`` = 7, so 17 bits hold it.
+
+Branch patterns and states
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A state holds the current bit of each track: state ``s = b0 + 2 * b1``. The
+branch from predecessor *p* (the bits of symbol *k* - 1) to state *s* (the
+bits of symbol *k*) uses output ``m = 4 * p + s`` of the network.
+
+Prior terms
+~~~~~~~~~~~
+
+A positive LLR favours bit 0. The prior cost of bit *b* on track *t* is::
+
+    q(t, b) = max(0,  p_t[k])   when b = 1
+    q(t, b) = max(0, -p_t[k])   when b = 0
+
+so it lies in 0 to 32. A prior of zero (no prior) costs nothing. The branch
+metric into state *s* from predecessor *p* is::
+
+    bm[p][s] = sat(n[4p + s] + q(0, s & 1) + q(1, s >> 1), 0, 255)
+
+The second saturation is kept on purpose: it bounds every branch metric to
+0..255, which the modulo comparison below needs.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are 10 bits, modulo 1,024. Before the first step of a sector all
+four path metrics are zero. For step *k* and each state *s*::
+
+    cand[p] = (pm[p] + bm[p][s]) mod 1024          p = 0 .. 3
+
+``a`` is smaller than ``b`` when ``(a - b) mod 1024`` is 512 or more. The
+survivor ``p*`` is the candidate that no other candidate is smaller than,
+with ties going to the lowest *p*. The new path metric is ``cand[p*]``.
+Because every branch metric lies in 0..255 and the trellis is fully
+connected, the spread of the path metrics stays at most 255 and any two
+candidates differ by at most 510, so the comparison is exact without
+normalization.
+
+Metric differences
+~~~~~~~~~~~~~~~~~~
+
+The competitor for track *t* into state *s* is the predecessor with track
+*t*'s bit inverted, ``p* ^ (1 << t)``. Its difference is::
+
+    d[t] = (cand[p* ^ (1 << t)] - cand[p*]) mod 1024        0 .. 510
+
+It is stored as a 3-bit code whose levels are offset by the step number
+modulo 4, ``o = k mod 4``::
+
+    code[t]  = min(7, max(0, d[t] - o) >> 2)
+    value    = 4 * code[t] + o
+
+A code therefore stands for a value from 0 to 31, and across four steps every
+value from 0 to 31 occurs, so every LLR magnitude can be reached. A
+difference at or above ``28 + o`` stores code 7.
+
+Survivor field layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Each step stores 8 bits for each state, 32 bits in all:
+
+=========  ================================
+Bits       Field of state *s*
+=========  ================================
+8s+1:8s    Surviving predecessor ``p*``
+8s+4:8s+2  Code for track 0
+8s+7:8s+5  Code for track 1
+=========  ================================
+
+Two steps fill a 64-bit survivor word: step 2*w* in bits 31:0 and step 2*w*+1
+in bits 63:32 of word *w* of the block. A block is 256 steps, so it fills the
+128 words of one survivor bank. The last block of a sector can be shorter,
+and when its length is odd the upper half of its last word is written as zero
+and never read.
+
+Final metrics
+~~~~~~~~~~~~~
+
+After the sector's last step, with final path metrics ``pm``, the best final
+state ``σ`` is the one that no other is smaller than, ties to the lowest
+state. For each track *t*::
+
+    e[t] = min(31, (pm[σ ^ (1 << t)] - pm[σ]) mod 1024)
+
+These final differences give the last symbol of the sector its reliability.
+
+Traceback and soft output
+-------------------------
+
+A traceback pass walks the survivors backward from a start state at its top
+step ``K_hi`` down to its bottom step ``K_lo``. Steps are numbered within the
+sector, and a pass can cross from one block to the block before it.
+
+Decoded path
+~~~~~~~~~~~~
+
+``ŝ[K_hi]`` is the start state, and ``ŝ[j-1] = pred(j, ŝ[j])`` for *j* from
+``K_hi`` down to ``K_lo`` + 1, where ``pred(j, s)`` is the predecessor field
+of state *s* at step *j*. The hard decisions of step *j* are ``b0 = ŝ[j] & 1``
+and ``b1 = ŝ[j] >> 1``.
+
+Tracers
+~~~~~~~
+
+At every step *k* of the pass with *k* - 1 at or above ``K_lo``, and for each
+track *t*, a tracer starts. Its difference ``D`` is the value of the code for
+track *t* of state ``ŝ[k]`` at step *k*. Its state at step *k* - 1 is
+``c[k-1] = ŝ[k-1] ^ (1 << t)``, and it follows the survivors backward,
+``c[j-1] = pred(j, c[j])``. It covers the 16 steps from *k* - 1 down to
+*k* - 16, or down to ``K_lo`` if that comes first.
+
+In a pass that ends a sector (see the schedule), two more tracers start at
+the top: for track *t*, ``c[K_hi] = σ ^ (1 << t)`` with ``D = e[t]``. They
+cover the 16 steps from ``K_hi`` down to ``K_hi`` - 15.
+
+Reliability
+~~~~~~~~~~~
+
+Each step *j* of the pass starts with ``r0[j] = r1[j] = 31``. For every tracer
+that covers step *j* and for each track *u* whose bit differs between
+``c[j]`` and ``ŝ[j]``, ``r_u[j] = min(r_u[j], D)``. When the pass is done,
+the LLR of track *u* at step *j* is ``+r_u[j]`` for bit 0 and ``-r_u[j]`` for
+bit 1. It lies in -31 to 31 and is sent as 6-bit two's complement. A step with
+no differing competitor keeps 31.
+
+Only the steps that a pass decodes are written out. Tracers during the
+training part of a pass change only steps that are not written, except those
+that start in its last 16 steps, which reach into the decoded block.
+
+Schedule
+--------
+
+Blocks
+~~~~~~
+
+A sector is cut into blocks of 256 symbols from its first symbol. The last
+block, block *L*, holds *r* symbols, 1 to 256. Each block is written into its
+own survivor bank as its steps leave the ACS, and the four banks are taken in
+turn.
+
+Passes
+~~~~~~
+
+The traceback engine runs one pass at a time, two steps a cycle, in the order
+in which the passes were requested:
+
+=========================  ================================================  =========================
+Event                      Pass                                              Steps written out
+=========================  ================================================  =========================
+Block *b* complete, not    From state 0 at step 255 of block *b* down to     Block *b* - 1
+the last, *b* ≥ 1          step 0 of block *b* - 1 (train *b*, decode *b*-1)
+Block 0 complete, not the  None
+last
+Last block *L* complete    From ``σ`` at the sector's last step down to      Blocks *L* and *L* - 1
+                           step 0 of block *L* - 1 (or of *L* if *L* = 0),
+                           with the two final tracers
+=========================  ================================================  =========================
+
+A normal pass takes 256 cycles (128 training and 128 decoding), and a final
+pass takes ``ceil(r / 2)`` cycles plus 128 if *L* ≥ 1. A bank is free again
+when the last pass that reads it ends. A block can start in a free bank only,
+and the banks are taken in a fixed rotation, so a sector's first symbol waits
+(``in_ready`` low at ``in_sos``) while the next bank in the rotation is not
+free. Within a sector this never happens, because the passes are never later
+than the blocks that need their banks.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The two reorder banks form one circular buffer of 1,024 steps. Every
+accepted symbol gets the next position, and a sector's first symbol always
+takes an even position, so a word (two steps) never holds steps of two
+sectors. Position *n* is in word ``w = (n >> 1) mod 512``, bank ``w & 1``,
+address ``w >> 1``, bits 13:0 for an even position and 27:14 for an odd one.
+A step is stored as ``{l1, b1, l0, b0}`` (6, 1, 6 and 1 bits). Bits 31:28
+are zero. A pass writes one word a cycle, downward, and the output reads one
+word every second cycle, upward, so the two streams alternate banks and the
+reader can always find a cycle in which its bank is not written.
+
+Output timing
+~~~~~~~~~~~~~
+
+For each block, the output starts in cycle ``max(A + LATENCY, R, E)``, where
+*A* is the cycle in which the block's first symbol was accepted, *R* the
+first cycle in which the block's decoded steps can be read, and *E* the
+cycle after the previous block's last output. It then sends one step every
+cycle. In a sector without ``in_valid`` gaps, the first term always wins, so
+the latency is exactly ``LATENCY``. With gaps inside a sector a block can only
+be decoded once the following block is complete, so the output is later and
+``out_valid`` shows gaps, but the order and values stay the same.
+
+The cycle model (``model/schedule.py``) runs this schedule cycle by cycle. It
+checks that no reorder bank is read and written in one cycle, that no
+unread step is overwritten, that no block's output waits for *R* when its
+sector has no gaps, and that no survivor bank is read by two passes at once.
+
+Sector turnaround and weights
+-----------------------------
+
+After the ``in_eos`` symbol the window is flushed with two zero samples, the
+network drains, and the selected weight set is copied from the weight store
+into the weight registers: ten 128-bit rows in ten cycles. ``in_ready`` is
+low from the cycle after ``in_eos`` until the copy is done, which takes about
+30 cycles, well inside the 64-cycle gap. A copy also runs when the main
+reset ends and on a command from the AHB slave.
+
+A commanded copy waits until no sector is open and the network is empty,
+holds ``in_ready`` low for at most 12 cycles, and always finishes once
+started. A command that meets an ``in_sos`` symbol waits for the next gap,
+where the sector-end copy serves it. Each sector is computed with the weight
+set that was in place when its ``in_sos`` symbol was accepted.
+
+Weight-set layout
+~~~~~~~~~~~~~~~~~
+
+Set *n* (0 to 23) occupies rows 10*n* to 10*n* + 9 of the weight store.
+Row *r* of the set holds bits 128*r* + 127 to 128*r* of the set's 1,280-bit
+vector. Weight number *i* occupies bits 6*i* + 5 to 6*i*:
+
+==============  ========================================
+Index *i*       Weight
+==============  ========================================
+11 *j* + *i'*   ``w[j][i']``, *j* = 0..6, *i'* = 0..9
+11 *j* + 10     ``a[j]``
+77 + 8 *m* + j  ``v[m][j]``, *m* = 0..15, *j* = 0..6
+77 + 8 *m* + 7  ``c[m]``
+==============  ========================================
+
+Bits 1,279 to 1,230 are unused. Rows 240 to 255 hold no set and can be used
+as scratch space.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Each is synchronized into its own domain and into the other one, and every
+register is reset synchronously. ``hresetn`` is released synchronously to
+``hclk``, as AHB-Lite requires, so the AHB address-phase register uses it
+directly. The reset behaviour and the minimum lengths are given in the
+interface document.
