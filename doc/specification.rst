@@ -141,7 +141,9 @@ modulo 4, ``o = k mod 4``::
 
 A code therefore stands for a value from 0 to 31, and across four steps every
 value from 0 to 31 occurs, so every LLR magnitude can be reached. A
-difference at or above ``28 + o`` stores code 7.
+difference at or above ``28 + o`` stores code 7. Note that an exact tie
+(``d = 0``) stands for ``o``, so a tied bit gets a magnitude from 0 to 3
+depending on where its competitor starts.
 
 Survivor field layout
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +202,8 @@ track *t* of state ``ŝ[k]`` at step *k*. Its state at step *k* - 1 is
 
 In a pass that ends a sector (see the schedule), two more tracers start at
 the top: for track *t*, ``c[K_hi] = σ ^ (1 << t)`` with ``D = e[t]``. They
-cover the 16 steps from ``K_hi`` down to ``K_hi`` - 15.
+cover the 16 steps from ``K_hi`` down to ``K_hi`` - 15, or down to ``K_lo``
+if that comes first.
 
 Reliability
 ~~~~~~~~~~~
@@ -271,12 +274,17 @@ Output timing
 
 For each block, the output starts in cycle ``max(A + LATENCY, R, E)``, where
 *A* is the cycle in which the block's first symbol was accepted, *R* the
-first cycle in which the block's decoded steps can be read, and *E* the
-cycle after the previous block's last output. It then sends one step every
-cycle. In a sector without ``in_valid`` gaps, the first term always wins, so
-the latency is exactly ``LATENCY``. With gaps inside a sector a block can only
-be decoded once the following block is complete, so the output is later and
-``out_valid`` shows gaps, but the order and values stay the same.
+first cycle in which the block's first step can be on ``out_*`` (its lowest
+word written, plus the read pipeline), and *E* the cycle after the previous
+block's last output. It then sends one step every cycle. In a sector without
+``in_valid`` gaps, the first term always wins, so the latency is exactly
+``LATENCY``. With gaps inside a sector a block can only be decoded once the
+following block is complete, so its output starts later and ``out_valid``
+shows gaps between blocks, but the order and values stay the same. Because a
+block is sent one step a cycle, the steps that were accepted after a gap can
+leave less than ``LATENCY`` cycles after their acceptance. The exact start
+cycle of such a block depends on the pipeline and is not part of this
+specification.
 
 The cycle model (``model/schedule.py``) runs this schedule cycle by cycle. It
 checks that no reorder bank is read and written in one cycle, that no
