@@ -71,8 +71,10 @@ any time while ``in_ready`` is low.
   stall-free length follow each other closely (see the schedule results).
 
 A source that keeps the 64-cycle gap between sectors and sends sectors no
-shorter than the stall-free length never sees ``in_ready`` low at ``in_sos``,
-and ``in_ready`` is never low inside a sector.
+shorter than the stall-free length (272 symbols, from the schedule results)
+never sees ``in_ready`` low at ``in_sos``, unless a COPY command lands in the
+gap, which can hold it low for up to 12 cycles. ``in_ready`` is never low
+inside a sector.
 
 Framing errors are handled so that the output stays in step: ``in_sos``
 inside an open sector is ignored, and a symbol accepted while no sector is
@@ -99,9 +101,11 @@ transfers get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are not
 used, so bursts work as sequences of single transfers.
 
 Only accesses to the ID register and reads of the COMMAND register are served
-in the ``hclk`` domain. Every other access crosses to the ``clk`` domain and
-back, and the slave holds ``ahb_hreadyout`` low meanwhile (about 3 ``clk``
-and 3 ``hclk`` cycles, more while a weight copy runs).
+in the ``hclk`` domain, with one wait state. Every other access crosses to
+the ``clk`` domain and back, and the slave holds ``ahb_hreadyout`` low
+meanwhile. A register access takes about 5 wait states and a weight-store
+access 7 or 8 (its read-modify-write takes about 10 ``clk`` cycles), more
+while a weight copy runs.
 
 An ERROR response is the usual two cycles: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high. A transfer gets ERROR when:
@@ -113,7 +117,10 @@ An ERROR response is the usual two cycles: ``ahb_hresp`` high with
 * it needs the ``clk`` domain while that domain is in reset, as the slave
   sees it (see Resets).
 
-An ERROR transfer changes nothing.
+An ERROR transfer changes nothing, with one exception: a weight-store
+write that was already handed to the ``clk`` side when ``rst_n`` fell may or
+may not have been written, as a whole 64-bit word, although it ends with
+ERROR.
 
 Register map
 ~~~~~~~~~~~~
@@ -210,8 +217,9 @@ Event                     Effect
                           Accesses that start within three ``hclk`` cycles
                           after ``rst_n`` rises can still get ERROR, later ones
                           are served.
-``hresetn`` low           The slave is in reset, and ``ahb_hreadyout`` is high
-                          with OKAY. The ``clk`` side drops any answer that it
+``hresetn`` low           From the first ``hclk`` edge at which ``hresetn`` is
+                          sampled low, the slave is in reset, and
+                          ``ahb_hreadyout`` is high with OKAY. The ``clk`` side drops any answer that it
                           owes, but a weight-store word that it is writing is
                           finished. The channel streams go on.
 ``hresetn`` high          ``hresetn`` is released in step with ``hclk``. An

@@ -1,0 +1,152 @@
+// Hidden layer
+
+module det_hidden #(
+  parameter int N_HIDDEN = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   win_valid,
+  input  logic                   win_sos,
+  input  logic                   win_eos,
+  input  logic [59:0]            win_x,
+  input  logic [5:0]             win_prior0,
+  input  logic [5:0]             win_prior1,
+  input  logic [66*N_HIDDEN-1:0] w_hidden,
+  output logic                   hid_valid,
+  output logic                   hid_sos,
+  output logic                   hid_eos,
+  output logic [8*N_HIDDEN-1:0]  hid_h,
+  output logic [5:0]             hid_prior0,
+  output logic [5:0]             hid_prior1,
+  output logic                   busy
+);
+
+  logic signed [5:0]  sample [10];
+  logic signed [5:0]  weight [N_HIDDEN][10];
+  logic signed [5:0]  bias [N_HIDDEN];
+  logic signed [11:0] product [N_HIDDEN][10];
+  logic signed [12:0] pair_sum [N_HIDDEN][5];
+  logic signed [14:0] offset [N_HIDDEN];
+  logic signed [14:0] sum_next [N_HIDDEN];
+  logic signed [14:0] sum [N_HIDDEN];
+  logic [7:0]         level [N_HIDDEN];
+  logic [1:0]         valid_stage;
+  logic [1:0]         sos_stage;
+  logic [1:0]         eos_stage;
+  logic [5:0]         prior0_stage [2];
+  logic [5:0]         prior1_stage [2];
+
+  // Unpack samples and weights
+  for (genvar i = 0; i < 10; i++) begin : g_sample
+    assign sample[i] = win_x[6*i +: 6];
+  end
+
+  for (genvar j = 0; j < N_HIDDEN; j++) begin : g_neuron_weight
+    for (genvar i = 0; i < 10; i++) begin : g_input
+      assign weight[j][i] = w_hidden[66*j+6*i +: 6];
+    end
+    assign bias[j] = w_hidden[66*j+60 +: 6];
+  end
+
+  // Multiply samples by weights
+  always_comb begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      for (int i = 0; i < 10; i++) begin
+        product[j][i] = weight[j][i] * sample[i];
+      end
+    end
+  end
+
+  // Add products in pairs
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      for (int p = 0; p < 5; p++) begin
+        if (rst) begin
+          pair_sum[j][p] <= 13'sd0;
+        end else begin
+          pair_sum[j][p] <= product[j][2*p] + product[j][2*p+1];
+        end
+      end
+    end
+  end
+
+  // Add pairs and the bias
+  // The bias enters as 16 * a + 8, which also rounds the shift below half up.
+  always_comb begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      offset[j] = 15'($signed({bias[j], 4'b1000}));
+      sum_next[j] = (15'(pair_sum[j][0]) + 15'(pair_sum[j][1]))
+                  + (15'(pair_sum[j][2]) + 15'(pair_sum[j][3]))
+                  + (15'(pair_sum[j][4]) + offset[j]);
+    end
+  end
+
+  // Register rounded sums
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      if (rst) begin
+        sum[j] <= 15'sd0;
+      end else begin
+        sum[j] <= sum_next[j];
+      end
+    end
+  end
+
+  // Shift, clip at zero and saturate
+  always_comb begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      if (sum[j][14]) begin
+        level[j] = 8'd0;
+      end else if (sum[j][13:12] != 2'd0) begin
+        level[j] = 8'd255;
+      end else begin
+        level[j] = sum[j][11:4];
+      end
+    end
+  end
+
+  // Register hidden values
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < N_HIDDEN; j++) begin
+      if (rst) begin
+        hid_h[8*j +: 8] <= 8'd0;
+      end else begin
+        hid_h[8*j +: 8] <= level[j];
+      end
+    end
+  end
+
+  // Delay framing and priors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= 2'd0;
+      sos_stage <= 2'd0;
+      eos_stage <= 2'd0;
+      prior0_stage[0] <= 6'd0;
+      prior1_stage[0] <= 6'd0;
+      prior0_stage[1] <= 6'd0;
+      prior1_stage[1] <= 6'd0;
+      hid_valid <= 1'b0;
+      hid_sos <= 1'b0;
+      hid_eos <= 1'b0;
+      hid_prior0 <= 6'd0;
+      hid_prior1 <= 6'd0;
+    end else begin
+      valid_stage <= {valid_stage[0], win_valid};
+      sos_stage <= {sos_stage[0], win_sos};
+      eos_stage <= {eos_stage[0], win_eos};
+      prior0_stage[0] <= win_prior0;
+      prior1_stage[0] <= win_prior1;
+      prior0_stage[1] <= prior0_stage[0];
+      prior1_stage[1] <= prior1_stage[0];
+      hid_valid <= valid_stage[1];
+      hid_sos <= sos_stage[1];
+      hid_eos <= eos_stage[1];
+      hid_prior0 <= prior0_stage[1];
+      hid_prior1 <= prior1_stage[1];
+    end
+  end
+
+  assign busy = (valid_stage != 2'd0) | hid_valid;
+
+endmodule
