@@ -63,7 +63,8 @@ any time while ``in_ready`` is low.
 
 * while the ``clk`` domain is in reset, from the first cycle of its reset;
 * from the cycle after an ``in_eos`` symbol is accepted until the sector-end
-  weight copy is done (about 30 cycles);
+  weight copy is done (about 30 cycles). A COPY command that is waiting is
+  served by this copy and adds no time;
 * during the reset-end weight copy and during a commanded weight copy (at
   most 12 cycles);
 * while no sector is open, when the next survivor bank is still held or the
@@ -76,6 +77,13 @@ never sees ``in_ready`` low at ``in_sos``, unless a COPY command lands in the
 gap, which can hold it low for up to 12 cycles. ``in_ready`` is never low
 inside a sector.
 
+The gap between sectors is counted in idle cycles: after the edge that takes
+an ``in_eos`` symbol, at least 64 edges pass without a transfer, so the next
+``in_sos`` symbol is taken at the 65th edge or later.
+
+STATUS shows the sector and copy state as the ``clk`` side saw it when it
+served the read, a few ``clk`` cycles before the read data reaches the bus.
+
 Framing errors are handled so that the output stays in step: ``in_sos``
 inside an open sector is ignored, and a symbol accepted while no sector is
 open and without ``in_sos`` is dropped.
@@ -86,7 +94,9 @@ Channel output
 The output has no ready. A symbol accepted in cycle *t* of a sector with no
 ``in_valid`` gaps is sent in cycle *t* + 840. With gaps the symbols come
 later, as the specification's output timing describes, in the same order and
-with the same values. ``out_sos`` and ``out_eos`` mark the first and last
+with the same values. The symbols of one block (256 from the sector's start,
+or the rest of the sector) are always sent in consecutive cycles, so
+``out_valid`` can only drop between blocks. ``out_sos`` and ``out_eos`` mark the first and last
 symbol of each sector, and a one-symbol sector has both.
 
 ``out_llr0`` and ``out_llr1`` lie in -31 to 31. A positive LLR favours bit 0.
@@ -196,16 +206,19 @@ Resets
 ------
 
 Each reset is synchronized with two register stages into its own domain and
-into the other domain. Every register is reset synchronously. ``test_mode``
-bypasses the synchronizers, so that a tester controls the resets directly.
+into the other domain. Every control register is reset synchronously, and a
+register that only carries data behind a reset valid bit has no reset.
+``test_mode`` bypasses the synchronizers, so that a tester controls the
+resets directly.
 
 ========================  ===================================================
 Event                     Effect
 ========================  ===================================================
 ``rst_n`` low             From the first cycle that the ``clk`` domain is in
                           reset (two or three ``clk`` edges after ``rst_n``
-                          falls), ``in_ready`` and ``out_valid`` are low, and
-                          every symbol in flight, open sector and pending copy
+                          falls), ``in_ready`` is low, and from the cycle
+                          after it ``out_valid`` is low too. Every
+                          symbol in flight, open sector and pending copy
                           command is dropped. The weight store keeps its
                           contents. SELECT returns to 0.
 ``rst_n`` seen in hclk    An access that needs ``clk``, or that waits for its
@@ -213,13 +226,15 @@ Event                     Effect
                           work.
 ``rst_n`` high            After the ``clk`` domain leaves reset, the selected
                           set (set 0) is copied into the weight registers,
-                          with ``in_ready`` low, and then symbols are taken.
+                          with ``in_ready`` low for at most 20 cycles, and
+                          then symbols are taken.
                           Accesses that start within three ``hclk`` cycles
                           after ``rst_n`` rises can still get ERROR, later ones
                           are served.
-``hresetn`` low           From the first ``hclk`` edge at which ``hresetn`` is
-                          sampled low, the slave is in reset, and
-                          ``ahb_hreadyout`` is high with OKAY. The ``clk`` side drops any answer that it
+``hresetn`` low           The slave's outputs go to ``ahb_hreadyout`` high
+                          with OKAY at the first ``hclk`` edge at which
+                          ``hresetn`` is sampled low, and the slave is in
+                          reset from then on. The ``clk`` side drops any answer that it
                           owes, but a weight-store word that it is writing is
                           finished. The channel streams go on.
 ``hresetn`` high          ``hresetn`` is released in step with ``hclk``. An
