@@ -330,8 +330,9 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
-Each is synchronized into its own domain and into the other one, and every
-register is reset synchronously. ``hresetn`` is released synchronously to
+Each is synchronized into its own domain and into the other one. Every
+control register is reset synchronously, and registers that only carry data
+behind a reset valid bit have no reset. ``hresetn`` is released synchronously to
 ``hclk``, as AHB-Lite requires, so the AHB address-phase register uses it
 directly. The reset behaviour and the minimum lengths are given in the
 interface document.

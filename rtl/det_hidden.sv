@@ -61,11 +61,7 @@ module det_hidden #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       for (int p = 0; p < 5; p++) begin
-        if (rst) begin
-          pair_sum[j][p] <= 13'sd0;
-        end else begin
-          pair_sum[j][p] <= product[j][2*p] + product[j][2*p+1];
-        end
+        pair_sum[j][p] <= product[j][2*p] + product[j][2*p+1];
       end
     end
   end
@@ -84,11 +80,7 @@ module det_hidden #(
   // Register rounded sums
   always_ff @(posedge clk) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
-      if (rst) begin
-        sum[j] <= 15'sd0;
-      end else begin
-        sum[j] <= sum_next[j];
-      end
+      sum[j] <= sum_next[j];
     end
   end
 
@@ -108,43 +100,37 @@ module det_hidden #(
   // Register hidden values
   always_ff @(posedge clk) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
-      if (rst) begin
-        hid_h[8*j +: 8] <= 8'd0;
-      end else begin
-        hid_h[8*j +: 8] <= level[j];
-      end
+      hid_h[8*j +: 8] <= level[j];
     end
   end
 
-  // Delay framing and priors
+  // Delay framing
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_stage <= 2'd0;
       sos_stage <= 2'd0;
       eos_stage <= 2'd0;
-      prior0_stage[0] <= 6'd0;
-      prior1_stage[0] <= 6'd0;
-      prior0_stage[1] <= 6'd0;
-      prior1_stage[1] <= 6'd0;
       hid_valid <= 1'b0;
       hid_sos <= 1'b0;
       hid_eos <= 1'b0;
-      hid_prior0 <= 6'd0;
-      hid_prior1 <= 6'd0;
     end else begin
       valid_stage <= {valid_stage[0], win_valid};
       sos_stage <= {sos_stage[0], win_sos};
       eos_stage <= {eos_stage[0], win_eos};
-      prior0_stage[0] <= win_prior0;
-      prior1_stage[0] <= win_prior1;
-      prior0_stage[1] <= prior0_stage[0];
-      prior1_stage[1] <= prior1_stage[0];
       hid_valid <= valid_stage[1];
       hid_sos <= sos_stage[1];
       hid_eos <= eos_stage[1];
-      hid_prior0 <= prior0_stage[1];
-      hid_prior1 <= prior1_stage[1];
     end
+  end
+
+  // Delay priors
+  always_ff @(posedge clk) begin
+    prior0_stage[0] <= win_prior0;
+    prior1_stage[0] <= win_prior1;
+    prior0_stage[1] <= prior0_stage[0];
+    prior1_stage[1] <= prior1_stage[0];
+    hid_prior0 <= prior0_stage[1];
+    hid_prior1 <= prior1_stage[1];
   end
 
   assign busy = (valid_stage != 2'd0) | hid_valid;

@@ -86,11 +86,7 @@ module det_output #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
       for (int p = 0; p < PAIRS; p++) begin
-        if (rst) begin
-          pair_sum[m][p] <= 15'sd0;
-        end else begin
-          pair_sum[m][p] <= pair_next[m][p];
-        end
+        pair_sum[m][p] <= pair_next[m][p];
       end
     end
   end
@@ -112,11 +108,7 @@ module det_output #(
   // Register rounded sums
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
-      if (rst) begin
-        sum[m] <= '0;
-      end else begin
-        sum[m] <= sum_next[m];
-      end
+      sum[m] <= sum_next[m];
     end
   end
 
@@ -145,20 +137,11 @@ module det_output #(
   // Register network metrics and costs
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
-      if (rst) begin
-        level[m] <= 8'd0;
-      end else begin
-        level[m] <= level_next[m];
-      end
+      level[m] <= level_next[m];
     end
     for (int t = 0; t < 2; t++) begin
-      if (rst) begin
-        cost_zero[t] <= 6'd0;
-        cost_one[t] <= 5'd0;
-      end else begin
-        cost_zero[t] <= cost_zero_next[t];
-        cost_one[t] <= cost_one_next[t];
-      end
+      cost_zero[t] <= cost_zero_next[t];
+      cost_one[t] <= cost_one_next[t];
     end
   end
 
@@ -174,9 +157,7 @@ module det_output #(
   // Saturate and register branch metrics
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
-      if (rst) begin
-        bm_metric[8*m +: 8] <= 8'd0;
-      end else if (total[m][8]) begin
+      if (total[m][8]) begin
         bm_metric[8*m +: 8] <= 8'd255;
       end else begin
         bm_metric[8*m +: 8] <= total[m][7:0];
@@ -184,16 +165,12 @@ module det_output #(
     end
   end
 
-  // Delay framing and priors
+  // Delay framing
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_stage <= 3'd0;
       sos_stage <= 3'd0;
       eos_stage <= 3'd0;
-      prior0[0] <= 6'sd0;
-      prior1[0] <= 6'sd0;
-      prior0[1] <= 6'sd0;
-      prior1[1] <= 6'sd0;
       bm_valid <= 1'b0;
       bm_sos <= 1'b0;
       bm_eos <= 1'b0;
@@ -201,14 +178,18 @@ module det_output #(
       valid_stage <= {valid_stage[1:0], hid_valid};
       sos_stage <= {sos_stage[1:0], hid_sos};
       eos_stage <= {eos_stage[1:0], hid_eos};
-      prior0[0] <= hid_prior0;
-      prior1[0] <= hid_prior1;
-      prior0[1] <= prior0[0];
-      prior1[1] <= prior1[0];
       bm_valid <= valid_stage[2];
       bm_sos <= sos_stage[2];
       bm_eos <= eos_stage[2];
     end
+  end
+
+  // Delay priors
+  always_ff @(posedge clk) begin
+    prior0[0] <= hid_prior0;
+    prior1[0] <= hid_prior1;
+    prior0[1] <= prior0[0];
+    prior1[1] <= prior1[0];
   end
 
   assign busy = (valid_stage != 3'd0) | bm_valid;

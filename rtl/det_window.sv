@@ -73,55 +73,45 @@ module det_window (
   // Gate the sample taps
   det_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (shift | rst),
+    .enable      (shift),
     .test_enable (scan_en),
     .gclk        (hold_clk)
   );
 
   // Shift samples and priors in
-  // The flush leaves two zero samples in the taps, and a reset clears them,
-  // so the samples before a sector start read as zero without a clear.
+  // A sector start clears the three older taps, so that the samples before the
+  // sector read as zero. The taps have no reset, and a reset can cut a sector short.
   always_ff @(posedge hold_clk) begin
-    if (rst) begin
-      for (int i = 0; i < 4; i++) begin
-        tap0[i] <= 6'd0;
-        tap1[i] <= 6'd0;
-      end
-      prior0_next <= 6'd0;
-      prior1_next <= 6'd0;
-      prior0_held <= 6'd0;
-      prior1_held <= 6'd0;
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        tap0[i] <= tap0[i+1];
-        tap1[i] <= tap1[i+1];
-      end
-      tap0[3] <= sample0;
-      tap1[3] <= sample1;
-      prior0_next <= sym_prior0;
-      prior1_next <= sym_prior1;
-      prior0_held <= prior0_next;
-      prior1_held <= prior1_next;
+    for (int i = 0; i < 3; i++) begin
+      tap0[i] <= start ? 6'd0 : tap0[i+1];
+      tap1[i] <= start ? 6'd0 : tap1[i+1];
     end
+    tap0[3] <= sample0;
+    tap1[3] <= sample1;
+    prior0_next <= sym_prior0;
+    prior1_next <= sym_prior1;
+    prior0_held <= prior0_next;
+    prior1_held <= prior1_next;
   end
 
-  // Register the window of bit k
+  // Register the window framing
   always_ff @(posedge clk) begin
     if (rst) begin
       win_valid <= 1'b0;
       win_sos <= 1'b0;
       win_eos <= 1'b0;
-      win_x <= 60'd0;
-      win_prior0 <= 6'd0;
-      win_prior1 <= 6'd0;
     end else begin
       win_valid <= emit;
       win_sos <= emit & ~depth[0];
       win_eos <= emit & flush_second;
-      win_x <= {sample1, tap1[3], tap1[2], tap1[1], tap1[0], sample0, tap0[3], tap0[2], tap0[1], tap0[0]};
-      win_prior0 <= prior0_held;
-      win_prior1 <= prior1_held;
     end
+  end
+
+  // Register the window of bit k
+  always_ff @(posedge clk) begin
+    win_x <= {sample1, tap1[3], tap1[2], tap1[1], tap1[0], sample0, tap0[3], tap0[2], tap0[1], tap0[0]};
+    win_prior0 <= prior0_held;
+    win_prior1 <= prior1_held;
   end
 
   assign busy = (depth != 2'd0) | win_valid;

@@ -1,7 +1,7 @@
 // Tellurite-DET top level
 
 module tellurite_det #(
-  parameter int N_HIDDEN = 6
+  parameter int N_HIDDEN = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -129,6 +129,36 @@ module network_tb;
     end
   end
 
+  int unknown_faults;
+  int beats_checked;
+
+  // Check that no unknown value leaves a unit
+  // The data registers have no reset, so they start unknown in a four-state
+  // simulator. Framing and busy must be known from the first reset on, and the
+  // data of every valid beat must be known.
+  always @(posedge clk) begin
+    if (result != 0 && !rst) begin
+      if ($isunknown({win_valid, win_sos, win_eos, window_busy, hid_valid, hid_sos, hid_eos, hidden_busy,
+                      bm_valid, bm_sos, bm_eos, output_busy})) begin
+        $display("ERROR: unknown framing or busy at cycle %0d", cycles);
+        unknown_faults <= unknown_faults + 1;
+      end
+      if (win_valid === 1'b1 && $isunknown({win_x, win_prior0, win_prior1})) begin
+        $display("ERROR: unknown window data at cycle %0d", cycles);
+        unknown_faults <= unknown_faults + 1;
+      end
+      if (hid_valid === 1'b1 && $isunknown({hid_h, hid_prior0, hid_prior1})) begin
+        $display("ERROR: unknown hidden values at cycle %0d", cycles);
+        unknown_faults <= unknown_faults + 1;
+      end
+      if (bm_valid === 1'b1 && $isunknown(bm_metric)) begin
+        $display("ERROR: unknown branch metrics at cycle %0d", cycles);
+        unknown_faults <= unknown_faults + 1;
+      end
+      beats_checked <= beats_checked + int'(win_valid === 1'b1) + int'(hid_valid === 1'b1) + int'(bm_valid === 1'b1);
+    end
+  end
+
   logic window_open;
   int   hidden_held;
   int   output_held;
@@ -218,6 +248,8 @@ module network_tb;
   initial begin
     errors = 0;
     busy_faults = 0;
+    unknown_faults = 0;
+    beats_checked = 0;
     cycles = 0;
     lines = 0;
     result = 0;
@@ -310,7 +342,9 @@ module network_tb;
     @(negedge clk);
     $fclose(result);
     $fclose(stimulus);
-    $display("network_tb N_HIDDEN=%0d: %0d lines, %0d cycles, %0d errors", N_HIDDEN, lines, cycles, errors + busy_faults);
+    $display("network_tb N_HIDDEN=%0d: %0d beats checked for unknown values, %0d unknown", N_HIDDEN, beats_checked, unknown_faults);
+    $display("network_tb N_HIDDEN=%0d: %0d lines, %0d cycles, %0d errors", N_HIDDEN, lines, cycles,
+             errors + busy_faults + unknown_faults);
     $finish;
   end
 

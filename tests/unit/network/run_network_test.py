@@ -237,9 +237,15 @@ def check(expected, streams, n_hidden, coverage):
                     faults.append("%s stream has beats past the symbols sent" % kind)
                     break
                 words = beats[index]
-                sos = int(words[0])
-                eos = int(words[1])
-                values = tuple(int(word, 16) for word in words[2:])
+                try:
+                    sos = int(words[0])
+                    eos = int(words[1])
+                    values = tuple(int(word, 16) for word in words[2:])
+                except ValueError:
+                    faults.append("%s beat %d: unknown value in %s" % (kind, k, " ".join(words)))
+                    index += 1
+                    k += 1
+                    continue
                 if sos != int(k == 0) or eos != int(k == length - 1):
                     faults.append("%s beat %d: sos %d eos %d" % (kind, k, sos, eos))
                 if values != wanted[kind][k]:
@@ -261,11 +267,14 @@ def check(expected, streams, n_hidden, coverage):
     return passed, failed
 
 
+# Build the two-state binary
+# Registers start from random values, so that a register without a reset
+# cannot pass the test by starting at zero.
 def build(n_hidden, build_dir, jobs):
     folder = os.path.join(build_dir, "n%d" % n_hidden)
     command = [
         "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
-        "-Wall", "-Wno-DECLFILENAME",
+        "-Wall", "-Wno-DECLFILENAME", "--x-initial", "unique",
         "--top-module", "network_tb", "-GN_HIDDEN=%d" % n_hidden,
         "-Mdir", folder, "-o", "network_tb",
     ] + SOURCES
@@ -277,6 +286,25 @@ def build(n_hidden, build_dir, jobs):
     return os.path.join(folder, "network_tb")
 
 
+# Form the simulation command
+# The four-state simulator is named by FOUR_STATE_SIM, which holds the command
+# that compiles and runs a testbench at once. It takes the usual top, parameter,
+# time scale and plusarg options.
+def simulation(args, n_hidden, seed, stimulus, result):
+    plusargs = ["+stimulus=" + stimulus, "+result=" + result]
+    if args.four_state:
+        prefix = os.environ.get("FOUR_STATE_SIM", "").split()
+        if not prefix:
+            print("FAIL four-state run: FOUR_STATE_SIM names no simulator")
+            return None
+        print("simulate N_HIDDEN=%d in four states" % n_hidden, flush=True)
+        return prefix + ["--timescale", "1ns/1ps", "--top", "network_tb", "-GN_HIDDEN=%d" % n_hidden] + SOURCES + plusargs
+    binary = build(n_hidden, args.build_dir, args.jobs)
+    if binary is None:
+        return None
+    return [binary, "+verilator+rand+reset+2", "+verilator+seed+%d" % seed] + plusargs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sizes", type=int, nargs="+", default=[3, 6, 7])
@@ -284,31 +312,36 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "network"))
+    parser.add_argument("--four-state", action="store_true")
     args = parser.parse_args()
 
     os.makedirs(args.build_dir, exist_ok=True)
     passed = 0
     failed = 0
     for n_hidden in args.sizes:
-        rng = random.Random(args.seed * 100 + n_hidden)
-        binary = build(n_hidden, args.build_dir, args.jobs)
-        if binary is None:
+        seed = args.seed * 100 + n_hidden
+        rng = random.Random(seed)
+        stimulus = os.path.join(args.build_dir, "stimulus_n%d.txt" % n_hidden)
+        result = os.path.join(args.build_dir, "result_n%d.txt" % n_hidden)
+        command = simulation(args, n_hidden, seed, stimulus, result)
+        if command is None:
             print("FAIL build N_HIDDEN=%d" % n_hidden)
             failed += 1
             continue
-        stimulus = os.path.join(args.build_dir, "stimulus_n%d.txt" % n_hidden)
-        result = os.path.join(args.build_dir, "result_n%d.txt" % n_hidden)
         expected, resets = make_stimulus(rng, n_hidden, args.sectors, stimulus)
         symbols = sum(sector["sent"] for sector in expected)
         print("run N_HIDDEN=%d: %d sectors, %d symbols, %d resets" % (n_hidden, len(expected), symbols, resets), flush=True)
         if os.path.exists(result):
             os.remove(result)
-        done = subprocess.run([binary, "+stimulus=" + stimulus, "+result=" + result],
-                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         print(done.stdout.rstrip())
         summary = re.search(r"cycles, (\d+) errors", done.stdout)
         if done.returncode != 0 or summary is None or int(summary.group(1)) != 0 or not os.path.exists(result):
             print("FAIL simulation N_HIDDEN=%d" % n_hidden)
+            failed += 1
+        unknowns = re.search(r"(\d+) beats checked for unknown values", done.stdout)
+        if unknowns is None or int(unknowns.group(1)) == 0:
+            print("FAIL N_HIDDEN=%d: no beat was checked for unknown values" % n_hidden)
             failed += 1
         coverage = dict.fromkeys(COVERAGE, 0)
         size_passed, size_failed = check(expected, read_streams(result), n_hidden, coverage) if os.path.exists(result) else (0, 1)
