@@ -1,0 +1,25 @@
+# Tool commands
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR_TOOL = laypnr
+PNR_SETUP = tools/pnr_setup.tcl
+PNR_RUN = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
+# Simulation and equivalence
+SIM_TOOL = poppy
+EQUIV_TOOL = eqcheck
+
+# Scan shift simulation
+# The runner appends a file list and a plusarg. Errors do not set the exit
+# status, because the macro models flag unknown controls while the chains
+# still hold X, and the runner judges every chain from the testbench report.
+SCAN_SIM_OPTIONS = sim -nospecify --error-exit 0 --threads 2 --build-threads 2 --top scan_shift_tb -f
+
+# Equivalence with the RTL
+EQUIV_SCRIPT = tools/equiv.sh
+EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
