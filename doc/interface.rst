@@ -265,5 +265,16 @@ Test controls
 shift, ``scan_en`` is high, every clock gate is open, and both clocks run at
 100 MHz. Chains 0 to 30 hold ``clk`` registers and chain 31 the ``hclk``
 registers. Every chain is stitched through scan flip-flops whose output is
-inverted, so a chain may invert its data; the scan shift test gives the
-expected polarity of each chain.
+inverted, so a chain of odd length inverts its data. The chain order, length
+and polarity come from the flow with each layout (``scan_chains.txt``).
+
+A tester changes ``scan_in`` and samples ``scan_out`` 1.5 ns after each rising
+edge of the chain's clock. A chain that holds falling-edge registers (the
+SRAM wrappers' input registers) then comes out one cycle earlier than its
+length, because each of them shifts in the same cycle as the register ahead
+of it.
+
+Scan shift writes into the SRAMs, because their enables come from scan
+registers. After scan, the weight store and the survivor and reorder banks
+hold no defined data, so you reload the weight store and reset both domains
+before functional use.

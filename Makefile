@@ -1,0 +1,140 @@
+# Tellurite-DET build
+
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN = tellurite_det
+THREADS ?= 8
+
+# Network size
+# The RTL's own value builds into build/tellurite_det, which sign-off reads,
+# and every other value into a folder of its own below it.
+N_DEFAULT := $(or $(shell sed -n 's/.*parameter *int *N_HIDDEN *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).sv 2>/dev/null | head -n 1),6)
+N_HIDDEN ?= $(N_DEFAULT)
+build_of = build/$(DESIGN)$(if $(filter $(N_DEFAULT),$(1)),,/n$(1))
+BUILD = $(call build_of,$(N_HIDDEN))
+LOGS = $(BUILD)/logs
+HASHES = $(BUILD)/hash
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/$(DESIGN).sdc
+SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
+FLOW_COMMON = flow/config.tcl flow/open.tcl $(FUNC_SDC) $(PNR_SETUP)
+
+# Content hash of each input
+# A hash file changes only when its file's content does, so a stage runs
+# again only when an input really changed, whatever the file dates say.
+hashed = $(patsubst %,$(HASHES)/%.sha,$(1))
+
+$(HASHES)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: FORCE all synth floorplan macros pins pdn scan gplace stitch dplace place \
+  cells check-place timing-place drop-place picture early equiv scan-shift model-test cases \
+  schedule bench mutants clean
+
+all: place
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(call hashed,$(RTL) design.json $(SYNTH_SCRIPT) flow/config.tcl $(FUNC_SDC))
+	@mkdir -p $(LOGS)
+	@echo "synthesis of $(DESIGN) at N_HIDDEN=$(N_HIDDEN)"
+	SYNTH_OUT=$(BUILD) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) N_HIDDEN=$(N_HIDDEN) THREADS=$(THREADS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+
+# Layout stages
+# Each stage reads the database of the stage before it and writes its own.
+define layout_stage
+$(1): $(BUILD)/$(1).odb
+
+$(BUILD)/$(1).odb: $(call hashed,$(BUILD)/$(2) flow/$(1).tcl $(3) $(FLOW_COMMON))
+	@mkdir -p $(LOGS)
+	@echo "layout stage $(1)"
+	RESULTS=$(BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call layout_stage,floorplan,synth.v,))
+$(eval $(call layout_stage,macros,floorplan.odb,))
+$(eval $(call layout_stage,pins,macros.odb,flow/pin_order.tcl))
+$(eval $(call layout_stage,pdn,pins.odb,))
+$(eval $(call layout_stage,scan,pdn.odb,))
+$(eval $(call layout_stage,gplace,scan.odb,))
+$(eval $(call layout_stage,stitch,gplace.odb,))
+$(eval $(call layout_stage,dplace,stitch.odb,))
+
+$(BUILD)/dplace.def: $(BUILD)/dplace.odb
+$(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
+
+place: dplace
+
+# Cell counts over the network sizes
+cells:
+	@for n in 3 4 5 6 7; do $(MAKE) --no-print-directory N_HIDDEN=$$n synth || exit 1; done
+	@{ echo "N_HIDDEN cells registers area_um2"; \
+	  for n in 3 4 5 6 7; do \
+	    dir=build/$(DESIGN); [ $$n = $(N_DEFAULT) ] || dir=$$dir/n$$n; \
+	    awk -v n=$$n '/^cells /{c=$$2} /^registers /{r=$$2} /^area /{a=$$2} END{print n, c, r, a}' $$dir/results.txt; \
+	  done; } | tee build/$(DESIGN)/cell_counts.txt
+
+# Floorplan and scan targets
+check-place: $(call hashed,$(BUILD)/dplace.def $(BUILD)/scan_chains.txt scripts/check_floorplan.tcl flow/config.tcl flow/pin_order.tcl)
+	RESULTS=$(BUILD) DEF=$(BUILD)/dplace.def openroad -no_splash -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_place.log
+
+# Timing at placement
+timing-place: $(call hashed,$(BUILD)/dplace.odb scripts/report_timing.tcl $(FLOW_COMMON))
+	RESULTS=$(BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) scripts/report_timing.tcl 2>&1 | tee $(LOGS)/timing_place.log
+
+# Static drop at placement
+drop-place: $(call hashed,$(BUILD)/dplace.odb scripts/report_drop.tcl $(FLOW_COMMON))
+	RESULTS=$(BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) scripts/report_drop.tcl 2>&1 | tee $(LOGS)/drop_place.log
+
+# Layout picture
+picture: $(BUILD)/dplace.png
+
+$(BUILD)/dplace.png: $(call hashed,$(BUILD)/dplace.def scripts/picture.tcl flow/config.tcl)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/dplace.def PICTURE=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Constraints and taps on the placed design
+early: $(BUILD)/dplace.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/dplace.def -j $(THREADS)
+
+# Equivalence with the RTL
+equiv: $(BUILD)/dplace.odb $(BUILD)/synth.v
+	@mkdir -p $(LOGS)
+	$(EQUIV_RUN) -n $(N_HIDDEN) $(BUILD) dplace.v synth.v 2>&1 | tee $(LOGS)/equiv.log
+
+# Scan shift through every chain
+SCAN_WORK = build/scan/$(notdir $(BUILD))
+
+scan-shift: $(BUILD)/dplace.odb
+	@mkdir -p $(SCAN_WORK)
+	python3 scripts/scan_shift.py $(BUILD) --work $(SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 \
+	  | tee $(SCAN_WORK)/scan_shift.log
+
+# Reference model self-test, test cases and schedule model
+model-test:
+	python3 tests/model/test_detector.py
+
+cases:
+	python3 model/make_cases.py --n-hidden $(N_HIDDEN) --jobs 4
+
+schedule:
+	$(MAKE) -C model
+	python3 model/schedule.py --doc
+
+# Testbench, coverage and mutants by the sign-off command
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff/bench
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j 4 --out build/signoff/mutants
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,124 @@
+# Flow settings
+
+# Design
+set design_top tellurite_det
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+# Platform
+if {[info exists env(PLATFORM_DIR)]} {
+  set platform_dir $env(PLATFORM_DIR)
+} else {
+  set platform_dir $env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Standard cells by corner
+set vt_flavors {RVT LVT SLVT}
+set vt_tags {RVT R LVT L SLVT SL}
+set cell_families {
+  SIMPLE 211120.lib.gz
+  AO 211120.lib.gz
+  OA 211120.lib.gz
+  INVBUF 220122.lib.gz
+  SEQ 220123.lib
+}
+foreach corner {SS TT FF} {
+  set cell_libs($corner) {}
+  foreach vt $vt_flavors {
+    foreach {family suffix} $cell_families {
+      lappend cell_libs($corner) $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$suffix
+    }
+  }
+}
+
+# Macros
+# The fakeram views are typical only, so every corner reads the same file.
+set macro_cells {fakeram7_128x64 fakeram_256x64 fakeram7_256x32}
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macro_cells {
+  lappend macro_libs $lib_dir/$macro.lib
+  lappend macro_lefs $lef_dir/$macro.lef
+}
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach {vt tag} $vt_tags {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# Cells kept out of synthesis
+# Flops without a scan twin (DFFHQx4, DFFLQx4, the set-reset flop, latches)
+# are barred so that every register can be swapped for SDFH or SDFL later.
+# The weakest sizes are barred for routability, as the platform does.
+set dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQx4_*
+  DFFASRHQNx1_*
+  DHLx*
+  DLLx*
+  SDF*
+}
+
+# Cells kept out of placement repairs
+# The scan flops come back for the swap, the rest stays barred.
+set pnr_dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQx4_*
+  DFFASRHQNx1_*
+  DHLx*
+  DLLx*
+}
+
+# Scan swap
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_chain_count 32
+set scan_hclk_chain 31
+
+# Floorplan
+# The outline is derived in the floorplan section of the flow guide.
+set core_aspect 1.6
+set core_utilization 0.62
+set core_margin 2.16
+
+# Macro groups by hierarchical name
+set weight_banks {u_weights.* fakeram_256x64}
+set survivor_banks {u_survivor.* fakeram7_128x64}
+set reorder_banks {u_reorder.* fakeram7_256x32}
+
+# Macro placement
+# Places are snapped to 0.432 um in x (sites and M5 tracks) and 2.16 um in
+# y (rows and M4 tracks), so that the macro pins meet the M4 tracks.
+set macro_grid {0.432 2.16}
+set macro_halo 2.0
+set reorder_channel 14.0
+set survivor_pocket 14.0
+set survivor_height_share 0.26
+
+# Routing layers
+# M1 holds the cell pins and rails, M8 and M9 the chip's power.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,109 @@
+# Macro placement
+
+set previous_stage floorplan
+source [file dirname [file normalize [info script]]]/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Find banks by name and master
+proc find_banks {group} {
+  lassign $group pattern master_name
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Snap down or up to the macro grid
+proc snap {value pitch {direction down}} {
+  set steps [expr {$value / $pitch}]
+  if {$direction eq "up"} {
+    return [expr {ceil($steps - 1e-6) * $pitch}]
+  }
+  return [expr {floor($steps + 1e-6) * $pitch}]
+}
+
+# Place one bank with its lower-left corner at x y
+proc place_bank {inst x y orientation} {
+  lassign $::macro_grid pitch_x pitch_y
+  set x [snap $x $pitch_x]
+  set y [snap $y $pitch_y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %s %s at %.3f %.3f %s" [[$inst getMaster] getName] [$inst getName] $x $y $orientation]
+}
+
+# Weight banks
+# Stacked on the west edge from the north-west corner, mirrored so that the
+# pins face east into the hidden and output layers, which take the weights.
+# Side by side, the second bank would have its back to the first one's
+# logic. The west pins behind the stack reach the core over the banks.
+set weights [find_banks $weight_banks]
+set bank_height [expr {double([[[lindex $weights 0] getMaster] getHeight]) / $dbu}]
+set y [expr {$core_y1 - $bank_height}]
+foreach inst $weights {
+  place_bank $inst $core_x0 $y MY
+  set y [expr {double([[$inst getBBox] yMin]) / $dbu - $bank_height}]
+}
+
+# Reorder banks
+# Stacked in the south-east corner with the pins facing west, toward the
+# soft output and the output registers over the out_* pins.
+set reorders [find_banks $reorder_banks]
+set bank_width [expr {double([[[lindex $reorders 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $reorders 0] getMaster] getHeight]) / $dbu}]
+set x [expr {$core_x1 - $bank_width}]
+set y $core_y0
+foreach inst $reorders {
+  place_bank $inst $x $y R0
+  set y [snap [expr {double([[$inst getBBox] yMax]) / $dbu}] [lindex $macro_grid 1] up]
+}
+
+# Survivor banks
+# Two columns of two around a pocket that holds the traceback, east of the
+# ACS and a channel west of the reorder banks, which takes the soft output.
+# The west column is mirrored, so that both columns face the pocket.
+set survivors [find_banks $survivor_banks]
+set bank_width [expr {double([[[lindex $survivors 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $survivors 0] getMaster] getHeight]) / $dbu}]
+set reorder_x [expr {double([[[lindex $reorders 0] getBBox] xMin]) / $dbu}]
+set east_x [snap [expr {$reorder_x - $reorder_channel - $bank_width}] [lindex $macro_grid 0]]
+set west_x [snap [expr {$east_x - $survivor_pocket - $bank_width}] [lindex $macro_grid 0]]
+set base_y [snap [expr {$core_y0 + $survivor_height_share * $core_height}] [lindex $macro_grid 1]]
+foreach inst $survivors column {west west east east} row {0 1 0 1} {
+  set y [expr {$base_y + $row * $bank_height}]
+  if {$column eq "west"} {
+    place_bank $inst $west_x $y MY
+  } else {
+    place_bank $inst $east_x $y R0
+  }
+}
+
+# Keep cells out of the halos
+foreach inst [concat $weights $survivors $reorders] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# Cut rows and place taps
+# Taps stand 25 um apart, inside the 30 um that ASAP7 allows.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $results/macros.odb

@@ -1,0 +1,426 @@
+# Floorplan and scan check
+
+source [file dirname [file normalize [info script]]]/../flow/config.tcl
+source $flow_dir/pin_order.tcl
+set results $env(RESULTS)
+set passed 0
+set failed 0
+
+# Report one check
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# Read placed design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $env(DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts "check: [llength [$block getInsts]] instances in $env(DEF)"
+
+# Outline
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict outline [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect}] \
+  [format "core %.2f x %.2f um, aspect %.3f with the long side south (target %.1f)" \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $aspect $core_aspect]
+
+# Starting utilization from the synthesized netlist
+set synth_area 0.0
+set netlist [open $results/synth.v]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master ne "NULL"} {
+      set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+}
+close $netlist
+set start [expr {100.0 * $synth_area / $core_area}]
+verdict start_utilization [expr {$start <= 100.0 * $core_utilization && $start >= 100.0 * $core_utilization - 1.5}] \
+  [format "%.1f%% of the core from the synthesized cells and macros (target %.0f%%)" $start [expr {100.0 * $core_utilization}]]
+
+# Placed utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict placed_utilization [expr {$placed <= 75.0}] \
+  [format "%.1f%% of the core in cells, taps and macros after placement (at most 75%%)" $placed]
+
+# Macros inside the core and on the grid
+lassign $macro_grid grid_x grid_y
+set misses {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend misses "[$inst getName] outside the core"
+  }
+  if {[$box xMin] % round($grid_x * $dbu) || [$box yMin] % round($grid_y * $dbu)} {
+    lappend misses "[$inst getName] off the macro grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend misses "[$inst getName] not fixed"
+  }
+}
+verdict macro_places [expr {[llength $macros] == 8 && ![llength $misses]}] \
+  "[llength $macros] macros (8 expected) [join $misses {, }]"
+
+# Halos
+# Each macro has a blockage over itself and its halo, and no cell enters it.
+set halo [expr {round($macro_halo * $dbu)}]
+set misses {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend misses "[$inst getName] has no blockage over its halo"
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      lappend misses "[$other getName] inside the halo of [$inst getName]"
+    }
+  }
+}
+verdict halos [expr {![llength $misses]}] \
+  [format "%.1f um halo round %d macros %s" $macro_halo [llength $macros] [join [lrange $misses 0 9] {, }]]
+
+# Macro pins facing their logic
+# The pins of a fakeram lie on one edge. The cells on its data, address and
+# control nets must lie on the side that this edge faces. Wide nets such as
+# the clock say nothing of the place and are left out.
+set misses {}
+foreach inst $macros {
+  set pin_x 0.0
+  set pin_y 0.0
+  set pins 0
+  set cell_x 0.0
+  set cell_y 0.0
+  set cells 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && ![[$cell getMaster] isBlock]} {
+        lassign [$cell getLocation] x y
+        set cell_x [expr {$cell_x + $x}]
+        set cell_y [expr {$cell_y + $y}]
+        incr cells
+      }
+    }
+  }
+  set box [$inst getBBox]
+  set pin_x [expr {$pin_x / max($pins, 1)}]
+  set pin_y [expr {$pin_y / max($pins, 1)}]
+  set cell_x [expr {$cell_x / max($cells, 1)}]
+  set cell_y [expr {$cell_y / max($cells, 1)}]
+  set edges [list \
+    west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
+    south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
+  set side [lindex [lsort -stride 2 -index 1 -real $edges] 0]
+  switch $side {
+    west {set facing [expr {$cell_x < [$box xMin]}]}
+    east {set facing [expr {$cell_x > [$box xMax]}]}
+    south {set facing [expr {$cell_y < [$box yMin]}]}
+    north {set facing [expr {$cell_y > [$box yMax]}]}
+  }
+  set report [format "%s pins %s %s, its logic at %.1f %.1f" [$inst getName] $side [$inst getOrient] \
+    [expr {$cell_x / $dbu}] [expr {$cell_y / $dbu}]]
+  if {!$cells || !$facing} {
+    lappend misses $report
+  } else {
+    puts "check: $report"
+  }
+}
+verdict macro_orientation [expr {![llength $misses]}] "[llength $macros] macros [join $misses {, }]"
+
+# Pin sides and order
+proc pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq "" || [$bpin getPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set box [$bpin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $box]
+}
+set misses {}
+set listed {}
+foreach {edge groups} [list south $south_groups west $west_groups] {
+  set last -1
+  foreach {group first last_share names} $groups {
+    if {$edge eq "south"} {
+      set low [expr {[$core xMin] + $first * [$core dx] - $dbu}]
+      set high [expr {[$core xMin] + $last_share * [$core dx] + $dbu}]
+    } else {
+      set low [expr {[$core yMin] + $first * [$core dy] - $dbu}]
+      set high [expr {[$core yMin] + $last_share * [$core dy] + $dbu}]
+    }
+    foreach name $names {
+      lappend listed $name
+      set place [pin_center $name]
+      if {![llength $place]} {
+        lappend misses "$name not placed"
+        continue
+      }
+      lassign $place x y box
+      if {$edge eq "south"} {
+        set on_edge [expr {[$box yMin] == [$die yMin]}]
+        set along $x
+      } else {
+        set on_edge [expr {[$box xMin] == [$die xMin]}]
+        set along $y
+      }
+      if {!$on_edge} {
+        lappend misses "$name off the $edge edge"
+      } elseif {$along <= $last} {
+        lappend misses "$name out of order on the $edge edge"
+      } elseif {$along < $low || $along > $high} {
+        lappend misses "$name outside the span of $group"
+      }
+      set last $along
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $listed [$bterm getName]] < 0} {
+    lappend misses "[$bterm getName] not in the pin order"
+  }
+}
+verdict pin_order [expr {![llength $misses]}] "[llength $listed] pins in order [join [lrange $misses 0 9] {, }]"
+
+# Trace a clock pin back to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Loads of a net behind buffers
+# Repairs may put buffers and inverter pairs on a chain, also where it
+# shares a flip-flop output with the logic. The search passes them.
+proc loads_behind_buffers {net} {
+  set loads {}
+  set ports {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $ports]
+}
+
+# Find the scan flip-flop that a net feeds
+proc next_scan_register {net} {
+  lassign [loads_behind_buffers $net] loads ports
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# Trace the scan chains
+set misses {}
+set chains 0
+set chained [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set register [next_scan_register [$bterm getNet]]
+  set domains {}
+  set length 0
+  set last ""
+  set edges {}
+  while {$register ne "NULL" && ![dict exists $chained [$register getName]]} {
+    dict set chained [$register getName] $chain
+    incr length
+    set domain [clock_port [$register findITerm CLK]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    lappend edges [expr {[string match SDFL* [[$register getMaster] getName]] ? "fall" : "rise"}]
+    set last $register
+    set register [next_scan_register [[$register findITerm QN] getNet]]
+  }
+  if {!$length} {
+    continue
+  }
+  incr chains
+  set expected [expr {$chain == $scan_hclk_chain ? "hclk" : "clk"}]
+  if {$domains ne [list $expected]} {
+    lappend misses "chain $chain clocked by [join $domains { and }], not $expected"
+  }
+  set first_rise [lsearch -exact $edges rise]
+  if {$first_rise >= 0 && [lsearch -exact [lrange $edges $first_rise end] fall] >= 0} {
+    lappend misses "chain $chain has a falling-edge register behind a rising-edge one"
+  }
+  if {[string match *sync_q1* [$last getName]]} {
+    lappend misses "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lassign [loads_behind_buffers [[$last findITerm QN] getNet]] loads ports
+  set reaches [expr {"scan_out\[$chain\]" in $ports}]
+  if {!$reaches} {
+    lappend misses "chain $chain does not reach scan_out\[$chain\]"
+  }
+  puts "check: chain $chain holds $length registers on [join $domains { and }]"
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+  }
+}
+if {$unchained} {
+  lappend misses "$unchained scan flip-flops in no chain"
+}
+verdict scan_chains [expr {$chains >= 1 && $chains <= $scan_chain_count && ![llength $misses]}] \
+  "$chains chains (at most $scan_chain_count) holding [dict size $chained] registers [join [lrange $misses 0 9] {, }]"
+
+# Routing layers
+# The signal and clock ranges of the flow, and the pins, stay on M1 to M7.
+proc layer_level {name} {
+  [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
+}
+set top_level [layer_level M7]
+set misses {}
+foreach range [list $signal_layers $clock_layers] {
+  lassign [split $range -] low high
+  if {[layer_level $high] > $top_level} {
+    lappend misses "range $range reaches above M7"
+  }
+}
+foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+  if {[layer_level $layer] > $top_level} {
+    lappend misses "pin layer $layer above M7"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend misses "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set def_file [open $env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)} $line] {
+      if {[layer_level $layer] > $top_level} {
+        lappend misses "a signal wire on $layer"
+      }
+    }
+  }
+}
+close $def_file
+verdict routing_layers [expr {![llength $misses]}] \
+  "signals on $signal_layers, clocks on $clock_layers, pins on $pin_layer_horizontal and $pin_layer_vertical [join [lrange $misses 0 9] {, }]"
+
+puts "check: $passed passed, $failed failed"
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
