@@ -23,6 +23,7 @@ set view {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Blockages/Placement" visible true
 }
-append view "\nsave_image -width 1600 $env(PICTURE)"
+set width [expr {[info exists env(WIDTH)] ? $env(WIDTH) : 1600}]
+append view "\nsave_image -width $width $env(PICTURE)"
 gui::show $view false
 puts "picture: wrote $env(PICTURE)"
