@@ -49,7 +49,8 @@ Closed:
   every sector length from 1 to 1,024 with every gap from 64 to 300.
 - The full-size RTL of every unit, passing its unit tests and the top-level
   testbench: all twelve runs of the sign-off's bench check pass, and the
-  sign-off's mutant check passes both draws.
+  sign-off's mutant check passes both draws. The sign-off's coverage check
+  passes with 99.8% of lines and 99.4% of branches (at `9e0fac5`).
 - The flow through detailed placement on the designed floorplan, with the
   floorplan and scan checks, the early sign-off run, the equivalence of the
   placed netlist with the RTL, and the scan shift of every chain.
@@ -59,7 +60,6 @@ Open (each is listed in `signoff/pending` with its figure):
 - Clock tree, routing, fill and GDS, and therefore every sign-off check
   that needs the final layout: timing with extracted parasitics at SS and
   FF, clocks, electrical, routing, grid, IR drop, power, DRC and LVS.
-- Coverage of the RTL by the testbench, which is not yet judged.
 
 The design is not signed off: no whole `signoff run` has given SIGNOFF PASS.
 
