@@ -33,7 +33,7 @@ $(HASHES)/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 .PHONY: FORCE all synth floorplan macros pins pdn scan gplace stitch dplace place \
-  cells check-place timing-place drop-place picture early equiv scan-shift model-test cases \
+  cells check-place timing-place drop-place picture early equiv loop-report scan-shift model-test cases \
   schedule bench mutants clean
 
 all: place
@@ -109,6 +109,10 @@ early: $(BUILD)/dplace.def
 equiv: $(BUILD)/dplace.odb $(BUILD)/synth.v
 	@mkdir -p $(LOGS)
 	$(EQUIV_RUN) -n $(N_HIDDEN) $(BUILD) dplace.v synth.v 2>&1 | tee $(LOGS)/equiv.log
+
+# Path metric loop report
+loop-report: $(BUILD)/dplace.def
+	THREADS=$(THREADS) scripts/loop_report.sh $(BUILD) $(BUILD)/loop
 
 # Scan shift through every chain
 SCAN_WORK = build/scan/$(notdir $(BUILD))

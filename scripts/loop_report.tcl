@@ -606,7 +606,7 @@ proc check_exceptions {} {
     set verdict [expr {[llength $reasons] ? "FAIL" : "ok"}]
     set where "[dict get $exception file]:[dict get $exception line]"
     report [format "%-4s %s %s %s" $verdict $where $command [join $flags " "]]
-    report "       objects: [expr {[llength $named] ? [summarize_objects $named] : "none"}]"
+    report "       objects: [expr {[llength $named] ? [summarize_objects [lsort -unique $named]] : "none"}]"
     if {$clock_named && ![llength $reasons]} {
       report "       names the loop clock, but its other end is apart from the loop"
     }
