@@ -23,3 +23,6 @@ SCAN_SIM_OPTIONS = sim -nospecify --error-exit 0 --threads 2 --build-threads 2 -
 # Equivalence with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
 EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
+
+# Four-state reset simulation
+RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
