@@ -33,7 +33,7 @@ $(HASHES)/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 .PHONY: FORCE all synth floorplan macros pins pdn scan gplace stitch dplace place \
-  cells check-place timing-place drop-place picture early equiv loop-report scan-shift model-test cases \
+  cells check-place timing-place drop-place picture early equiv loop-report scan-shift reset-x model-test cases \
   schedule bench mutants clean
 
 all: place
@@ -109,6 +109,15 @@ early: $(BUILD)/dplace.def
 equiv: $(BUILD)/dplace.odb $(BUILD)/synth.v
 	@mkdir -p $(LOGS)
 	$(EQUIV_RUN) -n $(N_HIDDEN) $(BUILD) dplace.v synth.v 2>&1 | tee $(LOGS)/equiv.log
+
+# Four-state reset simulation
+RESET_X_WORK = build/resetx
+
+reset-x:
+	@mkdir -p $(RESET_X_WORK)
+	@{ ls tb/models/*.sv; printf '%s\n' $(RTL) tb/reset_x_tb.sv; } > $(RESET_X_WORK)/files.f
+	$(SIM_TOOL) $(RESET_X_OPTIONS) $(RESET_X_WORK)/files.f --seed 1 2>&1 | tee $(RESET_X_WORK)/reset_x.log
+	@grep -q "PASS" $(RESET_X_WORK)/reset_x.log
 
 # Path metric loop report
 loop-report: $(BUILD)/dplace.def
