@@ -36,7 +36,7 @@ Findings
        equal sectors for each last-block length of 1, 36, 63, 64, 95, 96,
        127, 128, 255 and 256, after exactly 64 idle cycles, bit-exact at a
        constant latency.
-     - Passed: sweep with no violation; ``turnaround`` passes at ``0d6059a``
+     - Passed: sweep with no violation; ``turnaround`` passes at ``b20dd9a``
    * - 2
      - A 513-symbol sector, then 1-symbol sectors 65 cycles apart. The four
        survivor banks hold the long sector's three blocks and the first
@@ -48,7 +48,7 @@ Findings
      - Bench run ``short``: a 513-symbol sector, twenty 1-symbol sectors,
        then 2, 255 and 256 symbols, 64 cycles apart, every symbol once, in
        order and bit-exact, ``in_ready`` low only at ``in_sos``.
-     - Passed: ``short`` at ``0d6059a``, two sectors wait at ``in_sos``
+     - Passed: ``short`` at ``b20dd9a``, two sectors wait at ``in_sos``
    * - 3
      - A survivor word with one runner-up and a 4-bit difference per state
        caps every LLR at 15 and can trace a competitor that differs in the
@@ -60,7 +60,7 @@ Findings
        over codes can give every magnitude from 0 to 31.
      - Bench run ``review`` (directed cases a and b) and run ``workload``
        (magnitudes 16 to 31 occur).
-     - Passed: ``review`` and ``workload`` at ``0d6059a``; every magnitude 0 to 31 occurs in the workload case
+     - Passed: ``review`` and ``workload`` at ``b20dd9a``; every magnitude 0 to 31 occurs in the workload case
    * - 4
      - A copy command reaching ``clk`` one cycle after ``in_eos`` loads new
        weights while the sector's last symbols are in the network, and one
@@ -74,7 +74,7 @@ Findings
      - Bench run ``review``: the command's arrival swept from ``in_eos`` to
        70 cycles later, one ``hclk`` cycle at a time, every output checked
        against the set the specification assigns.
-     - Passed: ``review`` at ``0d6059a``, at most 12 cycles low
+     - Passed: ``review`` at ``b20dd9a``, at most 12 cycles low
    * - 5
      - ``rst_n`` falls just before an edge, and the ``in_ready`` register
        still loads 1, so a symbol is taken and then dropped. On the AHB
@@ -88,14 +88,14 @@ Findings
      - Bench run ``reset_clk``: ``rst_n`` pulsed at many offsets of
        continuous traffic, AHB accesses in each ``hclk`` cycle around it,
        and an access in the first cycle after the reset ends.
-     - Passed: ``reset_clk`` at ``0d6059a``
+     - Passed: ``reset_clk`` at ``b20dd9a``
    * - 6
      - The limits gave the ``in_*`` ports an input budget only, so
        ``in_ready`` had no output budget.
      - Medium
      - The limits give ``in_*`` an output budget of 360 ps as well.
      - Early sign-off run: ``in_ready`` carries the 360 ps output delay.
-     - Passed: the early run's ``sdc`` check, 21 of 21 items, at ``d81070e``
+     - Passed: the early run's ``sdc`` check, 21 of 21 items, at ``d908b4e``
    * - 7
      - A 1,000-symbol sector with one stall spans cycles 0 to 1,000, and
        dividing by 1,000 gives a throughput of 1.0.
@@ -104,7 +104,7 @@ Findings
        both included.
      - Bench run ``workload`` computes the figure so, and fails on any
        ``in_ready`` low inside a sector.
-     - Passed: ``workload`` prints 1.0000 at ``0d6059a``
+     - Passed: ``workload`` prints 1.0000 at ``b20dd9a``
    * - 8
      - Two predecessors at path metric 100 with network metrics 250 and 230
        and prior terms of 40: the second saturation turns a 20-point win
@@ -115,7 +115,7 @@ Findings
        reference model saturates in the same place.
      - Bench run ``review`` (directed case c) and run ``priors`` with both
        priors at -32, bit-exact.
-     - Passed: ``review`` and ``priors`` at ``0d6059a``
+     - Passed: ``review`` and ``priors`` at ``b20dd9a``
    * - 9
      - The locked cell limit of 164,000 lets synthesis reach 246,000 cells
        against a planned 82,000.
@@ -136,7 +136,7 @@ Findings
        previous block's output. The fixed latency is promised for sectors
        without ``in_valid`` gaps.
      - Cycle model run with gaps inside a sector. Bench run ``gaps``.
-     - Passed: cycle model; ``gaps`` at ``0d6059a``
+     - Passed: cycle model; ``gaps`` at ``b20dd9a``
    * - 11
      - An AHB address phase in the first ``hclk`` cycle after ``hresetn``
        rises completes on the bus while the slave's registers are still in
@@ -148,7 +148,7 @@ Findings
        is then served.
      - Bench run ``reset_ahb``: an access in the first cycle after
        ``hresetn`` rises is served and its write lands.
-     - Passed: ``reset_ahb`` at ``0d6059a``
+     - Passed: ``reset_ahb`` at ``b20dd9a``
    * - 12
      - A 3-bit difference code gives only eight magnitudes, because a
        minimum is always one of its inputs.
@@ -157,7 +157,7 @@ Findings
        32 magnitudes occur within the same 8-bit field.
      - Reference model test of the quantizer levels, and run ``workload``
        (every magnitude from 0 to 31 occurs).
-     - Passed: model test (22 of 22); ``workload`` at ``0d6059a``
+     - Passed: model test (22 of 22); ``workload`` at ``b20dd9a``
    * - 13
      - The last symbol of a sector has no following step, so no stored
        difference rates its bits, and a one-symbol sector never gets a real
@@ -168,4 +168,4 @@ Findings
        and two final tracers start from those states.
      - Bench run ``review`` (directed case d) and run ``short``
        (one-symbol sectors), bit-exact.
-     - Passed: ``review`` and ``short`` at ``0d6059a``
+     - Passed: ``review`` and ``short`` at ``b20dd9a``

@@ -3,7 +3,7 @@ Run 01: cell counts and the choice of N_HIDDEN
 
 Synthesis of the full RTL at every allowed network size, with the flow's
 synthesis script (SS libraries of RVT, LVT and SLVT, registers kept by name,
-900 ps clock), by ``make cells`` at commit ``0d6059a``:
+900 ps clock), by ``make cells`` at commit ``b20dd9a``:
 
 ==========  ======  =========  ==========  =====================
 N_HIDDEN    Cells   Registers  Area (um2)  Worst slack, estimate

@@ -2,7 +2,7 @@ Run 02: first placement at N_HIDDEN 6 and 7
 ===========================================
 
 The first run of the whole flow through detailed placement, ``make place``
-at commit ``d81070e``, with the real 900 ps clock from the start, then
+at commit ``d908b4e``, with the real 900 ps clock from the start, then
 ``make timing-place``, ``make check-place`` and ``make drop-place``. Timing is
 at SS in the functional mode with scan flip-flops, clock gates, 5% derates
 and 27 ps of setup uncertainty, on ideal clocks and placement parasitics.

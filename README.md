@@ -13,7 +13,7 @@ sets. The block is one flat level on ASAP7, with eight SRAM macros.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed layout (`make picture`, at commit `d81070e`):
+The picture is the placed layout (`make picture`, at commit `d908b4e`):
 weight banks on the west edge with their pins facing east, the four survivor
 banks in two pairs around the traceback logic, and the reorder banks on the
 east edge by the output pins. The stream and AHB pins are on the south edge.
@@ -25,16 +25,16 @@ with ideal clocks, before the clock tree.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C), setup | 900 ps, 27 ps uncertainty, 5% OCV | +27.6 ps worst slack after placement | runs/02, `d81070e` |
+| Main clock at SS (0.63 V, 100 C), setup | 900 ps, 27 ps uncertainty, 5% OCV | +27.6 ps worst slack after placement | runs/02, `d908b4e` |
 | Hold at FF | 8 ps uncertainty | not measured yet (no clock tree) | |
-| ACS loop, path metric to path metric | no exception, met at SS | +48.5 ps after placement | runs/02, `d81070e` |
-| Throughput | 1.0 symbol a cycle | 1.0000 (`bench_symbols_per_cycle`) | sign-off bench check, `0d6059a` |
-| Latency, acceptance to LLR | at most 1,060 cycles | 840 (`bench_latency_cycles`) | sign-off bench check, `0d6059a` |
-| Standard cells | about 82,000 planned, 164,000 ceiling | 37,536 at `N_HIDDEN` = 7 | runs/01, `0d6059a` |
-| SLVT share | at most 32% of cells | 26.9% after placement | runs/02, `d81070e` |
-| Starting utilization | 62% | 61.8% (154.28 x 96.39 um core) | runs/02, `d81070e` |
-| Static IR drop | at most 2% per rail | estimate 1.53% VDD, 1.28% VSS (flow's own, not sign-off) | runs/02, `d81070e` |
-| Scan | at most 32 chains | 32 chains, all shift in simulation | `make scan-shift`, `d81070e` |
+| ACS loop, path metric to path metric | no exception, met at SS | +48.5 ps after placement | runs/02, `d908b4e` |
+| Throughput | 1.0 symbol a cycle | 1.0000 (`bench_symbols_per_cycle`) | sign-off bench check, `b20dd9a` |
+| Latency, acceptance to LLR | at most 1,060 cycles | 840 (`bench_latency_cycles`) | sign-off bench check, `b20dd9a` |
+| Standard cells | about 82,000 planned, 164,000 ceiling | 37,536 at `N_HIDDEN` = 7 | runs/01, `b20dd9a` |
+| SLVT share | at most 32% of cells | 26.9% after placement | runs/02, `d908b4e` |
+| Starting utilization | 62% | 61.8% (154.28 x 96.39 um core) | runs/02, `d908b4e` |
+| Static IR drop | at most 2% per rail | estimate 1.53% VDD, 1.28% VSS (flow's own, not sign-off) | runs/02, `d908b4e` |
+| Scan | at most 32 chains | 32 chains, all shift in simulation | `make scan-shift`, `d908b4e` |
 | Routing layers | signals on M1 to M7 | set in the flow, not routed yet | |
 
 The synthesized size is well below the planned 82,000 cells at every
@@ -50,7 +50,7 @@ Closed:
 - The full-size RTL of every unit, passing its unit tests and the top-level
   testbench: all twelve runs of the sign-off's bench check pass, and the
   sign-off's mutant check passes both draws. The sign-off's coverage check
-  passes with 99.8% of lines and 99.4% of branches (at `9e0fac5`).
+  passes with 99.8% of lines and 99.4% of branches (at `9dffa35`).
 - The flow through detailed placement on the designed floorplan, with the
   floorplan and scan checks, the early sign-off run, the equivalence of the
   placed netlist with the RTL, and the scan shift of every chain.
