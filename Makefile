@@ -72,6 +72,72 @@ $(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
 
 place: dplace
 
+# Clock tree, routing and final views
+# From the clock tree on, every stage times both modes at SS and FF.
+.PHONY: cts groute droute fill final gds route eco clock-report vt-share gate-share utilization \
+  route-reports picture-final signoff-timing signoff-layout
+
+ROUTE_COMMON = flow/open_corners.tcl $(SHIFT_SDC)
+
+$(eval $(call layout_stage,cts,dplace.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,groute,cts.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,droute,groute.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,fill,droute.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,final,fill.odb,$(ROUTE_COMMON)))
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+# GDS merge
+# The kit's cell layouts are merged into the routed DEF with KLayout.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(call hashed,$(BUILD)/final.def flow/gds.py flow/config.tcl)
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+route: final gds
+
+# Timing repair on the routed design
+# A round on the final database, for violations that sign-off finds; it
+# writes eco.odb and its views beside the final ones.
+eco: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	RESULTS=$(BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Reports on the routed design
+clock-report: $(BUILD)/final.odb
+	TIMER="$(PNR_RUN)" PNR_SETUP=$(PNR_SETUP) scripts/clock_report.sh $(BUILD) $(BUILD)/clocks
+
+vt-share: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit scripts/vt_share.tcl 2>&1 \
+	  | tee $(LOGS)/vt_share.log
+
+gate-share: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit scripts/gate_share.tcl 2>&1 \
+	  | tee $(LOGS)/gate_share.log
+
+utilization: $(BUILD)/dplace.def $(BUILD)/final.def
+	RESULTS=$(BUILD) DEFS="$(BUILD)/dplace.def $(BUILD)/final.def" \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
+
+route-reports: clock-report vt-share gate-share utilization
+
+picture-final: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(call hashed,$(BUILD)/final.def scripts/picture.tcl flow/config.tcl)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PICTURE=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture_final.log
+
+# Sign-off groups on the routed design
+signoff-timing: $(BUILD)/final.def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks,corners,parasitics -j $(THREADS) \
+	  --out build/signoff/timing
+
+signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only layout,decks -j $(THREADS) --out build/signoff/layout
+
 # Cell counts over the network sizes
 cells:
 	@for n in 3 4 5 6 7; do $(MAKE) --no-print-directory N_HIDDEN=$$n synth || exit 1; done
@@ -151,3 +217,6 @@ mutants:
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off views
+include flow/views.mk

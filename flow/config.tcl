@@ -99,6 +99,11 @@ set core_aspect 1.6
 set core_utilization 0.62
 set core_margin 2.16
 
+# Frozen outline
+# Fixed at RTL freeze from the synthesized area of the frozen RTL at 62%
+# starting utilization, so that later netlists keep the same die.
+set frozen_core {154.278 96.390}
+
 # Macro groups by hierarchical name
 set weight_banks {u_weights.* fakeram_256x64}
 set survivor_banks {u_survivor.* fakeram7_128x64}
@@ -122,3 +127,35 @@ set pin_layer_vertical M5
 
 # Placement
 set place_density 0.70
+
+# Modes and corners from the clock tree on
+set mode_sdc_files {func tellurite_det.sdc shift tellurite_det_shift.sdc}
+set timing_corners {SS FF}
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+# LVT buffers drive the tree. The slew aim at SS keeps the clock pins within
+# sign-off's 60 ps at the typical corner, and the skew bound within its 30 ps
+# at the port registers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 60
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 5
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+
+# Filler cells
+# Each threshold flavor has its own implant, so every flavor's fillers are
+# offered and a gap takes those of its neighbours.
+set filler_cells {}
+foreach {vt tag} $vt_tags {
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -45,6 +45,11 @@ set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+
+# Keep the frozen outline
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -73,7 +73,10 @@ foreach inst $reorders {
 # Survivor banks
 # Two columns of two around a pocket that holds the traceback, east of the
 # ACS and a channel west of the reorder banks, which takes the soft output.
-# The west column is mirrored, so that both columns face the pocket.
+# The west column is mirrored, so that both columns face the pocket. The
+# upper bank of each column stands one grid step above the lower one:
+# rd_out[0] lies 0.048 um above a bank's lower edge on M4, and no wire onto
+# it keeps the 0.072 um that M4 needs from the obstruction of a bank below.
 set survivors [find_banks $survivor_banks]
 set bank_width [expr {double([[[lindex $survivors 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $survivors 0] getMaster] getHeight]) / $dbu}]
@@ -82,7 +85,7 @@ set east_x [snap [expr {$reorder_x - $reorder_channel - $bank_width}] [lindex $m
 set west_x [snap [expr {$east_x - $survivor_pocket - $bank_width}] [lindex $macro_grid 0]]
 set base_y [snap [expr {$core_y0 + $survivor_height_share * $core_height}] [lindex $macro_grid 1]]
 foreach inst $survivors column {west west east east} row {0 1 0 1} {
-  set y [expr {$base_y + $row * $bank_height}]
+  set y [expr {$base_y + $row * ($bank_height + [lindex $macro_grid 1])}]
   if {$column eq "west"} {
     place_bank $inst $west_x $y MY
   } else {

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that reached a stage. Slack is at SS in the functional
-mode unless the row says otherwise.
+mode unless the row says otherwise. Hold slack is sign-off's, at FF in both
+modes, except in run 04, where it is the shift mode at SS. From run 03 on,
+cells are the logic cells of the routed layout, without fillers and taps.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -10,4 +12,8 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 01    Cell counts, N 3 to 7     Synthesis    \-         \-        \-        \-        \-    \-          24,154 to 37,536
 02    N_HIDDEN 6                Placement    +9.8       0         \-        0         \-    14,050      33,979
 02    N_HIDDEN 7                Placement    +27.6      0         \-        0         \-    14,871      37,528
+03    Survivor banks abutting   Routing      \-         \-        \-        0         4     14,871      43,920
+04    Survivor gap, func only   Final        met        0         -93.5     0         0     14,871      \-
+05    Both modes, port buffers  Final        +99.2      0         +10.4     0         0     14,871      43,442
+06    Macro clock twins         GDS          +101.1     0         +10.2     0         0     14,871      43,274
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
