@@ -34,7 +34,7 @@ $(HASHES)/%.sha: % FORCE
 
 .PHONY: FORCE all synth floorplan macros pins pdn scan gplace stitch dplace place \
   cells check-place timing-place drop-place picture early equiv loop-report scan-shift reset-x model-test cases \
-  schedule bench mutants clean
+  schedule bench mutants signoff clean
 
 all: place
 
@@ -172,9 +172,9 @@ early: $(BUILD)/dplace.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/dplace.def -j $(THREADS)
 
 # Equivalence with the RTL
-equiv: $(BUILD)/dplace.odb $(BUILD)/synth.v
+equiv: $(BUILD)/final.odb $(BUILD)/synth.v
 	@mkdir -p $(LOGS)
-	$(EQUIV_RUN) -n $(N_HIDDEN) $(BUILD) dplace.v synth.v 2>&1 | tee $(LOGS)/equiv.log
+	$(EQUIV_RUN) -n $(N_HIDDEN) $(BUILD) final.v synth.v 2>&1 | tee $(LOGS)/equiv.log
 
 # Four-state reset simulation
 RESET_X_WORK = build/resetx
@@ -186,15 +186,15 @@ reset-x:
 	@grep -q "PASS" $(RESET_X_WORK)/reset_x.log
 
 # Path metric loop report
-loop-report: $(BUILD)/dplace.def
-	THREADS=$(THREADS) scripts/loop_report.sh $(BUILD) $(BUILD)/loop
+loop-report: $(BUILD)/final.def
+	LOOP_STAGE=final LOOP_SPEF=$(BUILD)/final.spef THREADS=$(THREADS) scripts/loop_report.sh $(BUILD) $(BUILD)/loop
 
 # Scan shift through every chain
 SCAN_WORK = build/scan/$(notdir $(BUILD))
 
-scan-shift: $(BUILD)/dplace.odb
+scan-shift: $(BUILD)/final.odb
 	@mkdir -p $(SCAN_WORK)
-	python3 scripts/scan_shift.py $(BUILD) --work $(SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 \
+	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/final.v --work $(SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 \
 	  | tee $(SCAN_WORK)/scan_shift.log
 
 # Reference model self-test, test cases and schedule model
@@ -207,6 +207,12 @@ cases:
 schedule:
 	$(MAKE) -C model
 	python3 model/schedule.py --doc
+
+# Whole sign-off from a clean checkout
+# Builds every stage to GDS, runs the project's own checks, then the
+# sign-off command on every check.
+signoff: route route-reports loop-report equiv scan-shift reset-x check-place
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # Testbench, coverage and mutants by the sign-off command
 bench:
