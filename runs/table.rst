@@ -16,4 +16,6 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 04    Survivor gap, func only   Final        met        0         -93.5     0         0     14,871      \-
 05    Both modes, port buffers  Final        +99.2      0         +10.4     0         0     14,871      43,442
 06    Macro clock twins         GDS          +101.1     0         +10.2     0         0     14,871      43,274
+07    Whole sign-off, first     Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
+07    Whole sign-off, second    Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

@@ -11,85 +11,104 @@ and a 6-bit LLR per track, in bit order, 840 cycles after each symbol. An
 AHB-Lite slave on the 400 MHz fabric clock loads 24 zone-and-head weight
 sets. The block is one flat level on ASAP7, with eight SRAM macros.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed layout (`make picture`, at commit `d908b4e`):
-weight banks on the west edge with their pins facing east, the four survivor
-banks in two pairs around the traceback logic, and the reorder banks on the
-east edge by the output pins. The stream and AHB pins are on the south edge.
+The picture is the routed layout (drawn by `make picture-final WIDTH=720` at commit
+`bf2467d`): the weight banks on the west edge with their pins facing east,
+the four survivor banks in two columns around the traceback logic, and the
+reorder banks on the east edge by the output pins. The stream and AHB pins
+are on the south edge, the clock, reset, test and scan pins on the west edge.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. The placed timing is
-with ideal clocks, before the clock tree.
+The design signs off: a whole `signoff run signoff/tellurite_det.toml` on the
+routed layout of commit `bf2467d` gives SIGNOFF PASS, 28 checks passed and
+five not applicable (runs/07). The figures below come from that run unless
+the last column names another.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C), setup | 900 ps, 27 ps uncertainty, 5% OCV | +27.6 ps worst slack after placement | runs/02, `d908b4e` |
-| Hold at FF | 8 ps uncertainty | not measured yet (no clock tree) | |
-| ACS loop, path metric to path metric | no exception, met at SS | +48.5 ps after placement | runs/02, `d908b4e` |
-| Throughput | 1.0 symbol a cycle | 1.0000 (`bench_symbols_per_cycle`) | sign-off bench check, `b20dd9a` |
-| Latency, acceptance to LLR | at most 1,060 cycles | 840 (`bench_latency_cycles`) | sign-off bench check, `b20dd9a` |
-| Standard cells | about 82,000 planned, 164,000 ceiling | 37,536 at `N_HIDDEN` = 7 | runs/01, `b20dd9a` |
-| SLVT share | at most 32% of cells | 26.9% after placement | runs/02, `d908b4e` |
-| Starting utilization | 62% | 61.8% (154.28 x 96.39 um core) | runs/02, `d908b4e` |
-| Static IR drop | at most 2% per rail | estimate 1.53% VDD, 1.28% VSS (flow's own, not sign-off) | runs/02, `d908b4e` |
-| Scan | at most 32 chains | 32 chains, all shift in simulation | `make scan-shift`, `d908b4e` |
-| Routing layers | signals on M1 to M7 | set in the flow, not routed yet | |
+| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +86.9 ps worst slack | sign-off `slack` |
+| Hold at FF, both modes | 8 ps uncertainty | +11.0 ps worst slack | sign-off `slack` |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +2,732.6 ps | sign-off `slack` |
+| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception; +134.9 ps at SS | `make loop-report` |
+| Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench` |
+| Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench` |
+| Standard cells | about 82,000 planned, 164,000 ceiling | 37,528 synthesized at `N_HIDDEN` = 7 | sign-off `size`, runs/01 |
+| SLVT share | at most 32% of cells | 31.7% | `make vt-share` |
+| Starting utilization | 62% | 61.8%, 69.6% after routing | runs/02, sign-off `placement` |
+| Outline | 1.6:1, long side south | core 154.278 x 96.390 um, die 158.598 x 100.710 um | runs/08 |
+| Static IR drop | at most 2% per rail | 0.47% | sign-off `ir` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` |
+| Scan | at most 32 chains, clock gating throughout | 32 chains, all shift; 57.4% of flip-flops behind clock gates | `make scan-shift`, `make gate-share` |
+| Clock skew at the registers | sign-off's bound | 18.8 ps; port skew 11.5 ps | sign-off `clocks` |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off `coverage` |
 
 The synthesized size is well below the planned 82,000 cells at every
-allowed `N_HIDDEN` (runs/01), so the largest value, 7, is used.
+allowed `N_HIDDEN` (runs/01), so the largest value, 7, is used. Nothing was
+added to reach a size.
 
 ## Status
 
 Closed:
 
-- The specification, interface document and design review table (doc/).
+- The specification, interface document, integration notes and design
+  review table (doc/).
 - The bit-exact reference model and the schedule cycle model, which swept
   every sector length from 1 to 1,024 with every gap from 64 to 300.
-- The full-size RTL of every unit, passing its unit tests and the top-level
-  testbench: all twelve runs of the sign-off's bench check pass, and the
-  sign-off's mutant check passes both draws. The sign-off's coverage check
-  passes with 99.8% of lines and 99.4% of branches (at `9dffa35`).
-- The flow through detailed placement on the designed floorplan, with the
-  floorplan and scan checks, the early sign-off run, the equivalence of the
-  placed netlist with the RTL, and the scan shift of every chain.
+- The full-size RTL, frozen at `bf2467d` (runs/08), with its testbench of
+  twelve runs, the four-state reset run, coverage and mutants.
+- The flow from synthesis to GDS, the hand-off views, and the whole
+  sign-off with SIGNOFF PASS. The pending list is empty.
 
-Open (each is listed in `signoff/pending` with its figure):
+Open and known weaknesses:
 
-- Clock tree, routing, fill and GDS, and therefore every sign-off check
-  that needs the final layout: timing with extracted parasitics at SS and
-  FF, clocks, electrical, routing, grid, IR drop, power, DRC and LVS.
-
-The design is not signed off: no whole `signoff run` has given SIGNOFF PASS.
+- The SRAM macros have only typical timing views and no layout, so every
+  figure through them (their paths, power and drop) is an estimate, and DRC
+  and LVS treat them as black boxes. ASAP7 has no LVS deck, so the LVS
+  check traced metal to the cells' pins and extracted no device.
+- The static drop is fed over every M9 pin shape, because the SoC's bumps
+  are not known yet.
+- The SLVT share is 0.3 points under its limit, so an ECO that adds SLVT
+  cells must be checked against it.
+- Four mutants survive the mutant check, which passes its bars: two in the
+  soft output's minimum trees, and two (a clock-gate clock inversion and a
+  read-enable stuck at 1 in a survivor wrapper) that no test at the ports
+  is known to reach.
+- The loop report's slack comes from OpenROAD's timer on the extracted
+  parasitics, not from the sign-off's timer, which reports the whole
+  design's worst slack.
 
 The block is flat, so there is no hierarchy to time across.
 
 ## Using it
 
 You need the machine's EDA tools and the sign-off command `signoff`, which
-judges what the project builds. The tools behind each step are listed in
-[tools/README.rst](tools/README.rst).
+judges what the project builds and is the project's sign-off. The tools
+behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: model test, bench and mutants, flow through placement, placed checks, equivalence, scan shift |
+| `bash .ci/run` | The test command: model test, bench, coverage and mutants, reset run, flow to GDS, placed and routed checks, loop report, equivalence, scan shift |
+| `make signoff` | Every stage to GDS, the project's own checks, then the whole sign-off |
+| `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
+| `make views` | Hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS |
 | `make bench`, `make mutants` | The sign-off's bench and mutant checks |
-| `make place` | Synthesis and every layout stage through detailed placement |
-| `make check-place`, `make timing-place` | Floorplan and scan targets, placed timing |
-| `make equiv`, `make scan-shift` | Equivalence of the placed netlist, scan shift of every chain |
+| `make equiv`, `make scan-shift`, `make reset-x`, `make loop-report` | Equivalence, scan shift of every chain, four-state reset run, loop report |
+| `make check-place`, `make route-reports` | Floorplan and scan targets; clock, SLVT, clock-gate and utilization reports |
 | `make cells` | Synthesis at `N_HIDDEN` 3 to 7 and the cell counts |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
-Make `build/` a link to a folder of your own outside the checkout if you
-want results to persist; a fresh checkout builds everything into `build/`.
+A fresh checkout builds everything into `build/`. Make `build/` a link to a
+folder of your own outside the checkout if you want results to persist.
 
 ## Documents
 
 - [Specification](doc/specification.rst): function, arithmetic, schedule
 - [Interface](doc/interface.rst): ports, registers, resets
+- [Integration notes](doc/integration.rst): views, placement, budgets, bring-up
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
 - [Design review](doc/design_review.rst): findings and the tests that cover them
-- [Layout flow](flow/README.rst): floorplan, macros, grid, scan
-- [Runs](runs/): records of the runs that decided something
+- [Layout flow](flow/README.rst): floorplan, macros, grid, scan, clock tree, routing
+- [Runs](runs/table.rst): the table of runs and a record of each run that decided something
