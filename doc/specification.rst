@@ -254,7 +254,11 @@ when the last pass that reads it ends. A block can start in a free bank only,
 and the banks are taken in a fixed rotation, so a sector's first symbol waits
 (``in_ready`` low at ``in_sos``) while the next bank in the rotation is not
 free. Within a sector this never happens, because the passes are never later
-than the blocks that need their banks.
+than the blocks that need their banks. Between sectors it happens only when
+a sector follows a longer one closely: sectors of 272 symbols or more, with
+gaps of 64 idle cycles or more, never wait, whatever their mix. Equal
+sectors of any length never wait. These lengths come from the cycle model
+(Schedule results).
 
 Reorder buffer
 ~~~~~~~~~~~~~~
