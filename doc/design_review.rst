@@ -103,8 +103,11 @@ Findings
      - The figure divides by the cycles from the first to the last symbol,
        both included.
      - Bench run ``workload`` computes the figure so, and fails on any
-       ``in_ready`` low inside a sector.
-     - Passed: ``workload`` prints 1.0000 at ``b20dd9a``
+       ``in_ready`` low inside a sector. A sign-off fault
+       (``tests/faults/ready_stall.patch``) drops ``in_ready`` for one cycle
+       inside sectors and must fail that run.
+     - Passed: ``workload`` prints 1.0000 at ``b20dd9a``; the fault fails the
+       workload run
    * - 8
      - Two predecessors at path metric 100 with network metrics 250 and 230
        and prior terms of 40: the second saturation turns a 20-point win

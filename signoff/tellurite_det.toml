@@ -107,3 +107,9 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[retimed]]
 registers = ["u_hidden.pair_sum*", "u_output.pair_sum*"]
 reason = "the pair sums are two-dimensional arrays of words, which synthesis names by array index and bit (pair_sum[m][j][bit]) while the RTL reader flattens the inner index into the bit (pair_sum[m][bit]); the equivalence check of the final netlist with the RTL proves them"
+
+# One stall inside a sector must fail the workload run, which measures the
+# throughput figure
+[[fault]]
+patch = "tests/faults/ready_stall.patch"
+fails = "bench:run/test=workload"
