@@ -77,6 +77,13 @@ at SS and 16.4 ps at FF at the registers, SRAM clock pins within -5.2 to
 parasitics), the equivalence check proves ``final.v`` and ``synth.v`` equal
 to the RTL, and all 32 chains of ``final.v`` shift.
 
+The placement of this layout reads -0.6 ps of setup slack with ideal clocks
+and placement parasitics (``make timing-place``), against +27.6 ps in run 02,
+because the survivor gap of run 03 moved the banks. It is within the
+placement target of 5% of the period, and the routed design meets timing
+with the margin above. The placed timing check now holds the placement to
+that target, and the sign-off's slack check holds the routed design to zero.
+
 Not judged: the SRAMs are black boxes with only typical timing views, so
 their paths, power and drop are estimates. The drop is fed over every M9
 pin shape, as the SoC bumps are not known. ASAP7 has no LVS deck, so the

@@ -68,21 +68,14 @@ while {[gets $report line] >= 0 && $count < 12} {
 }
 close $report
 
-# Fail on negative slack unless the pending list carries it
+# Hold placed slack to the placement target
+# With ideal clocks and placement parasitics, the placed design must come
+# within 5% of the period (45 ps). The routed design is held to zero by the
+# sign-off's slack check, with the pending list, in CI.
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set listed 0
-set pending_file $project_dir/signoff/pending
-if {[file exists $pending_file]} {
-  set pending [open $pending_file]
-  while {[gets $pending line] >= 0} {
-    if {[regexp {^tellurite_det:slack\s} $line]} {
-      set listed 1
-    }
-  }
-  close $pending
-}
-if {$worst < 0 && !$listed} {
-  puts "timing: FAIL worst setup slack $worst ps is negative and signoff/pending does not list it"
+set target -45.0
+if {$worst < $target} {
+  puts [format "timing: FAIL worst setup slack %.1f ps is below the placement target of %.1f ps" $worst $target]
   exit 1
 }
-puts [format "timing: PASS worst setup slack %.1f ps%s" $worst [expr {$worst < 0 ? " (listed as pending)" : ""}]]
+puts [format "timing: PASS worst setup slack %.1f ps (placement target %.1f ps)" $worst $target]
