@@ -176,6 +176,8 @@ def random_sector(rng, count, prior_mode="random"):
             prior = (0, 0)
         elif prior_mode == "low":
             prior = (-32, -32)
+        elif prior_mode == "weak":
+            prior = (rng.randint(-3, 3), rng.randint(-3, 3))
         else:
             prior = (rng.randint(-32, 31), rng.randint(-32, 31))
         symbols.append((rng.randint(-32, 31), rng.randint(-32, 31)) + prior)
@@ -315,6 +317,23 @@ def case_review(rng, n_hidden):
     return sets, sectors
 
 
+def transition_set(track0, track1, both):
+    # Charge only for a change of state
+    weights = empty_set()
+    costs = (0, track0, track1, both)
+    for m in range(16):
+        weights["c"][m] = costs[(m >> 2) ^ (m & 3)]
+    return weights
+
+
+def check_transition_set(weights, n_hidden):
+    # Confirm that the network metrics are the biases
+    h = detector.hidden_layer(weights, n_hidden, [31] * 10)
+    n = detector.output_layer(weights, n_hidden, h)
+    if n != weights["c"]:
+        raise AssertionError("transition set gives %r" % (n,))
+
+
 def case_priors(rng, n_hidden):
     sets = standard_sets(rng, n_hidden)
     sectors = []
@@ -325,6 +344,20 @@ def case_priors(rng, n_hidden):
         sectors.append((index, random_sector(rng, 1200, "zero")))
         sectors.append((index, random_sector(rng, 1200, "random")))
         sectors.append((index, random_sector(rng, 1200, "low")))
+
+    # Weak priors on sets that charge only for a change of state
+    # Set 22 makes a change of track 0 dear (31), one of track 1 cheaper (16)
+    # and one of both bits cheapest (8), and set 23 swaps the tracks. The
+    # decoded path then changes state in about 2% of the steps, and a
+    # competitor on the cheap track often flips both bits for many steps. At
+    # an even step, the tracer of such a competitor that started 12 to 16
+    # steps above is then often the only smallest difference of the dear track.
+    sets[22] = detector.pack_set(transition_set(31, 16, 8))
+    sets[23] = detector.pack_set(transition_set(16, 31, 8))
+    for index in (22, 23):
+        check_transition_set(detector.unpack_set(sets[index]), n_hidden)
+        for count in (1200, 1301):
+            sectors.append((index, random_sector(rng, count, "weak")))
     return sets, sectors
 
 
