@@ -71,10 +71,13 @@ Open and known weaknesses:
   are not known yet.
 - The SLVT share is 0.3 points under its limit, so an ECO that adds SLVT
   cells must be checked against it.
-- Four mutants survive the mutant check, which passes its bars: two in the
-  soft output's minimum trees, and two (a clock-gate clock inversion and a
-  read-enable stuck at 1 in a survivor wrapper) that no test at the ports
-  is known to reach.
+- Two mutants survive the mutant check, which catches 29 of 30 and 19 of
+  20: a clock inversion on one clock gate of the traceback's pass queue and
+  a read-done term stuck at 1 in a survivor wrapper. By reading the RTL,
+  neither can be seen at the ports in zero-delay simulation (the first only
+  shifts a load by half a cycle, the second needs a read and a write of one
+  bank in one cycle, which the bank rotation rules out). This is reasoned,
+  not proved.
 - The loop report's slack comes from OpenROAD's timer on the extracted
   parasitics, not from the sign-off's timer, which reports the whole
   design's worst slack.
