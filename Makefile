@@ -74,7 +74,7 @@ place: dplace
 
 # Clock tree, routing and final views
 # From the clock tree on, every stage times both modes at SS and FF.
-.PHONY: cts groute droute fill final gds route eco clock-report vt-share gate-share utilization \
+.PHONY: cts groute droute recover fill final gds route eco clock-report vt-share gate-share utilization \
   route-reports picture-final signoff-timing signoff-layout
 
 ROUTE_COMMON = flow/open_corners.tcl $(SHIFT_SDC)
@@ -82,7 +82,8 @@ ROUTE_COMMON = flow/open_corners.tcl $(SHIFT_SDC)
 $(eval $(call layout_stage,cts,dplace.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,groute,cts.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,droute,groute.odb,$(ROUTE_COMMON)))
-$(eval $(call layout_stage,fill,droute.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,recover,droute.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,fill,recover.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,final,fill.odb,$(ROUTE_COMMON)))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb

@@ -152,6 +152,15 @@ set hold_margin 5
 # Routing
 set routing_adjustment 0.25
 
+# Threshold recovery
+# Cells step from SLVT to LVT in batches of this size. A cell is tried only
+# with this much setup slack over the floor, and the floors stand the
+# settling allowance above the repair margins, in ps.
+set recovery_steps {SL L}
+set recovery_batch 256
+set recovery_guard 10
+set recovery_settling 1.0
+
 # Filler cells
 # Each threshold flavor has its own implant, so every flavor's fillers are
 # offered and a gap takes those of its neighbours.

@@ -1,6 +1,6 @@
 # Filler cells
 
-set previous_stage droute
+set previous_stage recover
 source [file dirname [file normalize [info script]]]/open_corners.tcl
 
 # Fill every row

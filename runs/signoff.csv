@@ -6,11 +6,11 @@ tellurite_det,core_area_um2,14870.9
 tellurite_det,die_area_um2,15972.4
 tellurite_det,excepted_endpoints,354
 tellurite_det,exceptions,27
-tellurite_det,hold_slack_ns,0.011034
+tellurite_det,hold_slack_ns,0.010948
 tellurite_det,max_delays_ns,13.4
 tellurite_det,period_ns,0.9
-tellurite_det,power_mw,60.3481
-tellurite_det,setup_slack_ns,0.086899
+tellurite_det,power_mw,59.9901
+tellurite_det,setup_slack_ns,0.078731
 tellurite_det,synth_cells,37528
 tellurite_det,timed_endpoints,29984
 tellurite_det,wire_length_um,209972

@@ -18,4 +18,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 06    Macro clock twins         GDS          +101.1     0         +10.2     0         0     14,871      43,274
 07    Whole sign-off, first     Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
 07    Whole sign-off, second    Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
+09    Vt recovery, SLVT 9.9%    Sign-off     +78.7      0         +10.9     \-        0     14,871      43,633
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

@@ -22,20 +22,21 @@ are on the south edge, the clock, reset, test and scan pins on the west edge.
 ## Targets and results
 
 The design signs off: a whole `signoff run signoff/tellurite_det.toml` on the
-routed layout of commit `bf2467d` gives SIGNOFF PASS, 28 checks passed and
-five not applicable (runs/07). The figures below come from that run unless
+routed layout of the commit that adds the threshold recovery stage (the one
+after `b643f5e`) gives SIGNOFF PASS, 29 checks passed and five not
+applicable (runs/07 and runs/09). The figures below come from that run unless
 the last column names another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +86.9 ps worst slack | sign-off `slack` |
-| Hold at FF, both modes | 8 ps uncertainty | +11.0 ps worst slack | sign-off `slack` |
+| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +78.7 ps worst slack | sign-off `slack` |
+| Hold at FF, both modes | 8 ps uncertainty | +10.9 ps worst slack | sign-off `slack` |
 | Scan shift at 100 MHz, setup at SS | 10 ns | +2,732.6 ps | sign-off `slack` |
-| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception; +134.9 ps at SS | `make loop-report` |
+| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception; +112.5 ps at SS | `make loop-report` |
 | Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench` |
 | Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench` |
 | Standard cells | about 82,000 planned, 164,000 ceiling | 37,528 synthesized at `N_HIDDEN` = 7 | sign-off `size`, runs/01 |
-| SLVT share | at most 32% of cells | 31.7% | `make vt-share` |
+| SLVT share | at most 32% of cells | 9.9% (31.7% before the recovery stage) | `make vt-share` |
 | Starting utilization | 62% | 61.8%, 69.6% after routing | runs/02, sign-off `placement` |
 | Outline | 1.6:1, long side south | core 154.278 x 96.390 um, die 158.598 x 100.710 um | runs/08 |
 | Static IR drop | at most 2% per rail | 0.47% | sign-off `ir` |
@@ -58,8 +59,9 @@ Closed:
   every sector length from 1 to 1,024 with every gap from 64 to 300.
 - The full-size RTL, frozen at `bf2467d` (runs/08), with its testbench of
   twelve runs, the four-state reset run, coverage and mutants.
-- The flow from synthesis to GDS, the hand-off views, and the whole
-  sign-off with SIGNOFF PASS. The pending list is empty.
+- The flow from synthesis to GDS, with a threshold recovery stage that
+  swaps SLVT cells to LVT where slack allows, the hand-off views, and the
+  whole sign-off with SIGNOFF PASS. The pending list is empty.
 
 Open and known weaknesses:
 
@@ -69,8 +71,6 @@ Open and known weaknesses:
   check traced metal to the cells' pins and extracted no device.
 - The static drop is fed over every M9 pin shape, because the SoC's bumps
   are not known yet.
-- The SLVT share is 0.3 points under its limit, so an ECO that adds SLVT
-  cells must be checked against it.
 - Two mutants survive the mutant check, which catches 29 of 30 and 19 of
   20: a clock inversion on one clock gate of the traceback's pass queue and
   a read-done term stuck at 1 in a survivor wrapper. By reading the RTL,
