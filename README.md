@@ -22,8 +22,7 @@ are on the south edge, the clock, reset, test and scan pins on the west edge.
 ## Targets and results
 
 The design signs off: a whole `signoff run signoff/tellurite_det.toml` on the
-routed layout of the commit that adds the threshold recovery stage (the one
-after `b643f5e`) gives SIGNOFF PASS, 29 checks passed and five not
+routed layout of commit `730d928` gives SIGNOFF PASS, 29 checks passed and five not
 applicable (runs/07 and runs/09). The figures below come from that run unless
 the last column names another.
 
