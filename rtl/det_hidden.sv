@@ -25,7 +25,7 @@ module det_hidden #(
   logic signed [5:0]  weight [N_HIDDEN][10];
   logic signed [5:0]  bias [N_HIDDEN];
   logic signed [11:0] product [N_HIDDEN][10];
-  logic signed [12:0] pair_sum [N_HIDDEN][5];
+  logic signed [12:0] pair_sum [5*N_HIDDEN];
   logic signed [14:0] offset [N_HIDDEN];
   logic signed [14:0] sum_next [N_HIDDEN];
   logic signed [14:0] sum [N_HIDDEN];
@@ -61,7 +61,7 @@ module det_hidden #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       for (int p = 0; p < 5; p++) begin
-        pair_sum[j][p] <= product[j][2*p] + product[j][2*p+1];
+        pair_sum[5*j+p] <= product[j][2*p] + product[j][2*p+1];
       end
     end
   end
@@ -71,9 +71,9 @@ module det_hidden #(
   always_comb begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       offset[j] = 15'($signed({bias[j], 4'b1000}));
-      sum_next[j] = (15'(pair_sum[j][0]) + 15'(pair_sum[j][1]))
-                  + (15'(pair_sum[j][2]) + 15'(pair_sum[j][3]))
-                  + (15'(pair_sum[j][4]) + offset[j]);
+      sum_next[j] = (15'(pair_sum[5*j+0]) + 15'(pair_sum[5*j+1]))
+                  + (15'(pair_sum[5*j+2]) + 15'(pair_sum[5*j+3]))
+                  + (15'(pair_sum[5*j+4]) + offset[j]);
     end
   end
 

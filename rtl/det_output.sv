@@ -28,7 +28,7 @@ module det_output #(
   logic signed [14:0]         offset [16];
   logic signed [13:0]         product [16][N_HIDDEN];
   logic signed [14:0]         pair_next [16][PAIRS];
-  logic signed [14:0]         pair_sum [16][PAIRS];
+  logic signed [14:0]         pair_sum [16*PAIRS];
   logic signed [SUM_BITS-1:0] sum_next [16];
   logic signed [SUM_BITS-1:0] sum [16];
   logic [7:0]                 level_next [16];
@@ -86,7 +86,7 @@ module det_output #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
       for (int p = 0; p < PAIRS; p++) begin
-        pair_sum[m][p] <= pair_next[m][p];
+        pair_sum[PAIRS*m+p] <= pair_next[m][p];
       end
     end
   end
@@ -100,7 +100,7 @@ module det_output #(
         sum_next[m] = SUM_BITS'(offset[m]);
       end
       for (int p = 0; p < PAIRS; p++) begin
-        sum_next[m] = sum_next[m] + SUM_BITS'(pair_sum[m][p]);
+        sum_next[m] = sum_next[m] + SUM_BITS'(pair_sum[PAIRS*m+p]);
       end
     end
   end
