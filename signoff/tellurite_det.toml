@@ -103,11 +103,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
-# Registers that cannot be paired by name
-[[retimed]]
-registers = ["u_hidden.pair_sum*", "u_output.pair_sum*"]
-reason = "the pair sums are two-dimensional arrays of words, which synthesis names by array index and bit (pair_sum[m][j][bit]) while the RTL reader flattens the inner index into the bit (pair_sum[m][bit]); the equivalence check of the final netlist with the RTL proves them"
-
 # One stall inside a sector must fail the workload run, which measures the
 # throughput figure
 [[fault]]
