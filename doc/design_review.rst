@@ -2,7 +2,9 @@ Design review findings
 ======================
 
 The plan was reviewed before design work by reading it against the
-requirements, and a second reading added four cases. Each finding below gives
+requirements, and a second reading added four cases. A reading of the
+signed-off layout, its constraints and its records added six more (14 to 19).
+Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
 the design as it stands, and with what result.
@@ -172,3 +174,54 @@ Findings
      - Bench run ``review`` (directed case d) and run ``short``
        (one-symbol sectors), bit-exact.
      - Passed: ``review`` and ``short`` at ``b20dd9a``
+   * - 14
+     - The rtl check paired the pair sums of both network layers only
+       through a retimed entry, because their two unpacked dimensions were
+       named differently by synthesis and by the check's reader. 270 compare
+       points rested on random cycles.
+     - Medium
+     - The pair sums are one-dimensional arrays. The retimed entry is gone.
+     - Sign-off rtl check (run 10). ``make equiv`` for the arithmetic that
+       the check's solver leaves undecided.
+     - Open
+   * - 15
+     - Hold repair added 3,189 buffers, about 7% of the cells, mostly on
+       scan links between neighbouring flip-flops on different clock
+       leaves.
+     - Medium
+     - The chains are stitched again after the clock tree, by leaf buffer
+       and then by location, before hold repair.
+     - Hold buffer count, ``make scan-shift`` and sign-off slack in both
+       modes (run 13).
+     - Open
+   * - 16
+     - 42.6% of the flip-flops were outside any clock gate, many of them in
+       pipeline stages that a valid qualifies and in registers that hold
+       through a multiplexer.
+     - Medium
+     - Every register group with a load condition is behind a clock gate.
+       The groups left ungated load every cycle by their function, and the
+       clock gate report names each with its reason.
+     - ``make gate-share`` with the list of ungated groups, bench, coverage
+       and mutants (run 11).
+     - Open
+   * - 17
+     - The die was 158.598 x 100.710 um (1.575:1). Only the core was 1.6:1.
+     - Medium
+     - The die is 1.6:1 within one site and one row, inside the frozen die
+       area, at a starting utilization of 62%, with the frozen pin order.
+     - ``make check-place`` holds the die's aspect and long side (run 12).
+     - Open
+   * - 18
+     - The layout picture showed only the macros, so the floorplan could not
+       be judged against the data flow.
+     - Low
+     - The picture colours the placed cells by unit, with macros and pins.
+     - ``make picture`` and ``make picture-final`` (run 12).
+     - Open
+   * - 19
+     - A compiled Python file was committed with the scan shift script.
+     - Low
+     - Removed. Compiled files are ignored.
+     - Repository contents.
+     - Passed: removed at ``3851669``
