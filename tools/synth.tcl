@@ -38,6 +38,17 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the gated clocks of falling-edge registers
+# Each SRAM wrapper gates its falling-edge registers on the inverted clock and
+# inverts the gate output back. Without dont_touch on that net, synthesis folds
+# both inversions into rising-edge flip-flops, which the scan stitching would
+# then order as rising-edge registers.
+set fall_clocks [get_nets -hierarchical *.gclk_fall]
+puts "synthesis: [llength $fall_clocks] falling-edge gated clocks kept"
+if {[llength $fall_clocks]} {
+  set_dont_touch $fall_clocks
+}
+
 # Read constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
