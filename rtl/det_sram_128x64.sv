@@ -20,6 +20,9 @@ module det_sram_128x64 (
   logic [63:0] ram_out;
   logic        read_done;
   logic        gclk_read;
+  logic        clk_inverted;
+  logic        gclk_inverted;
+  logic        gclk_fall;
 
   // Launch macro inputs on the falling edge
   // They then change half a cycle away from the macro clock, which covers the macro hold time at
@@ -32,6 +35,24 @@ module det_sram_128x64 (
       ce_fall <= ce;
       we_fall <= we;
     end
+  end
+
+  // Gate address and data by the request
+  // The gate runs on the inverted clock and its output is inverted back, so these stay
+  // falling-edge flip-flops. Synthesis keeps gclk_fall as a net, or it would fold the two
+  // inversions into rising-edge flip-flops that scan stitching would place as rising ones.
+  assign clk_inverted = ~clk;
+
+  det_clock_gate gate_fall (
+    .clk         (clk_inverted),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk_inverted)
+  );
+
+  assign gclk_fall = ~gclk_inverted;
+
+  always_ff @(negedge gclk_fall) begin
     addr_fall <= addr;
     wdata_fall <= wdata;
   end

@@ -18,6 +18,9 @@ module det_sram_256x64 (
   logic [63:0] macro_rdata;
   logic        read_q;
   logic        rdata_gclk;
+  logic        clk_inverted;
+  logic        gclk_inverted;
+  logic        gclk_fall;
 
   // Launch macro inputs on the falling edge
   // Half a cycle of launch delay covers the macro's 50 ps hold at the fast
@@ -26,11 +29,32 @@ module det_sram_256x64 (
     if (rst) begin
       ce_fall <= 1'b0;
       we_fall <= 1'b0;
-      addr_fall <= '0;
-      wdata_fall <= '0;
     end else begin
       ce_fall <= ce;
       we_fall <= ce & we;
+    end
+  end
+
+  // Gate address and data by the request
+  // The gate runs on the inverted clock and its output is inverted back, so these stay
+  // falling-edge flip-flops. Synthesis keeps gclk_fall as a net, or it would fold the two
+  // inversions into rising-edge flip-flops that scan stitching would place as rising ones.
+  assign clk_inverted = ~clk;
+
+  det_clock_gate fall_gate (
+    .clk         (clk_inverted),
+    .enable      (ce | rst),
+    .test_enable (test_enable),
+    .gclk        (gclk_inverted)
+  );
+
+  assign gclk_fall = ~gclk_inverted;
+
+  always_ff @(negedge gclk_fall) begin
+    if (rst) begin
+      addr_fall <= '0;
+      wdata_fall <= '0;
+    end else begin
       addr_fall <= addr;
       wdata_fall <= wdata;
     end
