@@ -5,6 +5,8 @@ module det_hidden #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  // Low by default, since the network unit bench leaves it open
+  input  logic                   scan_en = 1'b0,
   input  logic                   win_valid,
   input  logic                   win_sos,
   input  logic                   win_eos,
@@ -33,8 +35,13 @@ module det_hidden #(
   logic [1:0]         valid_stage;
   logic [1:0]         sos_stage;
   logic [1:0]         eos_stage;
-  logic [5:0]         prior0_stage [2];
-  logic [5:0]         prior1_stage [2];
+  logic [5:0]         pair_prior0;
+  logic [5:0]         pair_prior1;
+  logic [5:0]         sum_prior0;
+  logic [5:0]         sum_prior1;
+  logic               gclk_pair;
+  logic               gclk_sum;
+  logic               gclk_level;
 
   // Unpack samples and weights
   for (genvar i = 0; i < 10; i++) begin : g_sample
@@ -57,8 +64,30 @@ module det_hidden #(
     end
   end
 
+  // Gate each stage by the valid of the stage before it
+  det_clock_gate gate_pair (
+    .clk         (clk),
+    .enable      (win_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_pair)
+  );
+
+  det_clock_gate gate_sum (
+    .clk         (clk),
+    .enable      (valid_stage[0]),
+    .test_enable (scan_en),
+    .gclk        (gclk_sum)
+  );
+
+  det_clock_gate gate_level (
+    .clk         (clk),
+    .enable      (valid_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (gclk_level)
+  );
+
   // Add products in pairs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_pair) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       for (int p = 0; p < 5; p++) begin
         pair_sum[5*j+p] <= product[j][2*p] + product[j][2*p+1];
@@ -78,7 +107,7 @@ module det_hidden #(
   end
 
   // Register rounded sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_sum) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       sum[j] <= sum_next[j];
     end
@@ -98,7 +127,7 @@ module det_hidden #(
   end
 
   // Register hidden values
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_level) begin
     for (int j = 0; j < N_HIDDEN; j++) begin
       hid_h[8*j +: 8] <= level[j];
     end
@@ -123,14 +152,20 @@ module det_hidden #(
     end
   end
 
-  // Delay priors
-  always_ff @(posedge clk) begin
-    prior0_stage[0] <= win_prior0;
-    prior1_stage[0] <= win_prior1;
-    prior0_stage[1] <= prior0_stage[0];
-    prior1_stage[1] <= prior1_stage[0];
-    hid_prior0 <= prior0_stage[1];
-    hid_prior1 <= prior1_stage[1];
+  // Delay priors with their stages
+  always_ff @(posedge gclk_pair) begin
+    pair_prior0 <= win_prior0;
+    pair_prior1 <= win_prior1;
+  end
+
+  always_ff @(posedge gclk_sum) begin
+    sum_prior0 <= pair_prior0;
+    sum_prior1 <= pair_prior1;
+  end
+
+  always_ff @(posedge gclk_level) begin
+    hid_prior0 <= sum_prior0;
+    hid_prior1 <= sum_prior1;
   end
 
   assign busy = (valid_stage != 2'd0) | hid_valid;

@@ -5,6 +5,8 @@ module det_output #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  // Low by default, since the network unit bench leaves it open
+  input  logic                          scan_en = 1'b0,
   input  logic                          hid_valid,
   input  logic                          hid_sos,
   input  logic                          hid_eos,
@@ -33,8 +35,10 @@ module det_output #(
   logic signed [SUM_BITS-1:0] sum [16];
   logic [7:0]                 level_next [16];
   logic [7:0]                 level [16];
-  logic signed [5:0]          prior0 [2];
-  logic signed [5:0]          prior1 [2];
+  logic signed [5:0]          pair_prior0;
+  logic signed [5:0]          pair_prior1;
+  logic signed [5:0]          sum_prior0;
+  logic signed [5:0]          sum_prior1;
   logic [5:0]                 cost_zero_next [2];
   logic [4:0]                 cost_one_next [2];
   logic [5:0]                 cost_zero [2];
@@ -45,6 +49,10 @@ module det_output #(
   logic [2:0]                 valid_stage;
   logic [2:0]                 sos_stage;
   logic [2:0]                 eos_stage;
+  logic                       gclk_pair;
+  logic                       gclk_sum;
+  logic                       gclk_level;
+  logic                       gclk_metric;
 
   // Unpack hidden values and weights
   for (genvar j = 0; j < N_HIDDEN; j++) begin : g_hidden
@@ -82,8 +90,37 @@ module det_output #(
     end
   end
 
+  // Gate each stage by the valid of the stage before it
+  det_clock_gate gate_pair (
+    .clk         (clk),
+    .enable      (hid_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_pair)
+  );
+
+  det_clock_gate gate_sum (
+    .clk         (clk),
+    .enable      (valid_stage[0]),
+    .test_enable (scan_en),
+    .gclk        (gclk_sum)
+  );
+
+  det_clock_gate gate_level (
+    .clk         (clk),
+    .enable      (valid_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (gclk_level)
+  );
+
+  det_clock_gate gate_metric (
+    .clk         (clk),
+    .enable      (valid_stage[2]),
+    .test_enable (scan_en),
+    .gclk        (gclk_metric)
+  );
+
   // Register pair sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_pair) begin
     for (int m = 0; m < 16; m++) begin
       for (int p = 0; p < PAIRS; p++) begin
         pair_sum[PAIRS*m+p] <= pair_next[m][p];
@@ -106,7 +143,7 @@ module det_output #(
   end
 
   // Register rounded sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_sum) begin
     for (int m = 0; m < 16; m++) begin
       sum[m] <= sum_next[m];
     end
@@ -128,14 +165,14 @@ module det_output #(
   // Form prior costs of each bit
   // A positive LLR costs bit 1 up to 31 and a negative one costs bit 0 up to 32.
   always_comb begin
-    cost_zero_next[0] = prior0[1][5] ? 6'd0 - prior0[1] : 6'd0;
-    cost_zero_next[1] = prior1[1][5] ? 6'd0 - prior1[1] : 6'd0;
-    cost_one_next[0] = prior0[1][5] ? 5'd0 : prior0[1][4:0];
-    cost_one_next[1] = prior1[1][5] ? 5'd0 : prior1[1][4:0];
+    cost_zero_next[0] = sum_prior0[5] ? 6'd0 - sum_prior0 : 6'd0;
+    cost_zero_next[1] = sum_prior1[5] ? 6'd0 - sum_prior1 : 6'd0;
+    cost_one_next[0] = sum_prior0[5] ? 5'd0 : sum_prior0[4:0];
+    cost_one_next[1] = sum_prior1[5] ? 5'd0 : sum_prior1[4:0];
   end
 
   // Register network metrics and costs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_level) begin
     for (int m = 0; m < 16; m++) begin
       level[m] <= level_next[m];
     end
@@ -155,7 +192,7 @@ module det_output #(
   end
 
   // Saturate and register branch metrics
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_metric) begin
     for (int m = 0; m < 16; m++) begin
       if (total[m][8]) begin
         bm_metric[8*m +: 8] <= 8'd255;
@@ -184,12 +221,15 @@ module det_output #(
     end
   end
 
-  // Delay priors
-  always_ff @(posedge clk) begin
-    prior0[0] <= hid_prior0;
-    prior1[0] <= hid_prior1;
-    prior0[1] <= prior0[0];
-    prior1[1] <= prior1[0];
+  // Delay priors with their stages
+  always_ff @(posedge gclk_pair) begin
+    pair_prior0 <= hid_prior0;
+    pair_prior1 <= hid_prior1;
+  end
+
+  always_ff @(posedge gclk_sum) begin
+    sum_prior0 <= pair_prior0;
+    sum_prior1 <= pair_prior1;
   end
 
   assign busy = (valid_stage != 3'd0) | bm_valid;

@@ -29,6 +29,7 @@ module det_window (
   logic [5:0]  sample0;
   logic [5:0]  sample1;
   logic        hold_clk;
+  logic        window_clk;
   logic [5:0]  tap0 [4];
   logic [5:0]  tap1 [4];
   logic [5:0]  prior0_next;
@@ -54,9 +55,17 @@ module det_window (
   assign sample0 = sym_valid ? sym_sample0 : 6'd0;
   assign sample1 = sym_valid ? sym_sample1 : 6'd0;
 
+  // Gate the depth count and the sample taps
+  det_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (shift | rst),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
   // Count samples held in the sector
   // A window leaves with every sample from the third on, and the one at depth 2 is the sector's first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (rst) begin
       depth <= 2'd0;
     end else if (flush_second) begin
@@ -69,14 +78,6 @@ module det_window (
   end
 
   assign emit = shift & depth[1];
-
-  // Gate the sample taps
-  det_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (shift),
-    .test_enable (scan_en),
-    .gclk        (hold_clk)
-  );
 
   // Shift samples and priors in
   // A sector start clears the three older taps, so that the samples before the
@@ -108,7 +109,14 @@ module det_window (
   end
 
   // Register the window of bit k
-  always_ff @(posedge clk) begin
+  det_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     win_x <= {sample1, tap1[3], tap1[2], tap1[1], tap1[0], sample0, tap0[3], tap0[2], tap0[1], tap0[0]};
     win_prior0 <= prior0_held;
     win_prior1 <= prior1_held;

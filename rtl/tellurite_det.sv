@@ -294,6 +294,7 @@ module tellurite_det #(
   ) u_hidden (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .win_valid  (win_valid),
     .win_sos    (win_sos),
     .win_eos    (win_eos),
@@ -321,6 +322,7 @@ module tellurite_det #(
   ) u_output (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .hid_valid  (hid_valid),
     .hid_sos    (hid_sos),
     .hid_eos    (hid_eos),
