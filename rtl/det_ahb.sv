@@ -59,6 +59,7 @@ module det_ahb #(
   logic        read_only;
   logic        static_error;
   logic        local_read;
+  logic        response_gclk;
 
   // Capture address phase
   // The capture registers and the response outputs are reset by hresetn
@@ -103,7 +104,16 @@ module det_ahb #(
   assign cross_wdata = ahb_hwdata;
 
   // Sequence data phase
-  always_ff @(posedge hclk) begin
+  // The gate stays closed only while the slave idles with its outputs at rest,
+  // which holds ahb_hrdata at zero outside the last cycle of a read.
+  det_clock_gate response_gate (
+    .clk         (hclk),
+    .enable      (address_phase | (state != IDLE) | (|ahb_hrdata) | ~hresetn),
+    .test_enable (scan_en),
+    .gclk        (response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
     if (!hresetn) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;

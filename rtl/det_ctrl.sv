@@ -79,6 +79,7 @@ module det_ctrl (
   logic        idle_ready;
   logic        sym_gclk;
   logic        select_gclk;
+  logic        answer_gclk;
 
   logic        reg_weights;
   logic        reg_exists;
@@ -279,7 +280,16 @@ module det_ctrl (
   end
 
   // Answer register port
-  always_ff @(posedge clk) begin
+  // The answer stays nonzero only in the cycle with reg_done, so the gate also
+  // opens in that cycle to clear it.
+  det_clock_gate answer_gate (
+    .clk         (clk),
+    .enable      ((reg_req & ~reg_weights) | (wmem_pending & wmem_ack) | reg_done | rst),
+    .test_enable (scan_en),
+    .gclk        (answer_gclk)
+  );
+
+  always_ff @(posedge answer_gclk) begin
     if (rst) begin
       reg_done <= 1'b0;
       reg_error <= 1'b0;

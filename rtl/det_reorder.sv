@@ -42,6 +42,9 @@ module det_reorder #(
   logic [7:0]             gclk_fifo;
   logic                   gclk_block;
   logic                   gclk_step;
+  logic                   gclk_list;
+  logic                   gclk_queue;
+  logic                   gclk_out;
   logic [TIME_BITS-1:0]   now;
   logic                   tap_valid;
   logic                   tap_sos;
@@ -187,7 +190,15 @@ module det_reorder #(
   // wrap of the cycle counter, and at most one entry falls due per cycle.
   assign due_hit = (due_ptr != alloc_ptr) && (now == due_time[due_ptr[3:0]]);
 
-  always_ff @(posedge clk) begin
+  // Gate the list pointers, out_ptr included
+  det_clock_gate gate_list (
+    .clk         (clk),
+    .enable      (block_start || due_hit || done_valid || (emit && is_last) || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_list)
+  );
+
+  always_ff @(posedge gclk_list) begin
     if (rst) begin
       alloc_ptr <= 5'd0;
       due_ptr <= 5'd0;
@@ -315,7 +326,14 @@ module det_reorder #(
     assign fifo_data[i] = entry_data;
   end
 
-  always_ff @(posedge clk) begin
+  det_clock_gate gate_queue (
+    .clk         (clk),
+    .enable      (return_valid2 || pop || fetch || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_queue)
+  );
+
+  always_ff @(posedge gclk_queue) begin
     if (rst) begin
       fifo_write_ptr <= 3'd0;
       fifo_read_ptr <= 3'd0;
@@ -364,17 +382,30 @@ module det_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       streaming <= 1'b0;
-      out_ptr <= 5'd0;
-    end else begin
+    else
       streaming <= emit && !is_last;
+  end
+
+  always_ff @(posedge gclk_list) begin
+    if (rst)
+      out_ptr <= 5'd0;
+    else
       out_ptr <= out_ptr + {4'd0, emit && is_last};
-    end
   end
 
   // Drive the output
-  always_ff @(posedge clk) begin
+  // Every output is zero while out_valid is low, so the gate opens for a step
+  // and for the cycle after the last one.
+  det_clock_gate gate_out (
+    .clk         (clk),
+    .enable      (emit || out_valid || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_out)
+  );
+
+  always_ff @(posedge gclk_out) begin
     if (rst || !emit) begin
       out_valid <= 1'b0;
       out_sos <= 1'b0;

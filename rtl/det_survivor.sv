@@ -36,6 +36,7 @@ module det_survivor (
   logic              gclk_low;
   logic              gclk_high;
   logic              gclk_pass;
+  logic              gclk_busy;
   logic [7:0]        step_count;
   logic [7:0]        local_step;
   logic              has_prev;
@@ -165,14 +166,25 @@ module det_survivor (
       bank_next = bank + 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  det_clock_gate gate_busy (
+    .clk         (clk),
+    .enable      ((st_valid && block_start) || (|release_banks) || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_busy)
+  );
+
+  always_ff @(posedge gclk_busy) begin
+    if (rst)
       busy <= 4'd0;
-      bank_ready <= 1'b0;
-    end else begin
+    else
       busy <= busy_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bank_ready <= 1'b0;
+    else
       bank_ready <= !busy_next[bank_next];
-    end
   end
 
   // Share each bank port between the writer and the pass engine

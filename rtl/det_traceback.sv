@@ -68,6 +68,10 @@ module det_traceback (
   logic [3:0]       gclk_queue;
   logic             gclk_pass;
   logic             gclk_word;
+  logic             gclk_pointer;
+  logic             gclk_address;
+  logic             gclk_info1;
+  logic             gclk_info2;
   pass_t            queue [4];
   pass_t            request;
   pass_t            head;
@@ -130,7 +134,14 @@ module det_traceback (
   assign engine_free = !rd_en || last;
   assign pop = engine_free && !empty;
 
-  always_ff @(posedge clk) begin
+  det_clock_gate gate_pointer (
+    .clk         (clk),
+    .enable      (pass_valid || pop || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_pointer)
+  );
+
+  always_ff @(posedge gclk_pointer) begin
     if (rst) begin
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
@@ -185,10 +196,21 @@ module det_traceback (
       rd_en <= rd_en_next;
       last <= last_next;
     end
+    first <= first_next;
+  end
+
+  // Hold the read address while the engine idles
+  det_clock_gate gate_address (
+    .clk         (clk),
+    .enable      (rd_en_next),
+    .test_enable (scan_en),
+    .gclk        (gclk_address)
+  );
+
+  always_ff @(posedge gclk_address) begin
     rd_bank <= rd_bank_next;
     rd_addr <= rd_addr_next;
     phase <= phase_next;
-    first <= first_next;
   end
 
   // Free the banks after the last read of a pass
@@ -225,7 +247,27 @@ module det_traceback (
       valid1 <= rd_en;
       valid2 <= valid1;
     end
+  end
+
+  det_clock_gate gate_info1 (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (gclk_info1)
+  );
+
+  det_clock_gate gate_info2 (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .gclk        (gclk_info2)
+  );
+
+  always_ff @(posedge gclk_info1) begin
     info1 <= info;
+  end
+
+  always_ff @(posedge gclk_info2) begin
     info2 <= info1;
   end
 

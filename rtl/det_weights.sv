@@ -70,6 +70,7 @@ module det_weights #(
   logic [7:0]      copy_row;
   logic [4:0]      copy_set_q;
   logic            copy_reading;
+  logic            copy_gclk;
 
   op_state_t       op_state;
   logic            op_accept;
@@ -99,7 +100,17 @@ module det_weights #(
   assign read_mask = copy_go ? ROWS'(1) : copy_onehot;
   assign copy_busy = copy_pending | copy_active | (|stage1_mask);
 
-  always_ff @(posedge clk) begin
+  // Gate the copy registers
+  // Between copies they only reload copy_row and base_set, which change once
+  // after a copy (row_ready low) and when the selected set changes.
+  det_clock_gate copy_gate (
+    .clk         (clk),
+    .enable      (copy_start | copy_busy | (|stage2_mask) | ~row_ready | (copy_set != base_set) | rst),
+    .test_enable (scan_en),
+    .gclk        (copy_gclk)
+  );
+
+  always_ff @(posedge copy_gclk) begin
     if (rst) begin
       copy_pending <= 1'b0;
       copy_onehot <= '0;
