@@ -2,6 +2,39 @@
 
 source [file dirname [file normalize [info script]]]/../flow/config.tcl
 
+# Read the registers that may stay ungated
+# Each line holds a group name, where * stands for any text, a tab and the
+# reason. A group is a register without its bit indices.
+if {[info exists env(UNGATED)]} {
+  set ungated_file $env(UNGATED)
+} else {
+  set ungated_file $project_dir/scripts/ungated_registers.tsv
+}
+if {[catch {open $ungated_file} channel]} {
+  puts "gates: $ungated_file could not be read: $channel"
+  puts "gates: FAIL"
+  exit 1
+}
+set allowed {}
+set line_number 0
+while {[gets $channel line] >= 0} {
+  incr line_number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 2 || [string trim [lindex $fields 0]] eq "" || [string trim [lindex $fields 1]] eq ""} {
+    puts "gates: $ungated_file line $line_number is not a group and a reason: $line"
+    puts "gates: FAIL"
+    exit 1
+  }
+  lassign $fields pattern reason
+  set expression [string map {\\* .*} [regsub -all {[][\\.^$+?(){}|*]} $pattern {\\&}]]
+  lappend allowed [list $pattern "^$expression\$" $reason $line_number]
+}
+close $channel
+puts "gates: [llength $allowed] groups may stay ungated, from $ungated_file"
+
 # Read layout
 if {![info exists env(DEF)] || ![file exists $env(DEF)]} {
   puts "gates: no DEF given or found"
@@ -52,8 +85,11 @@ proc clock_source {net} {
 }
 
 # Count flip-flops by clock and gating
+# An ungated flip-flop counts towards its group, the instance name without
+# escapes, cell suffix and bit indices.
 set totals [dict create]
 set gated [dict create]
+set ungated_groups [dict create]
 set lost {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -68,6 +104,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict incr totals $port
   if {$gates} {
     dict incr gated $port
+  } else {
+    set group [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
+    regsub {(\[[0-9]+\])+$} $group {} group
+    dict incr ungated_groups $group
   }
 }
 if {[llength $lost]} {
@@ -79,7 +119,7 @@ if {![dict size $totals]} {
   exit 1
 }
 
-# Report
+# Report the share of each clock
 set all 0
 set all_gated 0
 dict for {port count} $totals {
@@ -88,4 +128,39 @@ dict for {port count} $totals {
   incr all $count
   incr all_gated $behind
 }
-puts [format "gates: PASS %d of %d flip-flops (%.1f%%) are behind clock gates" $all_gated $all [expr {100.0 * $all_gated / $all}]]
+
+# Hold the ungated groups against the list
+set used [dict create]
+set unlisted 0
+foreach {group count} [lsort -stride 2 -index 0 [dict get $ungated_groups]] {
+  set match ""
+  foreach entry $allowed {
+    if {[regexp [lindex $entry 1] $group]} {
+      set match $entry
+      break
+    }
+  }
+  if {$match eq ""} {
+    puts [format "gates: FAIL    %-40s %5d  not in the list" $group $count]
+    incr unlisted
+  } else {
+    puts [format "gates: ungated %-40s %5d  %s" $group $count [lindex $match 2]]
+    dict set used [lindex $match 3] 1
+  }
+}
+set unmatched 0
+foreach entry $allowed {
+  lassign $entry pattern expression reason line_number
+  if {![dict exists $used $line_number]} {
+    puts "gates: FAIL $ungated_file line $line_number, $pattern, matches no ungated flip-flop"
+    incr unmatched
+  }
+}
+
+# Give the verdict
+set share [format "%d of %d flip-flops (%.1f%%) are behind clock gates" $all_gated $all [expr {100.0 * $all_gated / $all}]]
+if {$unlisted || $unmatched} {
+  puts "gates: FAIL $share, with $unlisted ungated groups not in the list and $unmatched listed groups that match nothing"
+  exit 1
+}
+puts "gates: PASS $share, and every ungated group is in the list"
