@@ -14,8 +14,25 @@ Conventions
   edge. Only the SRAM wrappers use the falling edge, for the macro inputs.
 * Resets are synchronous and active high inside the block (``rst``), from
   ``det_reset_sync``.
-* A register bank with a load enable is clocked through ``det_clock_gate``
-  (the kit's ICG cell). Single control bits may use plain logic.
+* Every register group with a load condition is clocked through
+  ``det_clock_gate`` (the kit's ICG cell), with ``scan_en`` as its test
+  enable. This covers registers that hold their value, counters and pointers
+  that step on a condition, and data stages, which load only with the valid
+  of the stage that feeds them.
+* A register that shows at a port or reads zero between answers (the output
+  stream, ``ahb_hrdata``, ``reg_rdata``) has a gate that opens in every
+  cycle in which its value changes, so it keeps the values of an ungated
+  register in every cycle.
+* The SRAM wrappers gate their falling-edge address and data registers by
+  the request, with the gate on the inverted clock and its output inverted
+  back.
+* Registers that load in every cycle by their function use the plain clock:
+  synchronizers, valid, ``sos`` and ``eos`` flags that must clear, the
+  free-running cycle count of ``det_reorder``, and state of one to three
+  bits, where a gate would cost about as much as it saves. The clock gate
+  report (``make gate-share``) holds the routed layout against the list of
+  these groups, with the reason for each, in
+  ``scripts/ungated_registers.tsv``.
 * Streams between units carry ``valid``, ``sos`` and ``eos`` with their data
   and have no backpressure. Every unit also drives ``busy`` while it holds
   any part of a sector.
