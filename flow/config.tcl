@@ -94,15 +94,18 @@ set scan_chain_count 32
 set scan_hclk_chain 31
 
 # Floorplan
-# The outline is derived in the floorplan section of the flow guide.
-set core_aspect 1.6
+# The outline is derived in the outline section of the flow guide.
+set die_aspect 1.6
 set core_utilization 0.62
 set core_margin 2.16
+set site_width 0.054
+set row_height 0.270
 
 # Frozen outline
-# Fixed at RTL freeze from the synthesized area of the frozen RTL at 62%
-# starting utilization, so that later netlists keep the same die.
-set frozen_core {154.278 96.390}
+# Die width and height in um, taken from the die that the floorplan stage
+# sizes for the frozen RTL, so that later netlists keep the same outline.
+# Refreeze by copying its sized_die_um line here.
+set frozen_die {159.840 99.900}
 
 # Macro groups by hierarchical name
 set weight_banks {u_weights.* fakeram_256x64}

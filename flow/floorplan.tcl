@@ -37,21 +37,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size core for the starting utilization
-# The height is rounded up to whole rows and the width to whole sites, so
-# the utilization comes out just under the target.
-set site_width 0.054
-set row_height 0.270
+# Size the die for the starting utilization
+# The die is 1.6:1 and the core lies the margin inside it on every side, so
+# the die height solves (aspect h - 2 margin)(h - 2 margin) = core area. The
+# height is rounded up to whole rows and the width to whole sites, so the
+# utilization comes out just under the target.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+set sum [expr {2 * $core_margin * ($die_aspect + 1)}]
+set product [expr {4 * $core_margin * $core_margin - $core_area}]
+set height [expr {($sum + sqrt($sum * $sum - 4 * $die_aspect * $product)) / (2 * $die_aspect)}]
+set sized_height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+set sized_width [expr {ceil($die_aspect * $sized_height / $site_width - 1e-6) * $site_width}]
 
 # Keep the frozen outline
-if {[info exists frozen_core]} {
-  lassign $frozen_core core_width core_height
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+} else {
+  set die_width $sized_width
+  set die_height $sized_height
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Make rows and tracks
@@ -67,9 +73,12 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
+puts $report [format "sized_die_um %.3f x %.3f" $sized_width $sized_height]
 puts $report [format "utilization_pct %.1f" $utilization]
 close $report
-puts [format "floorplan: %d cells, %.0f um2 of cells and %.0f um2 of macros, core %.2f x %.2f um, %.1f%% utilization" \
+puts [format "floorplan: %d cells, %.0f um2 of cells and %.0f um2 of macros, core %.3f x %.3f um, %.1f%% utilization" \
   $cell_count $cell_area $macro_area $core_width $core_height $utilization]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2), sized for this netlist %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $sized_width $sized_height]
 
 write_db $results/floorplan.odb

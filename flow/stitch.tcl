@@ -202,7 +202,7 @@ dict for {chain registers} $chains {
 # not buffer it on its own.
 set core [$block getCoreArea]
 set tiles [expr {int(ceil([llength $loads] / 32.0))}]
-set columns [expr {max(1, int(round(sqrt($tiles * $core_aspect))))}]
+set columns [expr {max(1, int(round(sqrt($tiles * double([$core dx]) / [$core dy]))))}]
 set rows [expr {max(1, int(ceil(double($tiles) / $columns)))}]
 set tile_width [expr {double([$core dx]) / $columns}]
 set tile_height [expr {double([$core dy]) / $rows}]

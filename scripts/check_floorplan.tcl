@@ -32,10 +32,17 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts "check: [llength [$block getInsts]] instances in $env(DEF)"
 
 # Outline
-set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict outline [expr {abs($aspect - $core_aspect) <= 0.01 * $core_aspect}] \
-  [format "core %.2f x %.2f um, aspect %.3f with the long side south (target %.1f)" \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $aspect $core_aspect]
+# The die passes when it lies within one site in width and one row in
+# height of a 1.6:1 rectangle, which allows the width to stand a site plus
+# 1.6 rows off 1.6 times the height.
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect_error [expr {$die_width - $die_aspect * $die_height}]
+set aspect_tolerance [expr {$site_width + $die_aspect * $row_height}]
+verdict outline [expr {$die_width > $die_height && abs($aspect_error) <= $aspect_tolerance + 1e-6}] \
+  [format "die %.3f x %.3f um, aspect %.4f, width %+.3f um off %.1f times the height (at most %.3f), long side %s" \
+  $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $die_aspect $aspect_tolerance \
+  [expr {$die_width > $die_height ? "south" : "west"}]]
 
 # Starting utilization from the synthesized netlist
 set synth_area 0.0
@@ -50,8 +57,9 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set start [expr {100.0 * $synth_area / $core_area}]
-verdict start_utilization [expr {$start <= 100.0 * $core_utilization && $start >= 100.0 * $core_utilization - 1.5}] \
-  [format "%.1f%% of the core from the synthesized cells and macros (target %.0f%%)" $start [expr {100.0 * $core_utilization}]]
+verdict start_utilization [expr {abs($start - 100.0 * $core_utilization) <= 0.5}] \
+  [format "%.2f%% of the core from the synthesized cells and macros (target %.0f%%, within half a point)" \
+  $start [expr {100.0 * $core_utilization}]]
 
 # Placed utilization
 set cell_area 0.0
