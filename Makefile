@@ -187,8 +187,13 @@ reset-x:
 	@grep -q "PASS" $(RESET_X_WORK)/reset_x.log
 
 # Path metric loop report
-loop-report: $(BUILD)/final.def
-	LOOP_STAGE=final LOOP_SPEF=$(BUILD)/final.spef THREADS=$(THREADS) scripts/loop_report.sh $(BUILD) $(BUILD)/loop
+# The RTL's own build writes the committed document, every other size a
+# copy in its build folder.
+LOOP_REPORT = $(if $(filter $(N_DEFAULT),$(N_HIDDEN)),doc/loop_report.rst,$(BUILD)/loop/loop_report.rst)
+
+loop-report: $(BUILD)/final.def $(BUILD)/final.spef
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) scripts/loop_report.sh $(BUILD) $(BUILD)/loop $(LOOP_REPORT) 2>&1 | tee $(LOGS)/loop_report.log
 
 # Scan shift through every chain
 SCAN_WORK = build/scan/$(notdir $(BUILD))

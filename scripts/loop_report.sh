@@ -1,43 +1,53 @@
 #!/bin/bash
-# Path metric loop report at SS and FF
+# Path metric loop report
 
 set -o pipefail
-results=${1:?usage: scripts/loop_report.sh RESULTS_DIR [OUTPUT_DIR]}
-output=${2:-build/loop}
-timer=${OPENROAD_EXE:-openroad}
-threads=${THREADS:-2}
-script=$(dirname "$0")/loop_report.tcl
-mkdir -p "$output"
+usage="usage: scripts/loop_report.sh RESULTS_DIR WORK_DIR REPORT"
+results=${1:?$usage}
+work=${2:?$usage}
+report=${3:?$usage}
+timer=${LOOP_TIMER:-openroad}
+threads=${THREADS:-4}
+func_sdc=${LOOP_SDC:-constraints/tellurite_det.sdc}
+shift_sdc=${LOOP_SHIFT_SDC:-constraints/tellurite_det_shift.sdc}
+scripts=$(dirname "$0")
+sessions="func:SS func:FF shift:SS"
+mkdir -p "$work"
 
-# Run each corner in a session of its own
+# Run the sessions side by side
+# Each mode and corner gets a session of its own, and the sessions share
+# the thread count between them.
+per_session=$(( threads / 3 ))
+[ $per_session -ge 1 ] || per_session=1
+for session in $sessions; do
+  mode=${session%:*}
+  corner=${session#*:}
+  sdc=$func_sdc
+  [ "$mode" = shift ] && sdc=$shift_sdc
+  rm -f "$work/${mode}_$corner.tsv"
+  echo "loop: $mode mode at $corner on $results/final.def, log in $work/${mode}_$corner.log"
+  LOOP_MODE=$mode LOOP_CORNER=$corner LOOP_SDC=$sdc LOOP_DEF=$results/final.def LOOP_SPEF=$results/final.spef \
+    LOOP_RECORDS=$work/${mode}_$corner.tsv LOOP_WORK=$work \
+    "$timer" -no_splash -no_init -exit -threads $per_session "$scripts/loop_report.tcl" \
+    > "$work/${mode}_$corner.log" 2>&1 &
+done
+
+# Collect the sessions
 status=0
-for corner in SS FF; do
-  rm -f "$output/loop_$corner.txt"
-  echo "loop: $corner session on $results, log in $output/loop_$corner.log"
-  RESULTS=$results LOOP_CORNER=$corner LOOP_OUT=$output \
-    "$timer" -no_splash -no_init -exit -threads "$threads" "$script" > "$output/loop_$corner.log" 2>&1
-  session=$?
-  grep '^loop:' "$output/loop_$corner.log"
-  if [ $session -ne 0 ]; then
-    echo "loop: $corner session ended with status $session"
-    status=1
-  fi
+for session in $sessions; do
+  wait -n
+  code=$?
+  [ $code -eq 0 ] || status=1
+done
+for session in $sessions; do
+  mode=${session%:*}
+  corner=${session#*:}
+  grep '^loop:' "$work/${mode}_$corner.log"
 done
 
-# Join the corner reports
-report=$output/loop_report.txt
-: > "$report"
-for corner in SS FF; do
-  if [ -f "$output/loop_$corner.txt" ]; then
-    cat "$output/loop_$corner.txt" >> "$report"
-  else
-    echo "No report at $corner: the session stopped early, see loop_$corner.log." >> "$report"
-    status=1
-  fi
-  echo >> "$report"
-done
-verdict=$([ $status -eq 0 ] && echo PASS || echo FAIL)
-echo "Path metric loop: $verdict" >> "$report"
-echo "loop: wrote $report"
-echo "loop: $verdict"
+# Write the report
+python3 "$scripts/loop_report.py" --work "$work" --results "$results" --sdc "$func_sdc" --shift-sdc "$shift_sdc" \
+  --timer "$timer" --output "$report"
+written=$?
+[ $written -eq 0 ] || status=1
 exit $status

@@ -1,40 +1,48 @@
-# Path metric loop report
+# Path metric loop session
 
 source [file dirname [file normalize [info script]]]/../flow/config.tcl
 
-# Read a setting from the environment
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-set results [setting RESULTS ""]
-set corner [setting LOOP_CORNER SS]
-set stage [setting LOOP_STAGE dplace]
-set spef [setting LOOP_SPEF ""]
-set output_dir [setting LOOP_OUT $project_dir/build/loop]
-set func_sdc [file normalize [setting LOOP_SDC $project_dir/constraints/tellurite_det.sdc]]
-set shift_sdc [file normalize [setting LOOP_SHIFT_SDC $project_dir/constraints/tellurite_det_shift.sdc]]
-set path_count [setting LOOP_PATHS 10]
-set report_file $output_dir/loop_$corner.txt
+set mode $env(LOOP_MODE)
+set corner $env(LOOP_CORNER)
+set def_file $env(LOOP_DEF)
+set spef $env(LOOP_SPEF)
+set sdc_file $env(LOOP_SDC)
+set records_file $env(LOOP_RECORDS)
+set work_dir $env(LOOP_WORK)
+set path_count [expr {[info exists env(LOOP_PATHS)] ? $env(LOOP_PATHS) : 10}]
 
 # Loop registers and their data pin
 set loop_pattern {u_acs.pm_q*}
-set loop_name pm_q
 set data_pin D
 
-set failures {}
-set report_lines {}
+# Checks of each session
+# Setup is timed at SS and FF and hold at FF, in the functional mode. The
+# shift mode only has its constraints checked, since scan_en there selects
+# the scan input of every loop register.
+set checks_by_session {func,SS {setup max} func,FF {setup max hold min} shift,SS {}}
+
+set records {}
+set failures 0
+
+proc record {args} {
+  lappend ::records [join $args \t]
+}
 
 proc fail {message} {
-  lappend ::failures $message
+  incr ::failures
+  record fail $message
   puts "loop: FAIL $message"
 }
 
-proc report {args} {
-  lappend ::report_lines [join $args ""]
+# Write the records and stop
+proc finish {} {
+  global records records_file failures mode corner
+  file mkdir [file dirname $records_file]
+  set channel [open $records_file w]
+  puts $channel [join $records \n]
+  close $channel
+  puts "loop: $mode at $corner, $failures failures, records in $records_file"
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # Name a list of objects briefly
@@ -46,55 +54,31 @@ proc brief_names {names} {
   return "[join [lrange $names 0 1] ", "] and [expr {$count - 2}] more"
 }
 
-# Write the report and stop
-proc finish {} {
-  global corner failures report_file report_lines
-  set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-  set count [llength $failures]
-  set tally "$count [expr {$count == 1 ? "failure" : "failures"}]"
-  report ""
-  if {[llength $failures]} {
-    report "Failures"
-    report ""
-    foreach message $failures {
-      report "* $message"
-    }
-    report ""
-  }
-  report "Result at $corner: $verdict ($tally)"
-  file mkdir [file dirname $report_file]
-  set channel [open $report_file w]
-  puts $channel [join $report_lines \n]
-  close $channel
-  puts "loop: wrote $report_file"
-  puts "loop: $verdict at $corner ($tally)"
-  exit [expr {[llength $failures] ? 1 : 0}]
+# Drop the suffix that synthesis gives register names
+proc plain_name {name} {
+  regsub -all {\$_[A-Z0-9_]+_} $name ""
 }
 
 # Check the inputs
-set checks_by_corner {SS {setup max} FF {setup max hold min}}
-set def_file $results/$stage.def
-report "Path metric loop at $corner, func mode"
-report ""
-if {![dict exists $checks_by_corner $corner]} {
-  fail "corner $corner is not SS or FF"
+record session $mode $corner [file tail $sdc_file]
+if {![dict exists $checks_by_session $mode,$corner]} {
+  fail "no loop session is defined for mode $mode at $corner"
+  finish
 }
-foreach input [list $def_file $func_sdc $shift_sdc] {
+foreach input [list $def_file $spef $sdc_file] {
   if {![file readable $input]} {
     fail "cannot read $input"
   }
 }
-if {$spef ne "" && ![file readable $spef]} {
-  fail "cannot read $spef"
-}
-if {[llength $failures]} {
+if {$failures} {
   finish
 }
+file mkdir $work_dir
 
-# Read the design at one corner
+# Read the layout at one corner
 # Only this corner's libraries are read, because with several corners loaded
 # the fast view would get the slow delays.
-puts "loop: reading $def_file at $corner"
+puts "loop: $mode mode at $corner, reading $def_file"
 foreach lib [concat $cell_libs($corner) $macro_libs] {
   read_liberty $lib
 }
@@ -104,26 +88,17 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# Read the func constraints as written
-puts "loop: reading $func_sdc"
-if {[catch {read_sdc $func_sdc} message]} {
-  fail "read_sdc $func_sdc: $message"
+# Read the constraints, then the parasitics
+# The parasitics come last, because a port load that the constraints set
+# after them would be timed without its wires.
+puts "loop: reading $sdc_file"
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc_file} message]} {
+  fail "read_sdc [file tail $sdc_file]: $message"
   finish
 }
-
-# Set up parasitics
 source $rc_script
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "from [file tail $spef]"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
-}
-report "Design        $def_file"
-report "Constraints   $func_sdc"
-report "Parasitics    $parasitics"
-report "Libraries     $corner, with the derates and clock uncertainty of the constraints"
+read_spef $spef
 
 # Find the loop registers
 set register_names [dict create]
@@ -165,13 +140,9 @@ if {[llength $data_pins] != [llength $registers] || [llength $clock_pins] != [ll
 
 # Find the loop clocks
 set loop_clocks [dict create]
-set loop_clock_sources [dict create]
 foreach pin $clock_pins {
   foreach clock [get_property $pin clocks] {
     dict set loop_clocks [get_name $clock] 1
-    foreach source [$clock sources] {
-      dict set loop_clock_sources [get_full_name $source] 1
-    }
   }
 }
 if {![dict size $loop_clocks]} {
@@ -202,9 +173,9 @@ foreach cell [get_fanin -to $data_pins -flat -only_cells -trace_arcs all] {
 }
 
 # Collect the loop pins, nets and masters
-# Every pin of a loop cell counts for the exception check. The scan pins of the
-# registers are left out of the path pins, because the func mode ties their
-# enable low on purpose and no loop path uses them.
+# Every pin of a loop cell counts for the exception check. The scan pins of
+# the registers are left out of the path pins, because the functional mode
+# ties their enable low on purpose and no loop path uses them.
 set loop_pin_names [dict create]
 set path_pin_names [dict create]
 set loop_net_names [dict create]
@@ -231,21 +202,15 @@ foreach cell $loop_cells {
   }
 }
 set cone_count [llength $loop_cells]
-set cone_share [expr {100.0 * $slvt_cells / $cone_count}]
-puts [format "loop: cone of %d cells, %d of them SLVT (%.1f%%)" $cone_count $slvt_cells $cone_share]
-report "Loop clock    [join [dict keys $loop_clocks] ", "]"
-report [format "Loop cone     %d registers and %d logic cells, %d SLVT cells (%.1f%%)" \
-  [llength $registers] [expr {$cone_count - [llength $registers]}] $slvt_cells $cone_share]
-report ""
+puts [format "loop: cone of %d cells, %d of them SLVT" $cone_count $slvt_cells]
+record cone [llength $registers] [expr {$cone_count - [llength $registers]}] $slvt_cells \
+  [join [dict keys $loop_clocks] ", "]
 
 # Report the worst paths
 # One path is taken per endpoint, so the table shows the worst endpoints.
-set checks [dict get $checks_by_corner $corner]
-report "Worst path to each of the $path_count worst endpoints. Cells count both registers."
-report ""
-report [format "%-6s %4s %10s %6s %6s  %-24s %-24s" Check Rank "Slack (ps)" Cells SLVT Startpoint Endpoint]
+set checks [dict get $checks_by_session $mode,$corner]
 foreach {check delay} $checks {
-  puts "loop: worst $check paths"
+  puts "loop: worst $check paths at $corner"
   set ends [find_timing_paths -from $registers -to $data_pins -path_delay $delay \
     -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -255,32 +220,36 @@ foreach {check delay} $checks {
   set rank 0
   foreach end $ends {
     incr rank
-    set cells [dict create]
+    set cells {}
     foreach point [get_property $end points] {
       set instance [[get_property $point pin] instance]
       if {$instance ne "NULL"} {
-        dict set cells [get_full_name $instance] [get_property $instance ref_name]
+        set name [plain_name [get_full_name $instance]]
+        if {![dict exists $cells $name]} {
+          dict set cells $name [get_property $instance ref_name]
+        }
       }
     }
     set slvt [llength [lsearch -all [dict values $cells] *_SL]]
-    set start_name [regsub {\$.*} [get_full_name [[get_property $end startpoint] instance]] ""]
-    set end_name [regsub {\$.*} [get_full_name [[get_property $end endpoint] instance]] ""]
-    report [format "%-6s %4d %10.1f %6d %5.0f%%  %-24s %-24s" $check $rank [get_property $end slack] \
-      [dict size $cells] [expr {100.0 * $slvt / [dict size $cells]}] $start_name $end_name]
+    set start_name [plain_name [get_full_name [[get_property $end startpoint] instance]]]
+    set end_name [plain_name [get_full_name [[get_property $end endpoint] instance]]]
+    record path $check $rank [format %.1f [get_property $end slack]] [dict size $cells] $slvt $start_name $end_name
+    if {$rank == 1} {
+      dict for {name master} $cells {
+        record cell $check $name $master
+      }
+    }
   }
 }
-report ""
 
 # Check that each endpoint is timed by one clock period
 # The report lists unconstrained paths too. A loop path must sit in its
 # clock's group and be captured one period after launch for setup and at
 # the launch edge for hold.
 set expected_ends [llength $data_pins]
-report "Loop checks"
-report ""
 foreach {check delay} $checks {
-  puts "loop: checking that every $check path of the loop is timed by the clock period"
-  set paths_file $output_dir/loop_${corner}_$check.txt
+  puts "loop: checking that every $check path of the loop is timed over one period"
+  set paths_file $work_dir/${mode}_${corner}_$check.txt
   report_checks -from $registers -to $data_pins -path_delay $delay -unconstrained \
     -group_path_count [expr {10 * $expected_ends}] -endpoint_path_count 1 -format full -digits 3 > $paths_file
   set channel [open $paths_file]
@@ -292,7 +261,7 @@ foreach {check delay} $checks {
   foreach block $blocks {
     set endpoint unknown
     regexp -line {^Endpoint: (\S+)} $block -> endpoint
-    set endpoint [regsub {\$.*} $endpoint ""]
+    set endpoint [plain_name $endpoint]
     if {![regexp -line {^Path Group: (.*)$} $block -> group]} {
       set group none
     }
@@ -312,13 +281,9 @@ foreach {check delay} $checks {
     }
     incr timed
   }
-  set line [format "%-6s %d of %d loop endpoints timed in group %s over one period, paths in %s" \
-    $check $timed $expected_ends [join [dict keys $loop_clocks] ", "] [file tail $paths_file]]
-  if {$timed == $expected_ends && ![llength $wrong]} {
-    report "PASS $line"
-  } else {
-    report "FAIL $line"
-    fail "$check: $timed of $expected_ends loop endpoints are timed over one period,\
+  record endpoints $check $timed $expected_ends [join [dict keys $loop_clocks] ", "] [brief_names $wrong]
+  if {$timed != $expected_ends || [llength $wrong]} {
+    fail "$check at $corner: $timed of $expected_ends loop endpoints are timed over one period,\
       [llength $wrong] are not ([brief_names $wrong])"
   }
 }
@@ -326,330 +291,225 @@ foreach {check delay} $checks {
 # Check for disabled arcs and constants on the loop
 # A constant from case analysis, a set_disable_timing or a broken
 # combinational loop shows up here as a disabled arc.
-puts "loop: checking for disabled arcs on the loop"
-with_output_to_variable text {
-  report_disabled_edges
-}
-set disabled {}
-set scan_arcs 0
-foreach line [split $text \n] {
-  set words [regexp -all -inline {\S+} $line]
-  if {[llength $words] < 3} {
-    continue
+if {[llength $checks]} {
+  puts "loop: checking for disabled arcs on the loop"
+  with_output_to_variable text {
+    report_disabled_edges
   }
-  lassign $words first second third
-  if {[dict exists $loop_cell_names $first]} {
-    if {[dict exists $path_pin_names $first/$second] && [dict exists $path_pin_names $first/$third]} {
-      lappend disabled "$first $second to $third ([lindex $words end])"
-    } else {
+  set disabled {}
+  set scan_arcs 0
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 3} {
+      continue
+    }
+    lassign $words first second third
+    if {[dict exists $loop_cell_names $first]} {
+      if {[dict exists $path_pin_names $first/$second] && [dict exists $path_pin_names $first/$third]} {
+        lappend disabled "$first $second to $third ([lindex $words end])"
+      } else {
+        incr scan_arcs
+      }
+    } elseif {[dict exists $path_pin_names $second]} {
+      lappend disabled "$first to $second ([lindex $words end])"
+    } elseif {[dict exists $loop_pin_names $second]} {
       incr scan_arcs
     }
-  } elseif {[dict exists $path_pin_names $second]} {
-    lappend disabled "$first to $second ([lindex $words end])"
-  } elseif {[dict exists $loop_pin_names $second]} {
-    incr scan_arcs
+  }
+  record disabled [llength $disabled] $scan_arcs [brief_names $disabled]
+  if {[llength $disabled]} {
+    fail "disabled arcs on the loop at $corner: [brief_names $disabled]"
   }
 }
-set line "[llength $disabled] disabled arcs on the loop paths"
-if {![llength $disabled]} {
-  report "PASS $line"
-} else {
-  report "FAIL $line"
-  fail "disabled arcs on the loop: [brief_names $disabled]"
-}
-report "     $scan_arcs disabled arcs on the scan pins of the loop registers, which no loop path uses"
 
-# Parse the constraint files
-# Each file is run in an interpreter of its own, in which every SDC command
-# only records its arguments. The object queries run on the design, so each
-# exception is checked against the loop with the objects it really names.
-set exception_commands {
-  set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing set_clock_groups
-  set_case_analysis set_logic_zero set_logic_one set_logic_dc group_path set_data_check set_sense
+# Write the constraints as the timer holds them
+# The timer writes every exception and constant with its objects resolved,
+# whatever loops, variables or sourced files made them.
+set held_sdc $work_dir/${mode}_${corner}_held.sdc
+write_sdc -digits 4 $held_sdc
+puts "loop: constraints as held by the timer in $held_sdc"
+
+# Commands of the held constraints
+set path_exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay group_path set_data_check}
+set other_exceptions {
+  set_disable_timing set_clock_groups set_case_analysis set_logic_zero set_logic_one set_logic_dc set_sense
   set_clock_sense
 }
-set path_exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay group_path set_data_check}
-set clock_commands {create_clock create_generated_clock}
-set other_commands {
-  set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock set_clock_gating_check
-  set_load set_driving_cell set_drive set_input_transition set_timing_derate set_input_delay set_output_delay
-  set_max_fanout set_max_transition set_max_capacitance set_min_capacitance set_fanout_load set_units
-  set_operating_conditions set_wire_load_model set_wire_load_mode set_max_area current_design
-  set_ideal_network set_ideal_latency set_ideal_transition set_resistance set_port_fanout_number
-  set_max_time_borrow set_min_pulse_width set_hierarchy_separator
-}
-set object_queries {
-  get_pins get_cells get_nets get_ports get_lib_cells get_lib_pins all_inputs all_outputs all_registers
+set plain_commands {
+  current_design create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+  set_propagated_clock set_clock_gating_check set_load set_driving_cell set_drive set_input_transition
+  set_timing_derate set_input_delay set_output_delay set_max_fanout set_max_transition set_max_capacitance
+  set_min_capacitance set_fanout_load set_units set_operating_conditions set_wire_load_model set_wire_load_mode
+  set_max_area set_ideal_network set_ideal_latency set_ideal_transition set_resistance set_port_fanout_number
+  set_max_time_borrow set_min_pulse_width set_hierarchy_separator set_voltage set_wire_load_selection_group
+  set_wire_load_min_block_size set_level_shifter_strategy set_level_shifter_threshold
 }
 
-# Record one command of a constraint file
-proc record_constraint {command frame words} {
-  global file_clocks file_exceptions clock_commands exception_commands
-  set where [expr {[dict exists $frame line] ? [dict get $frame line] : "?"}]
-  set source_file [expr {[dict exists $frame file] ? [file tail [dict get $frame file]] : "?"}]
-  set text [expr {[dict exists $frame cmd] ? [dict get $frame cmd] : $command}]
-  if {$command in $clock_commands} {
-    set name ""
-    set sources {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-      set word [lindex $words $index]
-      if {$word eq "-name"} {
-        set name [lindex $words [incr index]]
-      } elseif {$word in {-period -waveform -source -master_clock -divide_by -multiply_by -edges -edge_shift -duty_cycle -comment}} {
-        incr index
-      } elseif {![string match -* $word]} {
-        foreach item $word {
-          if {[regexp {^_[0-9a-f]+_p_\w+$} $item]} {
-            set item [get_full_name $item]
-          }
-          lappend sources $item
-        }
-      }
-    }
-    if {$name eq ""} {
-      set name [lindex $sources 0]
-    }
-    dict set file_clocks $name $sources
-  } elseif {$command in $exception_commands} {
-    lappend file_exceptions [dict create file $source_file line $where command $command text $text words $words]
+# Describe an object of the held constraints
+proc object_on_loop {type name} {
+  global loop_cell_names loop_pin_names loop_net_names loop_masters loop_clocks
+  switch $type {
+    pin {return [dict exists $loop_pin_names $name]}
+    cell {return [dict exists $loop_cell_names $name]}
+    net {return [dict exists $loop_net_names $name]}
+    lib_cell {return [dict exists $loop_masters [lindex [split $name /] end]]}
+    lib_pin {return [dict exists $loop_masters [lindex [split $name /] end-1]]}
+    clock {return [dict exists $loop_clocks $name]}
   }
-  return ""
+  return 0
 }
 
-# Match clock patterns against the clocks the file created
-proc file_get_clocks {args} {
-  global file_clocks
+# Resolve the object queries of the held constraints
+# Each query returns words of the form type:name, so that an exception's
+# objects can be matched against the loop by name.
+proc query {type command args} {
   set found {}
+  set patterns {}
+  set options {}
   foreach word $args {
     if {[string match -* $word]} {
-      continue
-    }
-    foreach pattern $word {
-      foreach name [dict keys $file_clocks] {
-        if {[string match $pattern $name]} {
-          lappend found clock:$name
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-proc file_all_clocks {} {
-  global file_clocks
-  return [lmap name [dict keys $file_clocks] {string cat clock: $name}]
-}
-
-# Describe the objects of one argument
-proc describe_objects {value} {
-  global file_clocks loop_cell_names loop_pin_names loop_net_names loop_masters
-  set objects {}
-  if {[catch {llength $value}]} {
-    set value [list $value]
-  }
-  foreach item $value {
-    set type ""
-    if {[regexp {^clock:(.*)$} $item -> name]} {
-      set type clock
-    } elseif {[regexp {^_[0-9a-f]+_p_(\w+)$} $item -> swig_type]} {
-      set name [get_full_name $item]
-      set types {Pin pin Instance cell Net net Port port LibertyCell lib_cell LibertyPort lib_pin Clock clock}
-      set type [expr {[dict exists $types $swig_type] ? [dict get $types $swig_type] : $swig_type}]
-    } elseif {[string is double -strict $item]} {
-      continue
-    } elseif {[dict exists $file_clocks $item]} {
-      set name $item
-      set type clock
+      lappend options $word
     } else {
-      set name $item
-      foreach {query found_type} {get_pins pin get_cells cell get_ports port get_nets net} {
-        if {[llength [$query -quiet $item]]} {
-          set type $found_type
-          break
-        }
-      }
-      if {$type eq ""} {
-        set type unresolved
-      }
+      lappend patterns {*}$word
     }
-    set on_loop 0
-    switch $type {
-      pin {set on_loop [dict exists $loop_pin_names $name]}
-      cell {set on_loop [dict exists $loop_cell_names $name]}
-      net {set on_loop [dict exists $loop_net_names $name]}
-      lib_cell {set on_loop [dict exists $loop_masters [file tail $name]]}
-      lib_pin {set on_loop [dict exists $loop_masters [lindex [split $name /] end-1]]}
-    }
-    lappend objects [list $type $name $on_loop]
   }
-  return $objects
+  if {$type eq "clock"} {
+    foreach pattern $patterns {
+      foreach clock [get_clocks -quiet $pattern] {
+        lappend found clock:[get_name $clock]
+      }
+    }
+    return $found
+  }
+  foreach object [$command -quiet {*}$options $patterns] {
+    lappend found $type:[get_full_name $object]
+  }
+  if {![llength $found]} {
+    lappend found unresolved:[join $patterns " "]
+  }
+  return $found
 }
 
-# Summarize objects by type
-proc summarize_objects {objects} {
-  set by_type [dict create]
-  foreach object $objects {
-    lassign $object type name
-    dict lappend by_type $type $name
+# Flatten nested object lists into type:name words
+proc tagged {value} {
+  set found {}
+  foreach item $value {
+    if {[regexp {^[a-z_]+:} $item]} {
+      lappend found $item
+    } elseif {[llength $item] > 1 || $item ne $value} {
+      lappend found {*}[tagged $item]
+    }
   }
-  set parts {}
-  dict for {type names} $by_type {
-    set label [expr {[llength $names] == 1 ? $type : "${type}s"}]
-    lappend parts "[llength $names] $label ([brief_names $names])"
-  }
-  return [join $parts ", "]
+  return $found
 }
 
-# Check the exceptions of one file against the loop
-proc check_exceptions {} {
-  global file_clocks file_exceptions loop_clocks loop_clock_sources loop_name path_exceptions
-  set file_loop_clocks [dict create]
-  dict for {name sources} $file_clocks {
-    if {[dict exists $loop_clocks $name]} {
-      dict set file_loop_clocks $name 1
+set held_exceptions {}
+proc hold_command {command args} {
+  lappend ::held_exceptions [list $command $args]
+  return ""
+}
+interp create held
+foreach {command type} {
+  get_ports port get_pins pin get_cells cell get_nets net get_clocks clock get_lib_cells lib_cell get_lib_pins lib_pin
+} {
+  interp alias held $command {} query $type $command
+}
+held eval {proc all_clocks {} {return {}}}
+foreach command [concat $path_exceptions $other_exceptions] {
+  interp alias held $command {} hold_command $command
+}
+foreach command $plain_commands {
+  held eval [list proc $command args {return ""}]
+}
+held eval {rename unknown ""}
+held eval {proc unknown {args} {error "unknown command [lindex $args 0]"}}
+if {[catch {held eval [list source $held_sdc]} message]} {
+  fail "the held constraints of $mode cannot be read: $message"
+}
+interp delete held
+
+# Check each exception against the loop
+# A path exception applies to a loop path when each of its -from, -through
+# and -to lists names a loop object or the loop clock. Any other exception
+# fails as soon as it names a cell, pin or net of the cone.
+set touching 0
+set index 0
+foreach entry $held_exceptions {
+  lassign $entry command words
+  incr index
+  set lists [dict create]
+  set flags {}
+  for {set position 0} {$position < [llength $words]} {incr position} {
+    set word [lindex $words $position]
+    if {[regexp {^-(?:rise_|fall_)?(from|to|through)$} $word -> key]} {
+      dict lappend lists $key [tagged [lindex $words [incr position]]]
+    } elseif {$word in {-group -clocks -clock}} {
+      dict lappend lists clocks [tagged [lindex $words [incr position]]]
+    } elseif {$word in {-comment -name}} {
+      incr position
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      lappend flags $word
+    } elseif {[llength [tagged $word]]} {
+      dict lappend lists objects [tagged $word]
+    } else {
+      lappend flags $word
     }
-    foreach source $sources {
-      if {[dict exists $loop_clock_sources $source]} {
-        dict set file_loop_clocks $name 1
+  }
+  set named {}
+  set on_loop {}
+  set reasons {}
+  dict for {key groups} $lists {
+    foreach group $groups {
+      foreach object $group {
+        regexp {^([a-z_]+):(.*)$} $object -> type name
+        lappend named "$type $name"
+        if {$type eq "unresolved"} {
+          lappend reasons "names $name, which matches no object"
+        } elseif {$type ne "clock" && [object_on_loop $type $name]} {
+          lappend on_loop "$type [plain_name $name]"
+        }
       }
     }
   }
-  set value_counts {set_multicycle_path 1 set_max_delay 1 set_min_delay 1 set_case_analysis 1 set_data_check 1}
-  set skipped_options {-comment -name -weight -critical_range -pulse -type}
-  set touching 0
-  foreach exception $file_exceptions {
-    set command [dict get $exception command]
-    set words [dict get $exception words]
-    set values [expr {[dict exists $value_counts $command] ? [dict get $value_counts $command] : 0}]
-    set lists [dict create]
-    set flags {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-      set word [lindex $words $index]
-      if {[regexp {^-(?:rise_|fall_)?(from|to|through)$} $word -> key]} {
-        set value [lindex $words [incr index]]
-        if {$command eq "set_disable_timing"} {
-          lappend flags "$word $value"
-          continue
-        }
-        dict lappend lists $key [describe_objects $value]
-      } elseif {$word in {-group -clocks -clock}} {
-        dict lappend lists clocks [describe_objects [lindex $words [incr index]]]
-      } elseif {$word in $skipped_options} {
-        incr index
-      } elseif {[string match -* $word] && ![string is double -strict $word]} {
-        lappend flags $word
-      } elseif {$values > 0} {
-        lappend flags $word
-        incr values -1
-      } else {
-        dict lappend lists objects [describe_objects $word]
+  if {[llength $on_loop]} {
+    lappend reasons "names [brief_names [lsort -unique $on_loop]] of the loop cone"
+  }
+  if {$command in $path_exceptions} {
+    set covers [expr {[dict size $lists] > 0}]
+    foreach key {from to through} {
+      if {![dict exists $lists $key]} {
+        continue
       }
-    }
-
-    # Find loop objects and clocks
-    set named {}
-    set on_loop_objects {}
-    set reasons {}
-    set clock_named 0
-    dict for {key groups} $lists {
-      foreach group $groups {
+      set hit 0
+      foreach group [dict get $lists $key] {
         foreach object $group {
-          lassign $object type name on_loop
-          lappend named $object
-          if {$on_loop} {
-            lappend on_loop_objects $object
-          }
-          if {$type eq "unresolved"} {
-            lappend reasons "names $name, which matches no object"
-          }
-          if {$type eq "clock" && [dict exists $file_loop_clocks $name]} {
-            set clock_named 1
-            if {$command eq "set_clock_groups"} {
-              lappend reasons "puts the loop clock $name in a clock group"
-            }
+          regexp {^([a-z_]+):(.*)$} $object -> type name
+          if {[object_on_loop $type $name] && ($type ne "clock" || $key ne "through")} {
+            set hit 1
           }
         }
       }
-    }
-    if {[llength $on_loop_objects]} {
-      lappend reasons "names [summarize_objects [lsort -unique $on_loop_objects]] of the loop"
-    }
-    if {[string first $loop_name [dict get $exception text]] >= 0} {
-      lappend reasons "names $loop_name"
-    }
-
-    # Check whether the exception covers loop paths by object or by clock
-    if {$command in $path_exceptions} {
-      set covers 1
-      foreach key {from to through} {
-        if {![dict exists $lists $key]} {
-          continue
-        }
-        foreach group [dict get $lists $key] {
-          set hit 0
-          foreach object $group {
-            lassign $object type name on_loop
-            if {$on_loop || ($type eq "clock" && $key ne "through" && [dict exists $file_loop_clocks $name])} {
-              set hit 1
-            }
-          }
-          if {!$hit} {
-            set covers 0
-          }
-        }
-      }
-      if {$covers} {
-        lappend reasons "covers the loop paths"
+      if {!$hit} {
+        set covers 0
       }
     }
-
-    set verdict [expr {[llength $reasons] ? "FAIL" : "ok"}]
-    set where "[dict get $exception file]:[dict get $exception line]"
-    report [format "%-4s %s %s %s" $verdict $where $command [join $flags " "]]
-    report "       objects: [expr {[llength $named] ? [summarize_objects [lsort -unique $named]] : "none"}]"
-    if {$clock_named && ![llength $reasons]} {
-      report "       names the loop clock, but its other end is apart from the loop"
-    }
-    if {[llength $reasons]} {
-      set reasons [lsort -unique $reasons]
-      report "       [join $reasons "; "]"
-      fail "$where $command [join $reasons "; "]"
-      incr touching
+    if {$covers} {
+      lappend reasons "covers the loop paths"
     }
   }
-  return $touching
+  set counts [dict create]
+  foreach object $named {
+    dict incr counts [lindex $object 0]
+  }
+  set summary [join [lmap {type count} $counts {string cat "$count $type" [expr {$count == 1 ? "" : "s"}]}] ", "]
+  set examples [brief_names [lmap object [lsort -unique $named] {plain_name [lindex $object 1]}]]
+  set verdict [expr {[llength $reasons] ? "FAIL" : "ok"}]
+  record exception $index $command [join $flags " "] $summary $examples $verdict [join [lsort -unique $reasons] "; "]
+  if {[llength $reasons]} {
+    incr touching
+    fail "$mode exception $index ($command [join $flags " "]) [join [lsort -unique $reasons] "; "]"
+  }
 }
-
-report ""
-report "Exceptions in the constraint files"
-foreach sdc_file [list $func_sdc $shift_sdc] {
-  puts "loop: parsing $sdc_file"
-  set file_clocks [dict create]
-  set file_exceptions {}
-  interp create sdc_reader
-  foreach command $object_queries {
-    interp alias sdc_reader $command {} $command
-  }
-  interp alias sdc_reader get_clocks {} file_get_clocks
-  interp alias sdc_reader all_clocks {} file_all_clocks
-  interp alias sdc_reader record_constraint {} record_constraint
-  foreach command [concat $clock_commands $exception_commands $other_commands] {
-    sdc_reader eval [list proc $command args "record_constraint $command \[info frame -1\] \$args"]
-  }
-  set parsed [expr {![catch {sdc_reader eval [list source $sdc_file]} message options]}]
-  interp delete sdc_reader
-  report ""
-  report "[file tail $sdc_file]: [llength $file_exceptions] exception commands, clocks [join [dict keys $file_clocks] ", "]"
-  if {!$parsed} {
-    set where "[file tail $sdc_file] line ?"
-    if {[regexp {\(file "([^"]+)" line (\d+)\)} [dict get $options -errorinfo] -> bad_file bad_line]} {
-      set where "[file tail $bad_file] line $bad_line"
-    }
-    report "FAIL $where cannot be parsed: $message"
-    fail "$where cannot be parsed: $message"
-  }
-  set touching [check_exceptions]
-  puts "loop: [llength $file_exceptions] exceptions in [file tail $sdc_file], $touching on the loop"
-}
+puts "loop: [llength $held_exceptions] exceptions and constants held in $mode, $touching on the loop"
 
 finish

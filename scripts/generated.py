@@ -1,0 +1,82 @@
+# Helpers for generated documents
+
+import datetime
+import json
+import hashlib
+import pathlib
+import subprocess
+
+
+def table(header, rows):
+    """Return the lines of a simple reStructuredText table."""
+    rows = [[str(cell) if str(cell) else "\\-" for cell in row] for row in rows]
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def written(path):
+    """Return the file's modification time in UTC, to the minute."""
+    stamp = pathlib.Path(path).stat().st_mtime
+    return datetime.datetime.fromtimestamp(stamp, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
+def commit():
+    """Return the checkout's commit and the tracked files that differ from it."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.split("\n")
+    except (OSError, subprocess.CalledProcessError):
+        return None, []
+    return head, sorted(line[3:] for line in changed if line.strip())
+
+
+def stale_rtl(results, files):
+    """Return the RTL files whose content differs from the layout's recorded hash, or None without a record."""
+    hashes = pathlib.Path(results) / "hash"
+    if not hashes.is_dir():
+        return None
+    stale = []
+    for name in files:
+        record = hashes / f"{name}.sha"
+        if not record.is_file() or record.read_text().split()[:1] != [sha256(name)]:
+            stale.append(name)
+    return stale
+
+
+def signoff_reports(root, layout_sha):
+    """Return the sign-off reports under root, each with its figures and whether it judged this layout."""
+    found = []
+    for path in sorted(pathlib.Path(root).glob("*/report.json")):
+        try:
+            report = json.loads(path.read_text())
+        except (OSError, ValueError) as error:
+            found.append({"path": path, "error": str(error)})
+            continue
+        inputs = report.get("inputs", {})
+        judged = [sha for name, sha in inputs.items() if name.endswith("final.def")]
+        found.append({
+            "path": path,
+            "verdict": report.get("verdict", "?"),
+            "figures": report.get("figures", {}),
+            "same_layout": bool(judged) and judged[0] == layout_sha,
+            "has_layout": bool(judged),
+        })
+    return found
