@@ -108,3 +108,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[fault]]
 patch = "tests/faults/ready_stall.patch"
 fails = "bench:run/test=workload"
+
+# A multicycle path onto the path metric registers must fail the loop report.
+# The report runs by its script, since make would rebuild the layout after
+# the change of the constraints.
+[[fault]]
+name = "loop_multicycle"
+build = "sh tests/faults/loop_multicycle.sh"
+command = "scripts/loop_report.sh build/tellurite_det build/loop_fault build/loop_fault/loop_report.rst"
+says = "covers the loop paths"
+needs = ["build/tellurite_det/final.def", "build/tellurite_det/final.spef"]
