@@ -6,6 +6,7 @@ import json
 import pathlib
 import subprocess
 import sys
+import textwrap
 
 from generated import commit, sha256, signoff_reports, stale_rtl, table, written
 
@@ -145,7 +146,7 @@ def main():
         ["Constraints", f"``{args.sdc}`` (func), ``{args.shift_sdc}`` (shift)"],
         ["Timer", f"OpenROAD {timer}, one session for each mode and corner"],
     ]
-    lines += ["Source", "------", ""] + table(["Item", "Value"], source_rows) + ["", rtl_text, "",
+    lines += ["Source", "------", ""] + table(["Item", "Value"], source_rows) + [""] + textwrap.wrap(rtl_text, 79) + ["",
               "The slacks are OpenROAD's, from its own reading of the DEF and SPEF with the",
               "libraries of one corner and the derates and uncertainty of the constraints.", ""]
 
