@@ -215,9 +215,9 @@ schedule:
 	python3 model/schedule.py --doc
 
 # Whole sign-off from a clean checkout
-# Builds every stage to GDS, runs the project's own checks, then the
-# sign-off command on every check.
-signoff: route route-reports loop-report equiv scan-shift reset-x check-place
+# Builds every stage to GDS, runs the project's own checks, writes and
+# checks the hand-off folder, then runs the sign-off command on every check.
+signoff: route route-reports loop-report equiv scan-shift reset-x check-place handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # Testbench, coverage and mutants by the sign-off command

@@ -30,11 +30,71 @@ set netlist $views/$design_top.v
 write_verilog $netlist
 check_written $netlist
 
-# Copy the constraints of both modes
-foreach {mode sdc} $mode_sdc_files {
-  file copy -force $project_dir/constraints/$sdc $views/$sdc
-  check_written $views/$sdc
+# Write the pin order
+# Signal pins in the order of the south edge, west to east, then the west
+# edge, south to north. The group is the pin's group in the pin order.
+source $flow_dir/pin_order.tcl
+set pin_groups [dict create]
+foreach {group first last names} [concat $south_groups $west_groups] {
+  foreach name $names {
+    dict set pin_groups $name $group
+  }
 }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set side_rank {south 0 west 1 north 2 east 3 inside 4}
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [$die yMin]} {
+        set side south
+        set along [$box xMin]
+      } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+        set along [$box yMin]
+      } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+        set along [$box xMin]
+      } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+        set along [$box yMin]
+      } else {
+        set side inside
+        set along [$box xMin]
+      }
+      set group [expr {[dict exists $pin_groups $name] ? [dict get $pin_groups $name] : "none"}]
+      lappend rows [list [dict get $side_rank $side] $along $name [string tolower [$bterm getIoType]] $group $side \
+        [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {double([$box getDX]) / $dbu}] \
+        [expr {double([$box getDY]) / $dbu}]]
+    }
+  }
+}
+# Tcl sorts stably, so the second sort keeps the order along each edge
+set rows [lsort -integer -index 1 $rows]
+set rows [lsort -integer -index 0 $rows]
+set pin_file $views/${design_top}_pins.txt
+set channel [open $pin_file w]
+puts $channel "# $design_top pin order, written from $stage.odb by the hand-off views; do not edit"
+puts $channel [format "# Die %.3f x %.3f um, origin at its south-west corner. Positions are pin centres in um." \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $channel "# Order: south edge west to east, then west edge south to north."
+puts $channel [format "# %-5s %-16s %-9s %-8s %-6s %-5s %9s %9s %8s %8s" \
+  index pin direction group side layer x y width height]
+set index 0
+foreach row $rows {
+  lassign $row - - name direction group side layer x y width height
+  puts $channel [format "  %-5d %-16s %-9s %-8s %-6s %-5s %9.3f %9.3f %8.3f %8.3f" \
+    [incr index] $name $direction $group $side $layer $x $y $width $height]
+}
+close $channel
+check_written $pin_file
 
 # Copy the layout
 # Only a stage that has its own GDS gets a copy, so that the GDS in the
