@@ -28,7 +28,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS_INPUTS) \
 	RESULTS=$(BUILD) VIEWS=$(VIEWS) VIEWS_STAGE=$(VIEWS_STAGE) \
 	  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_SCRATCH)/views.log
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pins.txt: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/scan_chains.txt: $(VIEWS)/$(DESIGN).lef
 
 # Timing model and parasitics of each corner
 # Each corner runs in a session of its own, which reads only the libraries
@@ -60,7 +60,7 @@ endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
-VIEWS_FILES = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pins.txt \
+VIEWS_FILES = $(VIEWS)/scan_chains.txt $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pins.txt \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),_$(mode)_$(corner).sdc)))
 
@@ -82,14 +82,13 @@ views: check-views
 # project's own in the flow's session.
 HANDOFF = $(BUILD)/handoff
 
-handoff: $(VIEWS_FILES) $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/scan_chains.txt loop-report clock-report
+handoff: $(VIEWS_FILES) $(BUILD)/final.def $(BUILD)/final.gds loop-report clock-report
 	$(if $(filter final,$(VIEWS_STAGE)),,$(error the hand-off comes from the final stage, not $(VIEWS_STAGE)))
 	@echo "hand-off: collecting the views of final in $(HANDOFF)"
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(VIEWS_FILES) $(HANDOFF)/
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/scan_chains.txt $(HANDOFF)/scan_chains.txt
 	cp $(LOOP_REPORT) $(HANDOFF)/loop_report.rst
 	python3 scripts/compare_port_slacks.py --timer "$(PNR_RUN)" --results $(BUILD) --handoff $(HANDOFF) \
 	  --work $(VIEWS_SCRATCH)/ports --output $(HANDOFF)/port_slacks.txt 2>&1 | tee $(VIEWS_SCRATCH)/port_slacks.log

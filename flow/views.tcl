@@ -96,6 +96,71 @@ foreach row $rows {
 close $channel
 check_written $pin_file
 
+# Write the scan chains
+# Each chain is followed from its scan_in port through the scan input of
+# each register to its scan_out port. Repair puts buffers and inverter
+# pairs on these connections, and the walk passes through them.
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list register $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chain_file $views/scan_chains.txt
+set channel [open $chain_file w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      error "views: chain $chain splits or ends after $length registers ([llength $loads] loads)"
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        error "views: chain $chain ends at $object"
+      }
+      break
+    }
+    set edge [expr {[string match SDFL* [[$object getMaster] getName]] ? "fall" : "rise"}]
+    puts $channel "$chain [$object getName] $edge"
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+}
+close $channel
+check_written $chain_file
+
 # Copy the layout
 # Only a stage that has its own GDS gets a copy, so that the GDS in the
 # views never belongs to another stage than the rest.

@@ -568,8 +568,6 @@ def check_netlist_scan(checks, args, ports):
 def check_scan_chains(checks, args, scan_names):
     """Compare the chain table with the scan flip-flops of the netlist."""
     path = args.views / "scan_chains.txt"
-    if not args.handoff:
-        return
     try:
         rows = [line.split() for line in read_text(path).splitlines() if line.strip()]
     except ValueError as error:
