@@ -48,19 +48,6 @@ def commit():
     return head, sorted(line[3:] for line in changed if line.strip())
 
 
-def stale_rtl(results, files):
-    """Return the RTL files whose content differs from the layout's recorded hash, or None without a record."""
-    hashes = pathlib.Path(results) / "hash"
-    if not hashes.is_dir():
-        return None
-    stale = []
-    for name in files:
-        record = hashes / f"{name}.sha"
-        if not record.is_file() or record.read_text().split()[:1] != [sha256(name)]:
-            stale.append(name)
-    return stale
-
-
 def signoff_reports(root, layout_sha):
     """Return the sign-off reports under root, each with its figures and whether it judged this layout."""
     found = []

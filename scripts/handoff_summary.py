@@ -2,13 +2,11 @@
 # Hand-off summary
 
 import argparse
-import json
 import pathlib
 import re
 import sys
-import textwrap
 
-from generated import commit, sha256, signoff_reports, stale_rtl, table, written
+from generated import commit, sha256, signoff_reports, table, written
 
 CONTENTS = {
     ".gds": "Layout, the kit's cells merged",
@@ -92,19 +90,16 @@ def main():
     def_file = args.results / "final.def"
     layout_sha = sha256(def_file)
     head, changed = commit()
-    design = json.loads(pathlib.Path("design.json").read_text())
-    stale = stale_rtl(args.results, design.get("files", []))
     commit_text = "not a git checkout" if head is None else f"``{head}``"
     if changed:
         commit_text += f" with local changes in {', '.join(changed[:4])}"
-    lines += ["Every file of this folder was written from the final layout below.", ""]
+    lines += ["Every file of this folder was written from the final layout below, by the",
+              "checkout of the commit below. The build folder does not record the commit",
+              "that built the layout itself.", ""]
     lines += table(["Item", "Value"], [
         ["Commit", commit_text],
         ["Layout", f"``{def_file}``, sha256 ``{layout_sha[:16]}``, {written(def_file)}"],
     ]) + [""]
-    if stale:
-        lines += textwrap.wrap(f"The layout was built from RTL that differs from this commit in {', '.join(stale)}, "
-                               "so the figures belong to the earlier RTL.", 79) + [""]
 
     # Files
     rows = []
