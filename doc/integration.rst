@@ -1,72 +1,246 @@
 Tellurite-DET integration notes
 ===============================
 
-These notes are for you if you place ``tellurite_det`` in the read-channel
-SoC. The interface document gives the ports and registers, and the
-specification the function.
+``tellurite_det`` is the joint detector of the two-track read channel, and
+you place it in the read-channel SoC as one flat hard macro on ASAP7. Its
+data path abuts the channel logic on its south edge, and an AHB-Lite slave on
+the fabric clock gives software access to its weights and status. These notes
+tell you how to place, power, clock, time and test it. The interface document
+gives the ports and registers, and the specification the function.
 
 Hand-off views
 --------------
 
-The block is delivered flat, as one hard macro:
+``make handoff`` writes every view into ``build/tellurite_det/handoff/`` from
+the final layout. It checks the views against each other, against the DEF of
+the layout and against the ports of the RTL, and it fails on any miss. The
+folder's ``summary.rst`` lists each file with its size and hash, and holds the
+figures that change with each layout. The figures in these notes that come
+from one layout name the run that measured them.
 
-=============================  ==============================================
-View                           Source
-=============================  ==============================================
-GDS                            The final layout of the flow
-LEF                            Written from the final layout
-Liberty at SS and FF           Timing views written from the final layout, one
-                               corner per session
-Netlist                        The final netlist, with the scan chains
-SPEF                           Extracted from the final layout
-SDC                            ``constraints/tellurite_det.sdc`` (functional)
-                               and ``constraints/tellurite_det_shift.sdc``
-Pin order                      ``flow/pin_order.tcl``
-Loop report                    ``scripts/loop_report.tcl`` on the final layout
-=============================  ==============================================
+==============================  ==============================================
+File                            How it was made
+==============================  ==============================================
+``tellurite_det.gds``           The routed DEF with the kit's cell layouts
+                                merged in by KLayout
+``tellurite_det.lef``           Abstract written from the final layout: the
+                                outline, the signal pins, the M9 supply
+                                straps, and every layer from M1 to M9 blocked
+                                over the die
+``tellurite_det_SS.lib``,       Timing models of the functional mode, each
+``tellurite_det_FF.lib``        written in a session that reads only its own
+                                corner's libraries, on the extracted
+                                parasitics, from the functional constraints
+                                without their ``set_driving_cell`` lines
+``tellurite_det.v``             The final netlist, with the scan chains, the
+                                fill and the tap cells
+``tellurite_det_SS.spef``,      Parasitics extracted from the final layout
+``tellurite_det_FF.spef``       with the kit's rules, one file for each corner
+``tellurite_det_func_SS.sdc``   Constraints of the functional and the shift
+and three more                  mode at each corner, in plain SDC
+``tellurite_det_pins.txt``      Pin order table, written from the final layout
+``scan_chains.txt``             The registers of each scan chain in shift
+                                order, followed in the final layout
+``loop_report.rst``             Path metric loop report
+``port_slacks.txt``             Port slacks of the hand-off constraints
+                                against the project's own
+``summary.rst``                 Files, outline, supply straps, clock
+                                insertion, port slacks and sign-off figures of
+                                the layout
+==============================  ==============================================
 
-The SRAM macros inside the block are the kit's fakeram views. Their timing
-comes from a typical-only view, so every figure that passes through them is
-an estimate.
+The SRAM macros inside the block are the kit's fakeram views. They have a
+typical timing view only and no layout, so the GDS places each of them as an
+empty cell, which you replace with the SRAM's own layout. Every figure that
+passes through them is an estimate: their own arcs in the timing models, the
+slack of any path through them (``port_slacks.txt`` marks such a path with a
+star), their power, and the static drop.
 
-Placement in the SoC
---------------------
+The kit has a single set of extraction rules. The SS file therefore carries
+the same resistance and capacitance as the FF file, apart from values that
+differ in their last digits, and the corners differ in the libraries only.
 
-The channel data path abuts the block's south edge, where every stream pin
-and the AHB-Lite pins lie, west to east: ``ahb_*``, ``in_*``, ``out_*``. The
-order within each group is fixed in ``flow/pin_order.tcl`` and does not
-change after RTL freeze. Clocks, resets, test and scan pins are on the west
-edge. The outline is a rectangle of 1.6:1 with its long side south.
+Timing the block
+~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. M8 and M9 carry the chip's power: the block's supply
-pins are its M9 straps, which the SoC grid must join. The static drop
-budget of the block is 2% per rail with the macro powers of the sign-off
-limits (3 mW for each survivor bank, 1.5 mW for each reorder bank, 1 mW for
-each weight bank). If the SoC grid adds its own drop, the budget is shared
-between the levels, because their drops add.
+At the top level you time the block by its Liberty model of the corner, or
+flat with the netlist, the SPEF and the constraints of that corner. The
+netlist's fill and tap cells have no timing view, so a timer links them as
+empty boxes and warns about each of their masters.
 
-Clocks and timing budgets
--------------------------
+The hand-off constraints stand alone and source nothing. The project's
+constraints place the port budgets at the mean clock arrival at the
+registers, through a helper of the sign-off tools that picks the register
+nearest the mean in the timing session. The hand-off files carry that
+register's arrival at their corner as a number in every input and output
+delay, so they differ between SS and FF. Read without the helper, they give
+the same port slacks as the project's constraints, except that an output
+path loses the clock reconvergence credit that it gets against the reference
+register. Such a path reads lower by the part of the clock tree that its
+register shares with the reference, by up to 17.4 ps at SS in run 15.
+``port_slacks.txt`` shows both readings for every port group, mode and
+corner. Inputs differ by less than 0.01 ps.
+
+The add-compare-select loop closes in one ``clk`` cycle, from the path metric
+registers ``u_acs.pm_q*`` back to themselves, and no exception or constant of
+either mode applies to it. ``loop_report.rst`` shows this and gives the
+loop's worst paths. Keep your own exceptions off these registers.
+
+Outline and pin order
+---------------------
+
+The die is 158.598 x 100.710 um, a rectangle of 1.6:1 with its long side
+south, frozen at RTL freeze (run 08). Signals use M2 to M7, and M8 and M9
+carry the power grid only.
+
+Every stream pin and every AHB-Lite pin is on the south edge, on M5, west to
+east: ``ahb_*``, ``in_*``, ``out_*``. The channel logic abuts there. The
+clocks, resets, test controls and scan pins are on the west edge, on M4,
+south to north: ``hresetn``, ``hclk`` and chain 31 next to the AHB slave,
+then ``test_mode``, ``rst_n``, ``clk`` and ``scan_en``, then chains 0 to 30
+with each chain's input beside its output. The order does not change after
+RTL freeze, and a new layout moves the pins only if its outline changes.
+
+``tellurite_det_pins.txt`` gives every signal pin in the order of the south
+edge, west to east, then of the west edge, south to north. Lines that start
+with ``#`` are comments, and the last of them names the columns:
+
+=============  ================================================================
+Column         Meaning
+=============  ================================================================
+``index``      Place in the order, from 1
+``pin``        Port bit, as in the netlist
+``direction``  ``input`` or ``output``
+``group``      Group of the pin order: ``ahb``, ``in`` and ``out`` on the south
+               edge, ``fabric``, ``control`` and ``scan`` on the west edge
+``side``       Die edge that the pin shape touches
+``layer``      Metal of the pin shape
+``x``, ``y``   Centre of the pin shape in um, from the die's south-west corner
+``width``,     Size of the pin shape in um
+``height``
+=============  ================================================================
+
+Supply pins and the static drop
+-------------------------------
+
+``VDD`` and ``VSS`` are the block's M9 straps. They run south to north over
+the core, 1.6 um wide, with the two nets alternating, each net at a pitch of
+5.4 um (``summary.rst`` gives their count and extent). The abstract blocks
+M9 over the whole die apart from the straps, so your grid cannot reach them
+on M9 from the side. Join every strap from above, through V9 from the Pad
+layer or with your bumps on the straps.
+
+The block's static drop budget is 2% of the supply per rail, with the macro
+powers of the sign-off limits (3 mW for each survivor bank, 1.5 mW for each
+reorder bank, 1 mW for each weight bank). The block's sign-off feeds its grid
+over every M9 pin shape, because the SoC's bump plan is not known, so its
+own drop is the drop from the straps down to the cells. Your grid's drop from
+the bumps to the straps adds to it, and the two together must stay within
+2%:
+
+==========================================  ===============  ===============
+Share                                       ``VDD``          ``VSS``
+==========================================  ===============  ===============
+Block, from the M9 straps to the cells      0.47% (3.28 mV)  0.41% (2.86 mV)
+Your grid, from the bumps to the M9 straps  At most 1.53%    At most 1.59%
+==========================================  ===============  ===============
+
+The block's figures are the sign-off's static drop on the layout of run 15,
+with the workload power at TT and the macro powers above, as a share of the
+0.7 V supply. The worst point of both rails lies at the survivor bank
+``u_survivor.g_bank[3]``, so these figures rest on the SRAMs' assumed power
+and are estimates. ``summary.rst`` shows the drop of the layout in hand when
+a sign-off run of it is present. A grid that feeds fewer points than every
+strap raises the block's own share, so run your bump plan through the
+block's drop check before you take the rest of the budget.
+
+Clocks
+------
 
 ================  ===========  ==============================================
 Clock             Period       Notes
 ================  ===========  ==============================================
 ``clk``           900 ps       Data path, weights, SRAMs. Setup uncertainty
                                27 ps, hold 8 ps
-``hclk``          2.5 ns       AHB-Lite slave. Asynchronous to ``clk``.
+``hclk``          2.5 ns       AHB-Lite slave, asynchronous to ``clk``.
                                Uncertainty 75 ps
 Both, shift mode  10 ns        Scan shift
 ================  ===========  ==============================================
 
-The channel streams have 360 ps of input and output delay outside the block,
-counted from the mean clock arrival at the block's registers, because the
-neighbour abuts. The AHB-Lite ports have 1.25 ns on ``hclk``. Every crossing
-between ``clk`` and ``hclk`` is inside the block, with two-stage
-synchronizers.
+Every crossing between ``clk`` and ``hclk`` is inside the block, with
+two-stage synchronizers, so the SoC does not need to relate the two clocks.
 
-``rst_n`` is asynchronous. ``hresetn`` must be released in step with
-``hclk``, as AHB-Lite requires. The minimum reset lengths are in the
-interface document.
+Each clock has its own tree inside the block. Balance your tree so that the
+block's clock pin is reached earlier than your neighbouring registers by the
+block's mean insertion delay, because the port budgets assume that the
+neighbour's registers are clocked at the mean arrival of the block's own.
+The Liberty models already hold the insertion in their arcs. The clock report
+of the layout gives the insertion at the block's registers, and
+``summary.rst`` repeats it. On the layout of run 15, in the functional mode:
+
+========  ======  ==============  =========  =========
+Clock     Corner  Insertion (ps)  Mean (ps)  Skew (ps)
+========  ======  ==============  =========  =========
+``clk``   SS      195.7 to 213.5  201.9      17.9
+``clk``   FF      116.7 to 133.2  123.0      16.4
+``hclk``  SS      83.9 to 87.9    86.0       4.0
+``hclk``  FF      48.1 to 50.6    49.7       2.5
+========  ======  ==============  =========  =========
+
+The SRAM clock pins sit within -5.2 to +17.5 ps of the register mean at SS,
+and -1.5 to +8.6 ps at FF. The shift mode has the same trees and the same
+insertion.
+
+Port budgets
+------------
+
+The block takes the part of each period that the budgets below leave it, and
+assumes that your side uses no more than the rest. Each budget counts from
+the mean clock arrival at the block's registers.
+
+================================  ===========  ===============  ==============
+Ports                             Clock        Outside, max     Outside, min
+================================  ===========  ===============  ==============
+``in_*`` inputs                   ``clk``      360 ps           0 ps
+``in_ready``, ``out_*``           ``clk``      360 ps           0 ps
+``ahb_*`` inputs and outputs,     ``hclk``     1,250 ps         0 ps
+``hresetn``
+``scan_out[0]`` to ``[30]``       ``clk``      450 ps           0 ps
+``scan_out[31]``                  ``hclk``     450 ps           0 ps
+Every timed port, shift mode      Its clock    2,000 ps         0 ps
+================================  ===========  ===============  ==============
+
+For an input, your launching register and wire must deliver the data within
+the maximum after the clock edge, and may take no time at all, because the
+block meets hold on its inputs by itself. For an output, your wire and
+capturing register, with its setup, may take up to the maximum. The minimum
+of 0 ps means that your wire must cover the hold time of your capturing
+register.
+
+The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and the clock
+ports with a ``BUFx4_ASAP7_75t_R``, and load every output with 5 fF and the
+AHB-Lite outputs with 10 fF, so the slacks hold for neighbours within those
+drives and loads. ``summary.rst`` gives the worst port slack of each group
+with the hand-off constraints.
+
+``test_mode``, ``scan_en`` and, in the functional mode, ``scan_in`` are held
+by case analysis, so they have no timing budget. ``rst_n`` is asynchronous
+and is bounded to one ``clk`` period into its synchronizers.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is asynchronous. ``hresetn`` resets
+the ``hclk`` domain and must be released in step with ``hclk``, as AHB-Lite
+requires. Each is synchronized into both domains. Hold each reset low for at
+least these lengths, with both clocks running (Interface, Resets):
+
+===========  ==========================================
+Reset        Low for at least
+===========  ==========================================
+``rst_n``    16 ``clk`` cycles and 6 ``hclk`` cycles
+``hresetn``  6 ``hclk`` cycles and 16 ``clk`` cycles
+===========  ==========================================
 
 Bring-up
 --------
@@ -82,6 +256,11 @@ Scan test
 
 ``test_mode`` high bypasses the reset synchronizers, and ``scan_en`` high
 opens every clock gate and selects the scan inputs. Chains 0 to 30 shift on
-``clk`` and chain 31 on ``hclk``, both at 100 MHz. The chain order, length
-and polarity are in ``scan_chains.txt`` from the flow. Scan shift writes the
-SRAMs, so the weight store must be loaded again after a test.
+``clk`` and chain 31 on ``hclk``, both at 100 MHz, and the tester gets 2 ns of
+the 10 ns period on each side. ``scan_chains.txt`` gives each chain's
+registers from ``scan_in`` to ``scan_out`` with the clock edge that shifts
+them. The scan flip-flops have an inverted output, so a chain of odd length
+inverts its data, and the falling-edge registers of the SRAM wrappers make
+their chain come out one cycle earlier than its length (Interface, Test
+controls). Scan shift writes the SRAMs, so you load the weight store again
+and reset both domains after a test.
