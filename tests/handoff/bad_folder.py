@@ -37,6 +37,10 @@ def damage(source, target):
     rewrite(f"{TOP}_pins.txt", pins)
     expected += ["FAIL pin order pins", "FAIL pin order sequence", "FAIL pin order places", "FAIL lef pin places"]
 
+    # Drop a register from a scan chain
+    rewrite("scan_chains.txt", lambda text: "\n".join(text.splitlines()[1:]) + "\n")
+    expected.append("FAIL scan chains")
+
     # Grow the abstract by one site
     rewrite(f"{TOP}.lef", lambda text: re.sub(r"SIZE\s+([\d.]+)", lambda match: f"SIZE {float(match.group(1)) + 0.054:.3f}",
                                                text, count=1))
