@@ -20,7 +20,7 @@ def read_records(path):
     return records
 
 
-def brief(names):
+def few_names(names):
     if len(names) <= 3:
         return ", ".join(names)
     return f"{names[0]}, {names[1]} and {len(names) - 2} more"
@@ -44,7 +44,7 @@ def merged(exceptions):
         command, options, result, reasons = row["key"]
         if row["names"] and len(row["names"]) > 1:
             summary = f"{len(row['names'])} {row['kind']}s"
-            names = brief(row["names"])
+            names = few_names(row["names"])
         else:
             summary, names = row["summary"], row["examples"]
         yield row["first"], row["last"], command, options, summary, names, result, reasons
