@@ -90,7 +90,7 @@ handoff: $(VIEWS_FILES) $(BUILD)/final.def $(BUILD)/final.gds loop-report clock-
 	cp $(VIEWS_FILES) $(HANDOFF)/
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(LOOP_REPORT) $(HANDOFF)/loop_report.rst
-	python3 scripts/compare_port_slacks.py --timer "$(PNR_RUN)" --results $(BUILD) --handoff $(HANDOFF) \
+	PNR_SETUP=$(PNR_SETUP) python3 scripts/compare_port_slacks.py --timer "$(PNR_RUN)" --results $(BUILD) --handoff $(HANDOFF) \
 	  --work $(VIEWS_SCRATCH)/ports --output $(HANDOFF)/port_slacks.txt 2>&1 | tee $(VIEWS_SCRATCH)/port_slacks.log
 	python3 scripts/handoff_summary.py $(HANDOFF) --results $(BUILD) --top $(DESIGN) 2>&1 \
 	  | tee $(VIEWS_SCRATCH)/summary.log
@@ -100,5 +100,6 @@ handoff: $(VIEWS_FILES) $(BUILD)/final.def $(BUILD)/final.gds loop-report clock-
 # Hand-off checks on a damaged copy
 # Every check of the folder and the port slack comparison must fail on it.
 handoff-faults:
-	python3 tests/handoff/bad_folder.py $(HANDOFF) --results $(BUILD) --work $(VIEWS_SCRATCH)/bad --timer "$(PNR_RUN)" 2>&1 \
+	PNR_SETUP=$(PNR_SETUP) python3 tests/handoff/bad_folder.py $(HANDOFF) --results $(BUILD) --work $(VIEWS_SCRATCH)/bad \
+	  --timer "$(PNR_RUN)" 2>&1 \
 	  | tee $(VIEWS_SCRATCH)/bad.log
