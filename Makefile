@@ -68,7 +68,6 @@ $(eval $(call layout_stage,stitch,gplace.odb,))
 $(eval $(call layout_stage,dplace,stitch.odb,))
 
 $(BUILD)/dplace.def: $(BUILD)/dplace.odb
-$(BUILD)/scan_chains.txt: $(BUILD)/stitch.odb
 
 place: dplace
 
@@ -79,7 +78,7 @@ place: dplace
 
 ROUTE_COMMON = flow/open_corners.tcl $(SHIFT_SDC)
 
-$(eval $(call layout_stage,cts,dplace.odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,cts,dplace.odb,$(ROUTE_COMMON) flow/restitch.tcl))
 $(eval $(call layout_stage,groute,cts.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,droute,groute.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,recover,droute.odb,$(ROUTE_COMMON)))
@@ -87,6 +86,7 @@ $(eval $(call layout_stage,fill,recover.odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,final,fill.odb,$(ROUTE_COMMON)))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb
 
 # GDS merge
 # The kit's cell layouts are merged into the routed DEF with KLayout.
@@ -149,7 +149,7 @@ cells:
 	  done; } | tee build/$(DESIGN)/cell_counts.txt
 
 # Floorplan and scan targets
-check-place: $(call hashed,$(BUILD)/dplace.def $(BUILD)/scan_chains.txt scripts/check_floorplan.tcl flow/config.tcl flow/pin_order.tcl)
+check-place: $(call hashed,$(BUILD)/dplace.def $(BUILD)/synth.v scripts/check_floorplan.tcl flow/config.tcl flow/pin_order.tcl)
 	RESULTS=$(BUILD) DEF=$(BUILD)/dplace.def openroad -no_splash -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_place.log
 

@@ -134,6 +134,9 @@ foreach entry $macro_pins {
 }
 detailed_placement
 
+# Stitch the scan chains again by leaf net
+source $flow_dir/restitch.tcl
+
 # Read constraints with the built tree
 set ::clock_tree_built 1
 foreach {mode sdc} $mode_sdc_files {
