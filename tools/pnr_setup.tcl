@@ -23,3 +23,8 @@ set_opt_config -keep_port_buffers 1
 if {[info exists ::clock_max_slew] && [info exists ::clock_max_skew]} {
   set ::clock_tree_options [list -max_slew $::clock_max_slew -max_skew $::clock_max_skew]
 }
+
+# Pad only the ends that miss hold
+# Hold repair also pads ends that already meet the flow's margin, which the
+# sign-off aim counts twice, so it is held to the ends that miss.
+set ::hold_repair_options [list -hold_missed_only]
