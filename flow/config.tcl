@@ -151,6 +151,13 @@ set clock_max_skew 30
 # Timing repair
 set setup_margin 5
 set hold_margin 5
+set hold_repair_options {}
+
+# Hold delay cells
+# The HB delay cells fall under the bar on the weakest sizes, but one of
+# them holds as long as several buffers on the same short net, so hold
+# repair alone may use them.
+set hold_delay_cells {HB*_ASAP7_75t_*}
 
 # Routing
 set routing_adjustment 0.25

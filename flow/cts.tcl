@@ -151,7 +151,9 @@ report_clock_skew -hold
 
 # Repair setup at SS and hold at FF
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Legalize
 detailed_placement

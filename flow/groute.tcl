@@ -13,7 +13,9 @@ global_route -verbose -congestion_report_file $results/groute_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Route the changed nets again
 global_route -start_incremental
