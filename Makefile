@@ -127,9 +127,8 @@ route-reports: clock-report vt-share gate-share utilization
 
 picture-final: $(BUILD)/final.png
 
-$(BUILD)/final.png: $(call hashed,$(BUILD)/final.def scripts/picture.tcl flow/config.tcl)
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PICTURE=$@ \
-	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture_final.log
+$(BUILD)/final.png: $(call hashed,$(BUILD)/final.def scripts/picture.py flow/config.tcl)
+	$(PYTHON) scripts/picture.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/picture_final.log
 
 # Sign-off groups on the routed design
 signoff-timing: $(BUILD)/final.def
@@ -162,11 +161,12 @@ drop-place: $(call hashed,$(BUILD)/dplace.odb scripts/report_drop.tcl $(FLOW_COM
 	RESULTS=$(BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) scripts/report_drop.tcl 2>&1 | tee $(LOGS)/drop_place.log
 
 # Layout picture
+# Cells are drawn in the colour of their unit, with the macros, the pins and
+# a legend. The pictures in doc/images are copies of these two.
 picture: $(BUILD)/dplace.png
 
-$(BUILD)/dplace.png: $(call hashed,$(BUILD)/dplace.def scripts/picture.tcl flow/config.tcl)
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/dplace.def PICTURE=$@ \
-	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+$(BUILD)/dplace.png: $(call hashed,$(BUILD)/dplace.def scripts/picture.py flow/config.tcl)
+	$(PYTHON) scripts/picture.py $(BUILD)/dplace.def $@ 2>&1 | tee $(LOGS)/picture.log
 
 # Constraints and taps on the placed design
 early: $(BUILD)/dplace.def
