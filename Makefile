@@ -217,8 +217,12 @@ schedule:
 # Whole sign-off from a clean checkout
 # Builds every stage to GDS, runs the project's own checks, writes and
 # checks the hand-off folder, then runs the sign-off command on every check.
+# Give SIGNOFF_FLAGS=--record after a change that moves the figures, or
+# SIGNOFF_FLAGS=--release for the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: route route-reports loop-report equiv scan-shift reset-x check-place handoff
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Testbench, coverage and mutants by the sign-off command
 bench:

@@ -255,7 +255,7 @@ def main():
     for entry, label, _ in legend:
         top.shapes(layers[entry]).insert(db.Box(lx, ly, lx + size, ly + size))
         text = db.Text(f"{label} ({counts[entry] if entry != 'pin' else signal_pins})",
-                       db.Trans(lx + size + round(1.0 * units), ly + size // 2))
+                       db.Trans(lx + size + round(1.0 * units), ly - size // 4))
         text.halign = db.HAlign.HAlignLeft
         text.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(text)
