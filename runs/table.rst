@@ -5,6 +5,9 @@ One row for each run that reached a stage. Slack is at SS in the functional
 mode unless the row says otherwise. Hold slack is sign-off's, at FF in both
 modes, except in run 04, where it is the shift mode at SS. From run 03 on,
 cells are the logic cells of the routed layout, without fillers and taps.
+Runs 11 to 13 ran the sign-off's slack group (and power) on their own
+layouts, not the whole sign-off. Run 14 gives the loop's own slack, and
+runs 14 and 15 read the layout of run 09.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -19,4 +22,10 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 07    Whole sign-off, first     Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
 07    Whole sign-off, second    Sign-off     +86.9      0         +11.0     0         0     14,871      43,633
 09    Vt recovery, SLVT 9.9%    Sign-off     +78.7      0         +10.9     \-        0     14,871      43,633
+10    Pair sums named alike     Placement    \-         \-        \-        \-        \-    14,871      \-
+11    Clock gating, 98.2%       Sign-off     +81.0      0         +10.7     0         0     14,871      44,053
+12    Die at 1.6:1              Sign-off     +76.2      0         +11.7     0         0     14,865      43,305
+13    Scan by clock leaf        Sign-off     +78.7      0         +10.1     0         0     14,865      41,048
+14    Loop report document      Final        +113.2     \-        +59.9     \-        \-    14,871      \-
+15    Hand-off folder           Final        +78.7      0         +10.9     \-        \-    14,871      43,633
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
