@@ -221,8 +221,11 @@ schedule:
 # SIGNOFF_FLAGS=--release for the release bars.
 SIGNOFF_FLAGS ?=
 
+# The loop report is written once more after the sign-off, so that it can
+# compare the loop's slack with the sign-off's worst slack.
 signoff: route route-reports loop-report equiv scan-shift reset-x check-place handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory loop-report
 
 # Testbench, coverage and mutants by the sign-off command
 bench:
