@@ -1,16 +1,16 @@
 name,figure,value
 tellurite_det,bench_latency_cycles,840
 tellurite_det,bench_symbols_per_cycle,1
-tellurite_det,cell_area_um2,6745.74
-tellurite_det,core_area_um2,14870.9
-tellurite_det,die_area_um2,15972.4
+tellurite_det,cell_area_um2,6541.99
+tellurite_det,core_area_um2,14864.6
+tellurite_det,die_area_um2,15968
 tellurite_det,excepted_endpoints,354
 tellurite_det,exceptions,27
-tellurite_det,hold_slack_ns,0.010948
+tellurite_det,hold_slack_ns,0.009393
 tellurite_det,max_delays_ns,13.4
 tellurite_det,period_ns,0.9
-tellurite_det,power_mw,59.9901
-tellurite_det,setup_slack_ns,0.078731
-tellurite_det,synth_cells,37528
-tellurite_det,timed_endpoints,29984
-tellurite_det,wire_length_um,209972
+tellurite_det,power_mw,57.9524
+tellurite_det,setup_slack_ns,0.078018
+tellurite_det,synth_cells,37729
+tellurite_det,timed_endpoints,30038
+tellurite_det,wire_length_um,216639
