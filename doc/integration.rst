@@ -77,7 +77,7 @@ delay, so they differ between SS and FF. Read without the helper, they give
 the same port slacks as the project's constraints, except that an output
 path loses the clock reconvergence credit that it gets against the reference
 register. Such a path reads lower by the part of the clock tree that its
-register shares with the reference, by up to 17.4 ps at SS in run 15.
+register shares with the reference, by up to 22.8 ps at SS in run 16.
 ``port_slacks.txt`` shows both readings for every port group, mode and
 corner. Inputs differ by less than 0.01 ps.
 
@@ -89,8 +89,9 @@ loop's worst paths. Keep your own exceptions off these registers.
 Outline and pin order
 ---------------------
 
-The die is 158.598 x 100.710 um, a rectangle of 1.6:1 with its long side
-south, frozen at RTL freeze (run 08). Signals use M2 to M7, and M8 and M9
+The die is 159.840 x 99.900 um (15,968.0 um2), a rectangle of 1.6:1 with
+its long side south, frozen from the starting utilization of 62% (run 12).
+The core lies 2.16 um inside it on every side. Signals use M2 to M7, and M8 and M9
 carry the power grid only.
 
 Every stream pin and every AHB-Lite pin is on the south edge, on M5, west to
@@ -141,14 +142,14 @@ the bumps to the straps adds to it, and the two together must stay within
 ==========================================  ===============  ===============
 Share                                       ``VDD``          ``VSS``
 ==========================================  ===============  ===============
-Block, from the M9 straps to the cells      0.47% (3.28 mV)  0.41% (2.86 mV)
-Your grid, from the bumps to the M9 straps  At most 1.53%    At most 1.59%
+Block, from the M9 straps to the cells      0.47% (3.26 mV)  0.39% (2.76 mV)
+Your grid, from the bumps to the M9 straps  At most 1.53%    At most 1.61%
 ==========================================  ===============  ===============
 
-The block's figures are the sign-off's static drop on the layout of run 15,
+The block's figures are the sign-off's static drop on the layout of run 16,
 with the workload power at TT and the macro powers above, as a share of the
 0.7 V supply. The worst point of both rails lies at the survivor bank
-``u_survivor.g_bank[3]``, so these figures rest on the SRAMs' assumed power
+``u_survivor.g_bank[2]``, so these figures rest on the SRAMs' assumed power
 and are estimates. ``summary.rst`` shows the drop of the layout in hand when
 a sign-off run of it is present. A grid that feeds fewer points than every
 strap raises the block's own share, so run your bump plan through the
@@ -176,19 +177,19 @@ block's mean insertion delay, because the port budgets assume that the
 neighbour's registers are clocked at the mean arrival of the block's own.
 The Liberty models already hold the insertion in their arcs. The clock report
 of the layout gives the insertion at the block's registers, and
-``summary.rst`` repeats it. On the layout of run 15, in the functional mode:
+``summary.rst`` repeats it. On the layout of run 16, in the functional mode:
 
 ========  ======  ==============  =========  =========
 Clock     Corner  Insertion (ps)  Mean (ps)  Skew (ps)
 ========  ======  ==============  =========  =========
-``clk``   SS      195.7 to 213.5  201.9      17.9
-``clk``   FF      116.7 to 133.2  123.0      16.4
-``hclk``  SS      83.9 to 87.9    86.0       4.0
-``hclk``  FF      48.1 to 50.6    49.7       2.5
+``clk``   SS      228.3 to 253.5  234.5      25.3
+``clk``   FF      136.5 to 152.3  143.6      15.8
+``hclk``  SS      82.5 to 86.8    84.8       4.3
+``hclk``  FF      47.6 to 50.0    49.2       2.4
 ========  ======  ==============  =========  =========
 
-The SRAM clock pins sit within -5.2 to +17.5 ps of the register mean at SS,
-and -1.5 to +8.6 ps at FF. The shift mode has the same trees and the same
+The SRAM clock pins sit +5.6 to +53.8 ps after the register mean at SS, and
++3.7 to +27.3 ps after it at FF, the weight banks last. The shift mode has the same trees and the same
 insertion.
 
 Port budgets

@@ -6,8 +6,10 @@ Release 1.0
 
 Release 1.0 is the first hand-off of ``tellurite_det``, the neural-network
 joint detector of the two-track read channel, as a flat hard macro on ASAP7
-closed at 900 ps at SS. It is built from commit ``<commit: fill in>``, and
-its layout is the final DEF with sha256 ``<layout hash: fill in>``.
+closed at 900 ps at SS. It is built from commit ``82b1040``, and its layout
+is the final DEF with sha256 ``df92e3b18acde397`` (run 16). A clean
+checkout of that commit gives SIGNOFF PASS with ``make signoff`` (run 16),
+and the same layout passes the sign-off's release bars (run 17).
 
 Contents
 ~~~~~~~~
@@ -33,19 +35,19 @@ Documents                 Specification, interface, integration notes
 Figures
 ~~~~~~~
 
-The figures of the released layout come from its ``summary.rst``, its loop
-report and its whole sign-off run. Fill them in at release.
+The figures of the released layout come from the whole sign-off of run 16,
+its ``summary.rst`` and its loop report.
 
 ====================================  ========================================
 Figure                                Value
 ====================================  ========================================
-Worst setup slack, func, SS           ``<fill in>``
-Worst hold slack, FF, both modes      ``<fill in>``
-Path metric loop setup slack, SS      ``<fill in>``
-Static drop, worst rail               ``<fill in>``
-Power on the workload, TT             ``<fill in>``
-``clk`` insertion at SS and FF        ``<fill in>``
-Die                                   158.598 x 100.710 um
+Worst setup slack, func, SS           +78.0 ps
+Worst hold slack, FF, both modes      +9.4 ps
+Path metric loop setup slack, SS      +122.9 ps (loop report)
+Static drop, worst rail               0.47% (``VDD``), estimate
+Power on the workload, TT             57.95 mW, estimate
+``clk`` insertion at SS and FF        234.5 ps and 143.6 ps (mean)
+Die                                   159.840 x 99.900 um, 1.6:1
 ====================================  ========================================
 
 Known limitations
@@ -64,18 +66,20 @@ Known limitations
   the same resistance and capacitance.
 * The hand-off constraints give an output path no clock reconvergence credit
   against the reference register of the port budgets, so their output slacks
-  read lower than the project's own, by up to 17.4 ps at SS in run 15.
+  read lower than the project's own, by up to 22.8 ps at SS in run 16.
 * The loop report's slack is OpenROAD's, not the sign-off timer's.
 
 Pending
 ~~~~~~~
 
-* The layout of the hand-off in run 15 was routed before the RTL change that
-  declares the pair sums as one-dimensional arrays (``a6fef3e``). The release
-  layout must be rebuilt from the released RTL, and ``make signoff`` run on it,
-  before the figures above are filled in.
-* Two mutants survive the mutant check. That neither can be seen at the ports
-  is reasoned from the RTL, not proved.
+* The rtl check of the sign-off leaves 1,382 of 22,067 compare points, the
+  product sums of both network layers, to its random runs, since its solver
+  stops before it decides them. ``make equiv`` proves the final and the
+  synthesized netlists equal to the RTL in full and stands in. The pending
+  list names it ``rtl_full_proof``.
+* Four mutants survive the mutant check (28 of 30 and 18 of 20 caught). That
+  none of them can be seen at the ports is reasoned from the RTL, not
+  proved.
 
 Rebuilding
 ~~~~~~~~~~

@@ -11,72 +11,108 @@ and a 6-bit LLR per track, in bit order, 840 cycles after each symbol. An
 AHB-Lite slave on the 400 MHz fabric clock loads 24 zone-and-head weight
 sets. The block is one flat level on ASAP7, with eight SRAM macros.
 
-![Routed layout](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="Routed layout, cells coloured by unit" width="760">
 
-The picture is the routed layout (drawn by `make picture-final WIDTH=720` at commit
-`bf2467d`): the weight banks on the west edge with their pins facing east,
-the four survivor banks in two columns around the traceback logic, and the
-reorder banks on the east edge by the output pins. The stream and AHB pins
-are on the south edge, the clock, reset, test and scan pins on the west edge.
+The picture is the routed layout of run 16 (`make picture-final`), with
+every cell coloured by its unit. The data flow reads from the `in_*` pins in
+the south through the sample window and hidden layer (south), the
+output layer (north-west) and the ACS (north of the centre), down the
+survivor column between the four survivor banks, through the traceback and
+soft output (east) to the reorder banks and the `out_*` pins in the
+south-east. The weight banks stand on the west edge. Logic cells take the
+unit of the nearest register on their nets, so the split between the weight
+registers and the network layers is approximate. The placed layout is in
+[doc/images/placed.png](doc/images/placed.png).
+
+## Release 1.0
+
+Release 1.0 is built from commit `82b1040`. A clean checkout of it, built
+with `make signoff THREADS=8`, gives SIGNOFF PASS (29 checks passed, five
+not applicable) in run 16, and the same layout passes the sign-off's
+release bars in run 17. The commits after `82b1040` change only documents,
+records and the generated loop report. The hand-off folder that
+`make handoff` writes is described in the
+[integration notes](doc/integration.rst), and the
+[release notes](doc/release_notes.rst) list what it contains, its known
+limitations and how to rebuild it.
 
 ## Targets and results
 
-The design signs off: a whole `signoff run signoff/tellurite_det.toml` on the
-routed layout of commit `730d928` gives SIGNOFF PASS, 29 checks passed and five not
-applicable (runs/07 and runs/09). The figures below come from that run unless
-the last column names another.
+The figures come from the whole sign-off of run 16 unless the last column
+names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +78.7 ps worst slack | sign-off `slack` |
-| Hold at FF, both modes | 8 ps uncertainty | +10.9 ps worst slack | sign-off `slack` |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +2,732.6 ps | sign-off `slack` |
-| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception; +112.5 ps at SS | `make loop-report` |
-| Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench` |
-| Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench` |
-| Standard cells | about 82,000 planned, 164,000 ceiling | 37,528 synthesized at `N_HIDDEN` = 7 | sign-off `size`, runs/01 |
-| SLVT share | at most 32% of cells | 9.9% (31.7% before the recovery stage) | `make vt-share` |
-| Starting utilization | 62% | 61.8%, 69.6% after routing | runs/02, sign-off `placement` |
-| Outline | 1.6:1, long side south | core 154.278 x 96.390 um, die 158.598 x 100.710 um | runs/08 |
-| Static IR drop | at most 2% per rail | 0.47% | sign-off `ir` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing` |
-| Scan | at most 32 chains, clock gating throughout | 32 chains, all shift; 57.4% of flip-flops behind clock gates | `make scan-shift`, `make gate-share` |
-| Clock skew at the registers | sign-off's bound | 18.8 ps; port skew 11.5 ps | sign-off `clocks` |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off `coverage` |
+| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +78.0 ps worst slack | sign-off `slack`, run 16 |
+| Hold at FF, both modes | 8 ps uncertainty | +9.4 ps worst slack | sign-off `slack`, run 16 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +2,618.3 ps | sign-off `slack`, run 16 |
+| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception or constant on the loop; +122.9 ps setup at SS, +54.3 ps hold at FF ([loop report](doc/loop_report.rst)) | `make loop-report`, run 16 |
+| Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench`, run 16 |
+| Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench`, run 16 |
+| Standard cells | ceiling 76,000, twice the measured 37,528 | 37,564 synthesized at `N_HIDDEN` = 7 | sign-off `size`, run 16 |
+| SLVT share | at most 32% of cells | 7.0% | `make vt-share`, run 16 |
+| Starting utilization | 62% | 62.0%, 68.3% after routing | `make check-place`, sign-off `placement`, run 16 |
+| Outline | 1.6:1, long side south, die at most 15,973 um2 | die 159.840 x 99.900 um (1.600, 15,968 um2) | `make check-place`, sign-off `goals`, run 16 |
+| Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS, fed over every M9 pin | sign-off `ir`, run 16 |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, run 16 |
+| Scan | at most 32 chains | 32 chains, every one shifts | `make scan-shift`, run 16 |
+| Clock gating | throughout | 98.2% of flip-flops; every ungated group listed with its reason | `make gate-share`, run 16 |
+| Hold buffers | (no limit) | 609, 47.9 um2 (3,189 in run 06) | run 13, run 16 |
+| Clock skew at the registers | sign-off's bound | 25.9 ps; port skew 19.7 ps | sign-off `clocks`, run 16 |
+| Workload power, TT | (no limit) | 57.95 mW, 42.02 mW of it the SRAMs (estimate) | sign-off `power`, run 16 |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off `coverage`, run 16 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, run 16 |
 
-The synthesized size is well below the planned 82,000 cells at every
-allowed `N_HIDDEN` (runs/01), so the largest value, 7, is used. Nothing was
+The planned size of about 82,000 cells was an estimate made before the
+RTL. The first synthesis gave 24,154 to 37,536 cells over `N_HIDDEN` = 3 to
+7 with every unit at its specified function (run 01), so `N_HIDDEN` is 7 and
+the sign-off's cell ceiling is twice the measured 37,528 cells. Nothing was
 added to reach a size.
 
 ## Status
 
 Closed:
 
-- The specification, interface document, integration notes and design
-  review table (doc/).
+- The specification, interface document, integration notes, loop report
+  and design review table (doc/), with 19 findings, each with the run that
+  covers it.
 - The bit-exact reference model and the schedule cycle model, which swept
   every sector length from 1 to 1,024 with every gap from 64 to 300.
-- The full-size RTL, frozen at `bf2467d` (runs/08), with its testbench of
-  twelve runs, the four-state reset run, coverage and mutants.
-- The flow from synthesis to GDS, with a threshold recovery stage that
-  swaps SLVT cells to LVT where slack allows, the hand-off views, and the
-  whole sign-off with SIGNOFF PASS. The pending list is empty.
+- The full-size RTL with clock gating throughout, its testbench of twelve
+  runs, the four-state reset run, coverage and mutants.
+- The flow from synthesis to GDS: a 1.6:1 die, scan chains restitched by
+  clock leaf after the clock tree, a threshold recovery stage, the hand-off
+  folder with stand-alone constraints and a pin order table, and the whole
+  sign-off with SIGNOFF PASS from a clean checkout.
 
 Open and known weaknesses:
 
+- The rtl check pairs every register by name, but its solver leaves 1,382
+  of 22,067 compare points undecided (the product sums of both network
+  layers), which rest on its random runs. `make equiv` proves the final and
+  the synthesized netlists equal to the RTL in full and stands in. The item
+  is listed in [signoff/pending](signoff/pending) with a reason that starts
+  with `tool:`.
 - The SRAM macros have only typical timing views and no layout, so every
   figure through them (their paths, power and drop) is an estimate, and DRC
   and LVS treat them as black boxes. ASAP7 has no LVS deck, so the LVS
   check traced metal to the cells' pins and extracted no device.
 - The static drop is fed over every M9 pin shape, because the SoC's bumps
   are not known yet.
-- Two mutants survive the mutant check, which catches 29 of 30 and 19 of
-  20: a clock inversion on one clock gate of the traceback's pass queue and
-  a read-done term stuck at 1 in a survivor wrapper. By reading the RTL,
-  neither can be seen at the ports in zero-delay simulation (the first only
-  shifts a load by half a cycle, the second needs a read and a write of one
-  bank in one cycle, which the bank rotation rules out). This is reasoned,
-  not proved.
+- Four mutants survive the mutant check. A clock inversion on one clock gate
+  of the traceback's pass queue only shifts a load by half a cycle in
+  zero-delay simulation, and a read-done term stuck at 1 in a survivor
+  wrapper needs a read and a write of one bank in one cycle, which the bank
+  rotation rules out. The other two change a weight bank's data and address
+  pins only while the bank is not accessed (a reset value of one data bit,
+  and the bank's clock gate held open). That none of them can be seen at the
+  ports is reasoned from the RTL, not proved.
+- 128 flip-flops stay outside clock gates: synchronizers, valid and framing
+  flags that must clear, one-cycle pulses, the macro enables, and single
+  state bits, where a gate would cost about as much as the bit
+  ([scripts/ungated_registers.tsv](scripts/ungated_registers.tsv)).
+- Logic cells carry no unit name after synthesis, so the picture's split by
+  unit is approximate.
 - The loop report's slack comes from OpenROAD's timer on the extracted
   parasitics, not from the sign-off's timer, which reports the whole
   design's worst slack.
@@ -91,13 +127,15 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: model test, bench, coverage and mutants, reset run, flow to GDS, placed and routed checks, loop report, equivalence, scan shift |
-| `make signoff` | Every stage to GDS, the project's own checks, then the whole sign-off |
+| `bash .ci/run` | The test command: model test, bench, coverage and mutants, reset run, flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift |
+| `make signoff` | Every stage to GDS, the project's own checks, the hand-off, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
-| `make views` | Hand-off views: LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS |
+| `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
+| `make views` | The views alone: LEF, Liberty at SS and FF, netlist, SPEF, plain SDC, pin order, GDS |
 | `make bench`, `make mutants` | The sign-off's bench and mutant checks |
 | `make equiv`, `make scan-shift`, `make reset-x`, `make loop-report` | Equivalence, scan shift of every chain, four-state reset run, loop report |
 | `make check-place`, `make route-reports` | Floorplan and scan targets; clock, SLVT, clock-gate and utilization reports |
+| `make picture`, `make picture-final` | The placed and routed pictures, cells coloured by unit |
 | `make cells` | Synthesis at `N_HIDDEN` 3 to 7 and the cell counts |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
@@ -108,7 +146,9 @@ folder of your own outside the checkout if you want results to persist.
 
 - [Specification](doc/specification.rst): function, arithmetic, schedule
 - [Interface](doc/interface.rst): ports, registers, resets
-- [Integration notes](doc/integration.rst): views, placement, budgets, bring-up
+- [Integration notes](doc/integration.rst): views, outline, pins, supplies, clocks, budgets
+- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF
+- [Release notes](doc/release_notes.rst): release 1.0
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
 - [Design review](doc/design_review.rst): findings and the tests that cover them
