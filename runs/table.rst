@@ -28,4 +28,6 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 13    Scan by clock leaf        Sign-off     +78.7      0         +10.1     0         0     14,865      41,048
 14    Loop report document      Final        +113.2     \-        +59.9     \-        \-    14,871      \-
 15    Hand-off folder           Final        +78.7      0         +10.9     \-        \-    14,871      43,633
+16    Clean make signoff        Sign-off     +78.0      0         +9.4      0         0     14,865      40,978
+17    Release bars, DRC seeds   Sign-off     +78.0      0         +9.4      \-        0     14,865      40,978
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

@@ -55,6 +55,7 @@ names another source.
 | Outline | 1.6:1, long side south, die at most 15,973 um2 | die 159.840 x 99.900 um (1.600, 15,968 um2) | `make check-place`, sign-off `goals`, run 16 |
 | Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS, fed over every M9 pin | sign-off `ir`, run 16 |
 | Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, run 16 |
+| DRC | nothing beyond a stock block's markers | none on 103 of 160 windows over five draws | sign-off `drc`, runs 16 and 17 |
 | Scan | at most 32 chains | 32 chains, every one shifts | `make scan-shift`, run 16 |
 | Clock gating | throughout | 98.2% of flip-flops; every ungated group listed with its reason | `make gate-share`, run 16 |
 | Hold buffers | (no limit) | 609, 47.9 um2 (3,189 in run 06) | run 13, run 16 |
