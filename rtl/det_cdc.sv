@@ -36,6 +36,7 @@ module det_cdc (
 
   logic        hside_rst;
   logic        req;
+  logic        req_gclk;
   logic        ack_seen;
   logic        request_gclk;
   logic [12:0] held_addr;
@@ -50,6 +51,8 @@ module det_cdc (
   logic        outstanding;
   logic        launch;
   logic        answer;
+  logic        handshake_enable;
+  logic        handshake_gclk;
   logic        capture_gclk;
   logic        response_gclk;
   logic [31:0] response_rdata;
@@ -66,7 +69,14 @@ module det_cdc (
   );
 
   // Raise and drop request
-  always_ff @(posedge hclk) begin
+  det_clock_gate req_gate (
+    .clk         (hclk),
+    .enable      (cross_start | ack_seen | hside_rst),
+    .test_enable (scan_en),
+    .gclk        (req_gclk)
+  );
+
+  always_ff @(posedge req_gclk) begin
     if (hside_rst)
       req <= 1'b0;
     else if (cross_start)
@@ -126,12 +136,29 @@ module det_cdc (
   assign answer = reg_done & taken & ~ack & req_seen;
 
   always_ff @(posedge clk) begin
-    if (cside_rst) begin
+    if (cside_rst)
       reg_req <= 1'b0;
+    else
+      reg_req <= launch;
+  end
+
+  // Gate the handshake state
+  // An answer comes with reg_done, and ack is never high without taken, so
+  // these terms cover every change. The gate stays shut between transfers.
+  assign handshake_enable = launch | reg_req | reg_done | (~req_seen & taken) | cside_rst;
+
+  det_clock_gate handshake_gate (
+    .clk         (clk),
+    .enable      (handshake_enable),
+    .test_enable (scan_en),
+    .gclk        (handshake_gclk)
+  );
+
+  always_ff @(posedge handshake_gclk) begin
+    if (cside_rst) begin
       taken <= 1'b0;
       ack <= 1'b0;
     end else begin
-      reg_req <= launch;
       if (launch)
         taken <= 1'b1;
       else if (!req_seen)
@@ -143,7 +170,7 @@ module det_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_gclk) begin
     if (rst)
       outstanding <= 1'b0;
     else if (reg_req)

@@ -77,6 +77,8 @@ module det_ctrl (
   logic        start;
   logic        copy_done;
   logic        idle_ready;
+  logic        state_enable;
+  logic        state_gclk;
   logic        sym_gclk;
   logic        select_gclk;
   logic        answer_gclk;
@@ -120,17 +122,35 @@ module det_ctrl (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
-      sector_open <= 1'b0;
-      drain_pending <= 1'b0;
-      boot_pending <= 1'b1;
-      copying <= 1'b0;
       copy_start <= 1'b0;
       quiet_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
       copy_start <= start;
+    end
+  end
 
+  // Gate the state bits
+  // Copies start and end only while no sector is open, and ready_q stays high
+  // through an open sector. Within a sector the gate therefore opens only for
+  // its eos, a command or a weight access.
+  assign state_enable = ~sector_open | accept_eos | command_write | (reg_req & reg_weights) | wmem_ack | rst;
+
+  det_clock_gate state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gclk        (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      sector_open <= 1'b0;
+      drain_pending <= 1'b0;
+      boot_pending <= 1'b1;
+      copying <= 1'b0;
+    end else begin
       if (accept_eos)
         sector_open <= 1'b0;
       else if (accept_sos)
@@ -228,7 +248,7 @@ module det_ctrl (
   end
 
   // Hold copy command
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_gclk) begin
     if (rst)
       cmd_pending <= 1'b0;
     else
@@ -270,7 +290,7 @@ module det_ctrl (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_gclk) begin
     if (rst)
       wmem_pending <= 1'b0;
     else if (reg_req & reg_weights)

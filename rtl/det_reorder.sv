@@ -45,6 +45,7 @@ module det_reorder #(
   logic                   gclk_list;
   logic                   gclk_queue;
   logic                   gclk_out;
+  logic                   gclk_state;
   logic [TIME_BITS-1:0]   now;
   logic                   tap_valid;
   logic                   tap_sos;
@@ -296,6 +297,16 @@ module det_reorder #(
     );
   end
 
+  // Gate the return banks and streaming
+  // The return banks load only behind a read, and streaming changes only
+  // while words are emitted.
+  det_clock_gate gate_state (
+    .clk         (clk),
+    .enable      (read_valid_q || return_valid1 || emit || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_state)
+  );
+
   // Queue the words read
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -305,6 +316,9 @@ module det_reorder #(
       return_valid1 <= read_valid_q;
       return_valid2 <= return_valid1;
     end
+  end
+
+  always_ff @(posedge gclk_state) begin
     return_bank1 <= read_addr_q[0];
     return_bank2 <= return_bank1;
   end
@@ -381,7 +395,7 @@ module det_reorder #(
     step <= step_now + 8'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_state) begin
     if (rst)
       streaming <= 1'b0;
     else

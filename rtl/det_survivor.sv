@@ -37,6 +37,7 @@ module det_survivor (
   logic              gclk_high;
   logic              gclk_pass;
   logic              gclk_busy;
+  logic              gclk_read;
   logic [7:0]        step_count;
   logic [7:0]        local_step;
   logic              has_prev;
@@ -210,7 +211,16 @@ module det_survivor (
   end
 
   // Select read data
-  always_ff @(posedge clk) begin
+  // The pass engine holds rd_bank while it idles, so the bank pipeline moves
+  // only with a read or while its two stages differ.
+  det_clock_gate gate_read (
+    .clk         (clk),
+    .enable      (rd_en || read_bank1 != read_bank2),
+    .test_enable (scan_en),
+    .gclk        (gclk_read)
+  );
+
+  always_ff @(posedge gclk_read) begin
     read_bank1 <= rd_bank;
     read_bank2 <= read_bank1;
   end

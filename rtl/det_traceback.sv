@@ -70,6 +70,7 @@ module det_traceback (
   logic             gclk_word;
   logic             gclk_pointer;
   logic             gclk_address;
+  logic             gclk_last;
   logic             gclk_info1;
   logic             gclk_info2;
   pass_t            queue [4];
@@ -189,14 +190,26 @@ module det_traceback (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       rd_en <= 1'b0;
-      last <= 1'b0;
-    end else begin
+    else
       rd_en <= rd_en_next;
-      last <= last_next;
-    end
     first <= first_next;
+  end
+
+  // Hold last while the engine idles
+  det_clock_gate gate_last (
+    .clk         (clk),
+    .enable      (rd_en || pop || rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_last)
+  );
+
+  always_ff @(posedge gclk_last) begin
+    if (rst)
+      last <= 1'b0;
+    else
+      last <= last_next;
   end
 
   // Hold the read address while the engine idles

@@ -71,6 +71,7 @@ module det_weights #(
   logic [4:0]      copy_set_q;
   logic            copy_reading;
   logic            copy_gclk;
+  logic            state_gclk;
 
   op_state_t       op_state;
   logic            op_accept;
@@ -149,11 +150,24 @@ module det_weights #(
   assign op_accept = (op_state == OP_IDLE) & wmem_req & ~wmem_ack & ~copy_start & ~copy_busy & ~copy_go;
 
   always_ff @(posedge clk) begin
+    if (rst)
+      wmem_ack <= 1'b0;
+    else
+      wmem_ack <= (op_state == OP_MERGE);
+  end
+
+  // Hold the access state while idle
+  det_clock_gate state_gate (
+    .clk         (clk),
+    .enable      (op_accept | (op_state != OP_IDLE) | rst),
+    .test_enable (scan_en),
+    .gclk        (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk) begin
     if (rst) begin
       op_state <= OP_IDLE;
-      wmem_ack <= 1'b0;
     end else begin
-      wmem_ack <= (op_state == OP_MERGE);
       case (op_state)
         OP_IDLE:
           if (op_accept)
