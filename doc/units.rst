@@ -23,15 +23,23 @@ Conventions
   stream, ``ahb_hrdata``, ``reg_rdata``) has a gate that opens in every
   cycle in which its value changes, so it keeps the values of an ungated
   register in every cycle.
+* You can let single-bit state registers of one unit and one clock share
+  one gate. Its enable is the OR of their load conditions, and each
+  register keeps its own hold logic, so it loads nothing new when the gate
+  opens for another one. Examples are the sector and copy state of
+  ``det_ctrl`` and the handshake state of ``det_cdc``.
+* You can gate the source register of a crossing (``req`` and ``ack`` of
+  ``det_cdc``), but it must drive the first synchronizer stage directly.
+  A synchronizer stage is never gated.
 * The SRAM wrappers gate their falling-edge address and data registers by
   the request, with the gate on the inverted clock and its output inverted
   back.
 * Registers that load in every cycle by their function use the plain clock:
-  synchronizers, valid, ``sos`` and ``eos`` flags that must clear, the
-  free-running cycle count of ``det_reorder``, and state of one to three
-  bits, where a gate would cost about as much as it saves. The clock gate
-  report (``make gate-share``) holds the routed layout against the list of
-  these groups, with the reason for each, in
+  synchronizers, valid, ``sos`` and ``eos`` flags that must clear, one-cycle
+  pulses, status bits recomputed in every cycle and the free-running cycle
+  count of ``det_reorder``. The size of a register is no reason to leave it
+  ungated. The clock gate report (``make gate-share``) holds the layout
+  against the list of these groups, with the reason for each, in
   ``scripts/ungated_registers.tsv``.
 * Streams between units carry ``valid``, ``sos`` and ``eos`` with their data
   and have no backpressure. Every unit also drives ``busy`` while it holds
