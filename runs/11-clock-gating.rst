@@ -155,3 +155,85 @@ The gate-level simulation, the IR drop, the equivalence of the netlists with
 the RTL, the rtl check, the crossings and the other layout checks were not
 run on this layout, nor the hand-off views and the loop report. The figures
 in ``runs/signoff.csv`` still are those of run 09.
+
+Single-bit state behind gates
+-----------------------------
+
+The list above still held eighteen groups that have a load condition and
+were left on the plain clock only for their size. They now load through
+clock gates, seven of them new, in RTL commit ``d140e69``:
+
+=====================  ==============================================  ===================================================
+Unit                   Registers                                       Gate enable
+=====================  ==============================================  ===================================================
+``det_cdc`` (hclk)     ``req``                                         ``cross_start``, ``ack_seen``, reset
+``det_cdc`` (clk)      ``taken``, ``ack``, ``outstanding``             ``launch``, ``reg_req``, ``reg_done``, ``taken``
+                                                                       after ``req_seen`` drops, reset
+``det_ctrl``           ``ready_q``, ``sector_open``,                   no open sector, ``eos``, a command, a weight
+                       ``drain_pending``, ``boot_pending``,            access or its ``wmem_ack``, reset
+                       ``cmd_pending``, ``copying``, ``wmem_pending``
+``det_traceback``      ``last``                                        ``rd_en``, ``pop``, reset
+``det_reorder``        ``return_bank1``, ``return_bank2``,             ``read_valid_q``, ``return_valid1``, ``emit``,
+                       ``streaming``                                   reset
+``det_weights``        ``op_state``                                    an accepted access or a state other than idle,
+                                                                       reset
+``det_survivor``       ``read_bank1``, ``read_bank2``                  ``rd_en``, or the two stages differ
+=====================  ==============================================  ===================================================
+
+The bits of one unit and clock share a gate, and each keeps its own hold
+logic. Copies in ``det_ctrl`` start and end only between sectors, and
+``ready_q`` stays high through an open sector, so within a sector the gate
+opens only for the ``eos``, a command or a weight access. The pass engine
+holds ``rd_bank`` while it idles, so the survivor read bank stages keep the
+values of plain registers. ``req`` and ``ack`` still drive the first stage of
+their synchronizers directly, and no synchronizer stage is gated.
+
+``scripts/ungated_registers.tsv`` now has 65 lines. The clock gate report on
+the placed DEF of ``make place THREADS=6`` reads:
+
+.. code-block:: text
+
+   gates: clk     7051 flip-flops,   6950 behind clock gates (98.6%)
+   gates: hclk     110 flip-flops,    104 behind clock gates (94.5%)
+   gates: PASS 7054 of 7161 flip-flops (98.5%) are behind clock gates, and every ungated group is in the list
+
+==============================  ======================  ========================
+Figure                          Before (``39d2bbe``)    After (``d140e69``)
+==============================  ======================  ========================
+Flip-flops behind clock gates   98.2% (7,033), routed   98.5% (7,054), placed
+``clk`` and ``hclk`` shares     98.3%, 93.6%            98.6%, 94.5%
+Flip-flops                      7,161                   7,161
+Clock gates                     117                     124
+Synthesized cells               37,737                  37,966
+Synthesized area                9,104.8 um2             9,127.0 um2
+Ungated list lines              83                      65
+Bench                           16 of 16                16 of 16
+Mutants, all and control        28 of 30, 18 of 20      28 of 30, 18 of 20
+==============================  ======================  ========================
+
+The figures before are those of the results above. The cell count and area
+after come from ``results.txt`` of the synthesis that ``make place`` ran.
+The synthesized design grew by 229 cells and 22.1 um2, more than the seven
+gates and their enables alone would explain, and the growth was not analysed
+by unit.
+
+The network, control and trellis unit tests pass (450 of 450 sectors, 1,413
+checks, 37 cases), and so does ``make reset-x`` (440 checks). Sign-off's
+``--only lock,design,bench,coverage`` passes. ``--early`` on the placed DEF
+passes placement, sdc, constrained and exceptions, and ``--only
+crossings,structure`` on a copy of the configuration that points at the
+placed DEF passes too:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  crossings    8 of 8 items passed, 51 s
+
+``--only mutants`` passes with the same four survivors as before. Among the
+new draws, ``handshake_enable`` stuck at 1 was proved to change no output,
+and the reset term of the reorder buffer's new gate stuck at 0 was set aside.
+
+The layout was not routed, so the timing, clock, power and layout checks,
+the gate-level simulation, the equivalence and rtl checks and the hand-off
+views were not run on this RTL. The routed figures above still are those of
+``39d2bbe``.
