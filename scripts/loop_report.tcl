@@ -164,8 +164,15 @@ set loop_cell_names [dict create]
 foreach cell $registers {
   dict set loop_cell_names [get_full_name $cell] register
 }
+# The top instance stands for the ports. A loop register that ends a scan
+# chain drives a scan output, and scan_en reaches every register, so the top
+# instance can come back from both traces. It holds no loop logic and is
+# dropped.
 foreach cell [get_fanin -to $data_pins -flat -only_cells -trace_arcs all] {
   set name [get_full_name $cell]
+  if {$name eq ""} {
+    continue
+  }
   if {[dict exists $fanout_names $name] && ![dict exists $register_names $name]} {
     lappend loop_cells $cell
     dict set loop_cell_names $name logic
@@ -197,7 +204,9 @@ foreach cell $loop_cells {
     }
     dict set path_pin_names $name 1
     foreach net [get_nets -quiet -of_objects $pin] {
-      dict set loop_net_names [get_full_name $net] 1
+      if {$net ne "NULL"} {
+        dict set loop_net_names [get_full_name $net] 1
+      }
     }
   }
 }
