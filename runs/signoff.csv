@@ -1,16 +1,16 @@
 name,figure,value
 tellurite_det,bench_latency_cycles,840
 tellurite_det,bench_symbols_per_cycle,1
-tellurite_det,cell_area_um2,6541.99
+tellurite_det,cell_area_um2,6582.81
 tellurite_det,core_area_um2,14864.6
 tellurite_det,die_area_um2,15968
 tellurite_det,excepted_endpoints,354
 tellurite_det,exceptions,27
-tellurite_det,hold_slack_ns,0.009393
+tellurite_det,hold_slack_ns,0.009824
 tellurite_det,max_delays_ns,13.4
 tellurite_det,period_ns,0.9
-tellurite_det,power_mw,57.9524
-tellurite_det,setup_slack_ns,0.078018
-tellurite_det,synth_cells,37729
-tellurite_det,timed_endpoints,30038
-tellurite_det,wire_length_um,216639
+tellurite_det,power_mw,57.9018
+tellurite_det,setup_slack_ns,0.075635
+tellurite_det,synth_cells,37958
+tellurite_det,timed_endpoints,30052
+tellurite_det,wire_length_um,216212

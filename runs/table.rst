@@ -30,4 +30,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 15    Hand-off folder           Final        +78.7      0         +10.9     \-        \-    14,871      43,633
 16    Clean make signoff        Sign-off     +78.0      0         +9.4      0         0     14,865      40,978
 17    Release bars, DRC seeds   Sign-off     +78.0      0         +9.4      \-        0     14,865      40,978
+18    Release 1.0               Sign-off     +75.6      0         +9.8      0         0     14,865      41,449
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
