@@ -183,9 +183,9 @@ Findings
      - The pair sums are one-dimensional arrays. The retimed entry is gone.
      - Sign-off rtl check (run 10). ``make equiv`` for the arithmetic that
        the check's solver leaves undecided.
-     - Open in part: every register pairs by name at ``82b1040``, 1,382
+     - Open in part: every register pairs by name at ``9d1ae00``, 1,382
        arithmetic points rest on random runs, ``make equiv`` proves both
-       netlists (run 16); pending as ``rtl_full_proof``
+       netlists (run 18); pending as ``rtl_full_proof``
    * - 15
      - Hold repair added 3,189 buffers, about 7% of the cells, mostly on
        scan links between neighbouring flip-flops on different clock
@@ -195,8 +195,8 @@ Findings
        and then by location, before hold repair.
      - Hold buffer count, ``make scan-shift`` and sign-off slack in both
        modes (run 13).
-     - Passed: 609 hold buffers, 32 of 32 chains shift, hold +9.4 ps in
-       both modes at ``82b1040`` (run 16)
+     - Passed: 617 hold buffers, 32 of 32 chains shift, hold +9.8 ps in
+       both modes at ``9d1ae00`` (run 18)
    * - 16
      - 42.6% of the flip-flops were outside any clock gate, many of them in
        pipeline stages that a valid qualifies and in registers that hold
@@ -207,15 +207,15 @@ Findings
        clock gate report names each with its reason.
      - ``make gate-share`` with the list of ungated groups, bench, coverage
        and mutants (run 11).
-     - Passed: 98.2% gated, every ungated group listed; bench, coverage and
-       mutants pass at ``82b1040`` (run 16)
+     - Passed: 98.5% gated, every ungated group listed; bench, coverage and
+       mutants pass at ``9d1ae00`` (run 18)
    * - 17
      - The die was 158.598 x 100.710 um (1.575:1). Only the core was 1.6:1.
      - Medium
      - The die is 1.6:1 within one site and one row, inside the frozen die
        area, at a starting utilization of 62%, with the frozen pin order.
      - ``make check-place`` holds the die's aspect and long side (run 12).
-     - Passed: die 159.840 x 99.900 um at ``82b1040`` (run 16); the check
+     - Passed: die 159.840 x 99.900 um at ``9d1ae00`` (run 18); the check
        fails on the old outline (run 12)
    * - 18
      - The layout picture showed only the macros, so the floorplan could not
@@ -223,7 +223,7 @@ Findings
      - Low
      - The picture colours the placed cells by unit, with macros and pins.
      - ``make picture`` and ``make picture-final`` (run 16).
-     - Passed: both pictures of run 16 in the README and ``doc/images``
+     - Passed: both pictures of run 18 in the README and ``doc/images``
    * - 19
      - A compiled Python file was committed with the scan shift script.
      - Low

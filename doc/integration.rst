@@ -77,7 +77,7 @@ delay, so they differ between SS and FF. Read without the helper, they give
 the same port slacks as the project's constraints, except that an output
 path loses the clock reconvergence credit that it gets against the reference
 register. Such a path reads lower by the part of the clock tree that its
-register shares with the reference, by up to 22.8 ps at SS in run 16.
+register shares with the reference, by up to 18.4 ps at SS in run 18.
 ``port_slacks.txt`` shows both readings for every port group, mode and
 corner. Inputs differ by less than 0.01 ps.
 
@@ -142,14 +142,14 @@ the bumps to the straps adds to it, and the two together must stay within
 ==========================================  ===============  ===============
 Share                                       ``VDD``          ``VSS``
 ==========================================  ===============  ===============
-Block, from the M9 straps to the cells      0.47% (3.26 mV)  0.39% (2.76 mV)
+Block, from the M9 straps to the cells      0.47% (3.27 mV)  0.39% (2.76 mV)
 Your grid, from the bumps to the M9 straps  At most 1.53%    At most 1.61%
 ==========================================  ===============  ===============
 
-The block's figures are the sign-off's static drop on the layout of run 16,
+The block's figures are the sign-off's static drop on the layout of run 18,
 with the workload power at TT and the macro powers above, as a share of the
 0.7 V supply. The worst point of both rails lies at the survivor bank
-``u_survivor.g_bank[2]``, so these figures rest on the SRAMs' assumed power
+``u_survivor.g_bank[3]``, so these figures rest on the SRAMs' assumed power
 and are estimates. ``summary.rst`` shows the drop of the layout in hand when
 a sign-off run of it is present. A grid that feeds fewer points than every
 strap raises the block's own share, so run your bump plan through the
@@ -177,19 +177,19 @@ block's mean insertion delay, because the port budgets assume that the
 neighbour's registers are clocked at the mean arrival of the block's own.
 The Liberty models already hold the insertion in their arcs. The clock report
 of the layout gives the insertion at the block's registers, and
-``summary.rst`` repeats it. On the layout of run 16, in the functional mode:
+``summary.rst`` repeats it. On the layout of run 18, in the functional mode:
 
 ========  ======  ==============  =========  =========
 Clock     Corner  Insertion (ps)  Mean (ps)  Skew (ps)
 ========  ======  ==============  =========  =========
-``clk``   SS      228.3 to 253.5  234.5      25.3
-``clk``   FF      136.5 to 152.3  143.6      15.8
-``hclk``  SS      82.5 to 86.8    84.8       4.3
-``hclk``  FF      47.6 to 50.0    49.2       2.4
+``clk``   SS      213.7 to 238.4  220.0      24.7
+``clk``   FF      125.0 to 142.1  133.6      17.0
+``hclk``  SS      80.7 to 83.5    82.0       2.8
+``hclk``  FF      45.5 to 49.1    47.7       3.6
 ========  ======  ==============  =========  =========
 
-The SRAM clock pins sit +5.6 to +53.8 ps after the register mean at SS, and
-+3.7 to +27.3 ps after it at FF, the weight banks last. The shift mode has the same trees and the same
+The SRAM clock pins sit +17.7 to +33.4 ps after the register mean at SS,
+and +8.6 to +16.2 ps after it at FF, the weight banks last. The shift mode has the same trees and the same
 insertion.
 
 Port budgets

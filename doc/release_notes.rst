@@ -6,10 +6,10 @@ Release 1.0
 
 Release 1.0 is the first hand-off of ``tellurite_det``, the neural-network
 joint detector of the two-track read channel, as a flat hard macro on ASAP7
-closed at 900 ps at SS. It is built from commit ``82b1040``, and its layout
-is the final DEF with sha256 ``df92e3b18acde397`` (run 16). A clean
-checkout of that commit gives SIGNOFF PASS with ``make signoff`` (run 16),
-and the same layout passes the sign-off's release bars (run 17).
+closed at 900 ps at SS. It is built from commit ``9d1ae00``, and its layout
+is the final DEF with sha256 ``93d29b3a33a5889c``. A clean checkout of that
+commit gives SIGNOFF PASS with ``make signoff``, and the same layout passes
+the sign-off's release bars (run 18).
 
 Contents
 ~~~~~~~~
@@ -35,18 +35,18 @@ Documents                 Specification, interface, integration notes
 Figures
 ~~~~~~~
 
-The figures of the released layout come from the whole sign-off of run 16,
+The figures of the released layout come from the whole sign-off of run 18,
 its ``summary.rst`` and its loop report.
 
 ====================================  ========================================
 Figure                                Value
 ====================================  ========================================
-Worst setup slack, func, SS           +78.0 ps
-Worst hold slack, FF, both modes      +9.4 ps
-Path metric loop setup slack, SS      +122.9 ps (loop report)
+Worst setup slack, func, SS           +75.6 ps
+Worst hold slack, FF, both modes      +9.8 ps
+Path metric loop setup slack, SS      +140.9 ps (loop report)
 Static drop, worst rail               0.47% (``VDD``), estimate
-Power on the workload, TT             57.95 mW, estimate
-``clk`` insertion at SS and FF        234.5 ps and 143.6 ps (mean)
+Power on the workload, TT             57.90 mW, estimate
+``clk`` insertion at SS and FF        220.0 ps and 133.6 ps (mean)
 Die                                   159.840 x 99.900 um, 1.6:1
 ====================================  ========================================
 
@@ -66,7 +66,7 @@ Known limitations
   the same resistance and capacitance.
 * The hand-off constraints give an output path no clock reconvergence credit
   against the reference register of the port budgets, so their output slacks
-  read lower than the project's own, by up to 22.8 ps at SS in run 16.
+  read lower than the project's own, by up to 18.4 ps at SS in run 18.
 * The loop report's slack is OpenROAD's, not the sign-off timer's.
 
 Pending
@@ -77,6 +77,8 @@ Pending
   stops before it decides them. ``make equiv`` proves the final and the
   synthesized netlists equal to the RTL in full and stands in. The pending
   list names it ``rtl_full_proof``.
+* The DRC deck has run on 106 of the die's 160 windows over five draws, not on
+  all of them.
 * Four mutants survive the mutant check (28 of 30 and 18 of 20 caught). That
   none of them can be seen at the ports is reasoned from the RTL, not
   proved.

@@ -13,7 +13,7 @@ sets. The block is one flat level on ASAP7, with eight SRAM macros.
 
 <img src="doc/images/routed.png" alt="Routed layout, cells coloured by unit" width="760">
 
-The picture is the routed layout of run 16 (`make picture-final`), with
+The picture is the routed layout of run 18 (`make picture-final`), with
 every cell coloured by its unit. The data flow reads from the `in_*` pins in
 the south through the sample window and hidden layer (south), the
 output layer (north-west) and the ACS (north of the centre), down the
@@ -26,11 +26,14 @@ registers and the network layers is approximate. The placed layout is in
 
 ## Release 1.0
 
-Release 1.0 is built from commit `82b1040`. A clean checkout of it, built
-with `make signoff THREADS=8`, gives SIGNOFF PASS (29 checks passed, five
-not applicable) in run 16, and the same layout passes the sign-off's
-release bars in run 17. The commits after `82b1040` change only documents,
-records and the generated loop report. The hand-off folder that
+Release 1.0 is built from commit `9d1ae00`. A clean checkout of it, built
+with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, gives SIGNOFF PASS
+(29 checks passed, five not applicable), and the same layout passes the
+sign-off's release bars (run 18). The commits after `9d1ae00` change only
+documents, records, the pictures, the generated loop report and the wording
+of the pending row. Run 16
+signed off the RTL before its last clock gates (`82b1040`) in the same
+way. The hand-off folder that
 `make handoff` writes is described in the
 [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
@@ -38,31 +41,31 @@ limitations and how to rebuild it.
 
 ## Targets and results
 
-The figures come from the whole sign-off of run 16 unless the last column
+The figures come from the whole sign-off of run 18 unless the last column
 names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +78.0 ps worst slack | sign-off `slack`, run 16 |
-| Hold at FF, both modes | 8 ps uncertainty | +9.4 ps worst slack | sign-off `slack`, run 16 |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +2,618.3 ps | sign-off `slack`, run 16 |
-| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception or constant on the loop; +122.9 ps setup at SS, +54.3 ps hold at FF ([loop report](doc/loop_report.rst)) | `make loop-report`, run 16 |
-| Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench`, run 16 |
-| Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench`, run 16 |
-| Standard cells | ceiling 76,000, twice the measured 37,528 | 37,564 synthesized at `N_HIDDEN` = 7 | sign-off `size`, run 16 |
-| SLVT share | at most 32% of cells | 7.0% | `make vt-share`, run 16 |
-| Starting utilization | 62% | 62.0%, 68.3% after routing | `make check-place`, sign-off `placement`, run 16 |
-| Outline | 1.6:1, long side south, die at most 15,973 um2 | die 159.840 x 99.900 um (1.600, 15,968 um2) | `make check-place`, sign-off `goals`, run 16 |
-| Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS, fed over every M9 pin | sign-off `ir`, run 16 |
-| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, run 16 |
-| DRC | nothing beyond a stock block's markers | none on 103 of 160 windows over five draws | sign-off `drc`, runs 16 and 17 |
-| Scan | at most 32 chains | 32 chains, every one shifts | `make scan-shift`, run 16 |
-| Clock gating | throughout | 98.2% of flip-flops; every ungated group listed with its reason | `make gate-share`, run 16 |
-| Hold buffers | (no limit) | 609, 47.9 um2 (3,189 in run 06) | run 13, run 16 |
-| Clock skew at the registers | sign-off's bound | 25.9 ps; port skew 19.7 ps | sign-off `clocks`, run 16 |
-| Workload power, TT | (no limit) | 57.95 mW, 42.02 mW of it the SRAMs (estimate) | sign-off `power`, run 16 |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, run 16 |
+| Main clock, setup at SS (0.63 V, 100 C) | 900 ps, 27 ps uncertainty, 5% OCV | +75.6 ps worst slack | sign-off `slack`, run 18 |
+| Hold at FF, both modes | 8 ps uncertainty | +9.8 ps worst slack | sign-off `slack`, run 18 |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +2,726.5 ps | sign-off `slack`, run 18 |
+| ACS loop, path metric to path metric | no exception, met at SS and FF | no exception or constant on the loop; +140.9 ps setup at SS, +54.6 ps hold at FF ([loop report](doc/loop_report.rst)) | `make loop-report`, run 18 |
+| Throughput | 1.0 symbol a cycle | 1.0000 | sign-off `bench`, run 18 |
+| Latency, acceptance to LLR | at most 1,060 cycles | 840 | sign-off `bench`, run 18 |
+| Standard cells | ceiling 76,000, twice the measured 37,528 | 37,805 synthesized at `N_HIDDEN` = 7 | sign-off `size`, run 18 |
+| SLVT share | at most 32% of cells | 8.6% | `make vt-share`, run 18 |
+| Starting utilization | 62% | 62.15%, 68.6% after routing | `make check-place`, sign-off `placement`, run 18 |
+| Outline | 1.6:1, long side south, die at most 15,973 um2 | die 159.840 x 99.900 um (1.600, 15,968 um2) | `make check-place`, sign-off `goals`, run 18 |
+| Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS, fed over every M9 pin | sign-off `ir`, run 18 |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | sign-off `routing`, run 18 |
+| DRC | nothing beyond a stock block's markers | none on 106 of 160 windows over five draws | sign-off `drc`, run 18 |
+| Scan | at most 32 chains | 32 chains, every one shifts | `make scan-shift`, run 18 |
+| Clock gating | throughout | 98.5% of flip-flops; every ungated group listed with its reason | `make gate-share`, run 18 |
+| Hold buffers | (no limit) | 617, 48.3 um2 (3,189 in run 06) | run 13, run 18 |
+| Clock skew at the registers | sign-off's bound | 26.7 ps; port skew 18.1 ps | sign-off `clocks`, run 18 |
+| Workload power, TT | (no limit) | 57.90 mW, 42.02 mW of it the SRAMs (estimate) | sign-off `power`, run 18 |
+| Coverage | 90% of lines and branches | 99.8% and 98.8% | sign-off `coverage`, run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, run 18 |
 
 The planned size of about 82,000 cells was an estimate made before the
 RTL. The first synthesis gave 24,154 to 37,536 cells over `N_HIDDEN` = 3 to
@@ -84,7 +87,7 @@ Closed:
 - The flow from synthesis to GDS: a 1.6:1 die, scan chains restitched by
   clock leaf after the clock tree, a threshold recovery stage, the hand-off
   folder with stand-alone constraints and a pin order table, and the whole
-  sign-off with SIGNOFF PASS from a clean checkout.
+  sign-off with SIGNOFF PASS from a clean checkout, and the release bars.
 
 Open and known weaknesses:
 
@@ -108,10 +111,13 @@ Open and known weaknesses:
   pins only while the bank is not accessed (a reset value of one data bit,
   and the bank's clock gate held open). That none of them can be seen at the
   ports is reasoned from the RTL, not proved.
-- 128 flip-flops stay outside clock gates: synchronizers, valid and framing
-  flags that must clear, one-cycle pulses, the macro enables, and single
-  state bits, where a gate would cost about as much as the bit
-  ([scripts/ungated_registers.tsv](scripts/ungated_registers.tsv)).
+- 107 flip-flops stay outside clock gates, each group because it loads in
+  every cycle by its function: synchronizers, valid and framing flags that
+  must clear, one-cycle pulses, the macro enables and a free-running count
+  ([scripts/ungated_registers.tsv](scripts/ungated_registers.tsv)). Seven
+  shared gates hold single state bits whose enables rest on invariants of
+  the control logic that the bench and the mutants exercise but no proof
+  covers.
 - Logic cells carry no unit name after synthesis, so the picture's split by
   unit is approximate.
 - The loop report's slack comes from OpenROAD's timer on the extracted
