@@ -31,11 +31,9 @@ with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, gives SIGNOFF PASS
 (29 checks passed, five not applicable), and the same layout passes the
 sign-off's release bars (run 18). The commits after `9d1ae00` change only
 documents, records, the pictures, the generated loop report and the wording
-of the pending row. Run 16
-signed off the RTL before its last clock gates (`82b1040`) in the same
-way. The hand-off folder that
-`make handoff` writes is described in the
-[integration notes](doc/integration.rst), and the
+of the pending row. Run 16 signed off the RTL before its last clock gates
+(`82b1040`) in the same way. The hand-off folder that `make handoff` writes
+is described in the [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
 limitations and how to rebuild it.
 
@@ -70,8 +68,9 @@ names another source.
 The planned size of about 82,000 cells was an estimate made before the
 RTL. The first synthesis gave 24,154 to 37,536 cells over `N_HIDDEN` = 3 to
 7 with every unit at its specified function (run 01), so `N_HIDDEN` is 7 and
-the sign-off's cell ceiling is twice the measured 37,528 cells. Nothing was
-added to reach a size.
+the sign-off's cell ceiling is twice the measured 37,528 cells. The clock
+gates added since then bring the count to 37,805. Nothing was added to reach
+a size.
 
 ## Status
 
