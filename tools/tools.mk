@@ -15,10 +15,10 @@ SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
 
 # Scan shift simulation
-# The runner appends a file list and a plusarg. Errors do not set the exit
-# status, because the macro models flag unknown controls while the chains
-# still hold X, and the runner judges every chain from the testbench report.
-SCAN_SIM_OPTIONS = sim -nospecify --error-exit 0 --threads 2 --build-threads 2 --top scan_shift_tb -f
+# The runner appends a file list and a plusarg. Errors set the exit status
+# but do not stop the run, so that the log lists every SRAM access in shift
+# and every chain still gets its report.
+SCAN_SIM_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-threads 2 --top scan_shift_tb -f
 
 # Equivalence with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
