@@ -198,10 +198,20 @@ loop-report: $(BUILD)/final.def $(BUILD)/final.spef
 # Scan shift through every chain
 SCAN_WORK = build/scan/$(notdir $(BUILD))
 
+# Release 1.0 enables its SRAMs from scan registers, so its shift run fails
+# the SRAM watch. The miss is listed as scan_shift_sram in signoff/pending
+# and fixed by release 1.1; every other failure stops make.
+SCAN_LISTED_MISS = $(if $(filter build/$(DESIGN),$(BUILD)),scan_shift_sram)
+
 scan-shift: $(BUILD)/final.odb
 	@mkdir -p $(SCAN_WORK)
 	python3 scripts/scan_shift.py $(BUILD) --netlist $(BUILD)/final.v --work $(SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 \
-	  | tee $(SCAN_WORK)/scan_shift.log
+	  | tee $(SCAN_WORK)/scan_shift.log || { \
+	  miss="$(SCAN_LISTED_MISS)"; \
+	  if [ -n "$$miss" ] && grep -q "^$$miss " signoff/pending && grep -q "SRAM accesses while scan_en is high" $(SCAN_WORK)/scan_shift.log \
+	    && ! grep -q "chain [0-9]* FAIL" $(SCAN_WORK)/scan_shift.log; then \
+	    echo "scan shift: FAIL on the SRAM watch alone, listed as $$miss in signoff/pending"; \
+	  else exit 1; fi; }
 
 # Reference model self-test, test cases and schedule model
 model-test:

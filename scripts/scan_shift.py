@@ -8,6 +8,7 @@ import re
 import shlex
 import subprocess
 import sys
+import threading
 from pathlib import Path
 
 CHAINS = 32
@@ -439,42 +440,180 @@ def kit_flavors(cell_dir, flavors, work):
     return files
 
 
-def simulate(command, file_list, vectors, work, log_path):
+# SRAM macros
+
+MACRO_MASTERS = ("fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32")
+MACRO_PINS = ("clk", "ce_in", "we_in", "addr_in")
+
+
+def find_macros(netlist, directions):
+    macros = sorted((instance, cell) for instance, cell in netlist.cells.items() if cell in MACRO_MASTERS)
+    if not macros:
+        raise RunError(f"no instance of {', '.join(MACRO_MASTERS)} in {netlist.path}, "
+                       f"so no SRAM access can be watched")
+    for instance, cell in macros:
+        missing = [pin for pin in MACRO_PINS if pin not in directions.get(cell, {})]
+        if missing:
+            raise RunError(f"the model of {cell} has no pin {', '.join(missing)}")
+    return macros
+
+
+def verilog_string(text):
+    return text.replace("\\", "\\\\").replace('"', '\\"')
+
+
+# Write the watch module that the testbench instantiates
+# Each macro is reached by a hierarchical reference to its model's pins, and
+# the escaped name needs the space before the pin select.
+def write_watch(path, macros):
+    lines = [
+        "// SRAM watch for the scan shift test",
+        "",
+        "module scan_macro_watch;",
+        "",
+        f"  localparam int MACROS = {len(macros)};",
+        "",
+        "  int accesses [MACROS] = '{default: 0};",
+        "",
+        "  function automatic int total();",
+        "    total = 0;",
+        "    foreach (accesses[index])",
+        "      total += accesses[index];",
+        "  endfunction",
+    ]
+    for index, (instance, cell) in enumerate(macros):
+        scope = f"scan_shift_tb.dut.\\{instance} "
+        name = verilog_string(f"{instance} ({cell})")
+        lines += [
+            "",
+            f"  // Watch {verilog_string(instance)}",
+            f"  int cycle_{index} = 0;",
+            "",
+            f"  always @(posedge {scope}.clk) begin",
+            f"    if (scan_shift_tb.scan_en === 1'b1 && ({scope}.ce_in !== 1'b0 || {scope}.we_in !== 1'b0)) begin",
+            f"      accesses[{index}]++;",
+            f'      $error("scan shift tb: macro %s accessed in shift at cycle %0d: ce_in=%b we_in=%b addr_in=%h",',
+            f'             "{name}", cycle_{index}, {scope}.ce_in, {scope}.we_in, {scope}.addr_in);',
+            "    end",
+            f"    cycle_{index}++;",
+            "  end",
+        ]
+    lines += ["", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
+# Simulator run
+
+ERROR_LINE = re.compile(r"\b(error|fatal)\b|\bassert(ion)?\b", re.I)
+ACCESS_LINE = re.compile(r"scan shift tb: macro (\S+) \((\w+)\) accessed in shift at cycle (\d+): "
+                         r"ce_in=(\S) we_in=(\S) addr_in=(\S+)")
+SHOWN_ERRORS = 10
+
+
+def simulate(command, file_list, vectors, work, log_path, timeout):
     line = shlex.split(command) + [str(file_list), f"+vectors={vectors}"]
     say(f"running {' '.join(line)}")
-    results = {}
-    failed_count = None
-    other_errors = 0
+    run = {"chains": {}, "failed": None, "watched": None, "reported": None, "errors": [], "accesses": []}
     try:
         process = subprocess.Popen(line, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     except OSError as error:
         raise RunError(f"simulator does not start: {error}")
-    with open(log_path, "w") as log:
-        for text in process.stdout:
-            log.write(text)
-            match = re.search(r"scan shift tb: chain (\d+) (PASS|FAIL)(.*)", text)
-            if match:
-                results[int(match.group(1))] = (match.group(2) == "PASS", match.group(3).strip(", "))
-            match = re.search(r"scan shift tb: done, (\d+) chains failed", text)
-            if match:
-                failed_count = int(match.group(1))
-            if "scan shift tb:" in text:
-                print("  " + text.rstrip(), flush=True)
-            elif re.search(r"error|fatal", text, re.I):
-                other_errors += 1
-                if other_errors <= 3:
-                    print("  " + text.rstrip(), flush=True)
-    status = process.wait()
-    if other_errors:
-        say(f"{other_errors} other error lines in the simulation log {log_path}")
-    complete = failed_count is not None and len(results) == CHAINS
-    if not complete:
+    killed = threading.Event()
+
+    def kill():
+        killed.set()
+        process.kill()
+
+    timer = threading.Timer(timeout, kill)
+    timer.start()
+    try:
+        with open(log_path, "w") as log:
+            for text in process.stdout:
+                log.write(text)
+                text = text.rstrip()
+                shown = False
+                match = re.search(r"scan shift tb: chain (\d+) (PASS|FAIL)(.*)", text)
+                if match:
+                    run["chains"][int(match.group(1))] = (match.group(2) == "PASS", match.group(3).strip(", "))
+                match = re.search(r"scan shift tb: done, (\d+) chains failed", text)
+                if match:
+                    run["failed"] = int(match.group(1))
+                match = re.search(r"scan shift tb: watching (\d+) macros", text)
+                if match:
+                    run["watched"] = int(match.group(1))
+                match = re.search(r"scan shift tb: (\d+) macro accesses in shift", text)
+                if match:
+                    run["reported"] = int(match.group(1))
+                match = ACCESS_LINE.search(text)
+                if match:
+                    run["accesses"].append({
+                        "macro": match.group(1), "master": match.group(2), "cycle": int(match.group(3)),
+                        "ce_in": match.group(4), "we_in": match.group(5), "addr_in": match.group(6),
+                    })
+                if ERROR_LINE.search(text):
+                    run["errors"].append(text)
+                    shown = len(run["errors"]) <= SHOWN_ERRORS
+                    if len(run["errors"]) == SHOWN_ERRORS + 1:
+                        say("  further error lines only in the log")
+                elif "scan shift tb:" in text:
+                    shown = True
+                if shown:
+                    print("  " + text, flush=True)
+        status = process.wait()
+    finally:
+        timer.cancel()
+    if killed.is_set():
+        raise RunError(f"simulation killed after {timeout} s (log {log_path})")
+
+    # Check the report is whole and agrees with itself
+    if run["failed"] is None or len(run["chains"]) != CHAINS:
         raise RunError(f"simulation ended with status {status} before it reported every chain (log {log_path})")
-    if failed_count != sum(not passed for passed, _ in results.values()):
+    if run["failed"] != sum(not passed for passed, _ in run["chains"].values()):
         raise RunError(f"simulation report disagrees with itself (log {log_path})")
-    if status != 0 and failed_count == 0:
+    if run["reported"] is None or run["watched"] is None:
+        raise RunError(f"simulation did not report the macro watch (log {log_path})")
+    if run["reported"] != len(run["accesses"]):
+        raise RunError(f"simulation counts {run['reported']} macro accesses but reports "
+                       f"{len(run['accesses'])} (log {log_path})")
+    if status != 0 and run["failed"] == 0 and not run["errors"]:
         raise RunError(f"simulation ended with status {status} (log {log_path})")
-    return results
+    run["status"] = status
+    return run
+
+
+ACCESS_KINDS = ("read", "write", "we_in alone", "unknown")
+
+
+def access_kind(access):
+    ce_in, we_in = access["ce_in"], access["we_in"]
+    if ce_in == "1" and we_in == "1":
+        return "write"
+    if ce_in == "1" and we_in == "0":
+        return "read"
+    if ce_in == "0" and we_in == "1":
+        return "we_in alone"
+    return "unknown"
+
+
+def count_kinds(accesses):
+    counts = {kind: 0 for kind in ACCESS_KINDS}
+    for access in accesses:
+        counts[access_kind(access)] += 1
+    return ", ".join(f"{counts[kind]} {kind}" for kind in ACCESS_KINDS if counts[kind])
+
+
+# Sum up the accesses per macro
+def report_accesses(accesses, macros):
+    for instance, cell in macros:
+        own = [access for access in accesses if access["macro"] == instance]
+        if not own:
+            say(f"  {instance} ({cell}): no access")
+            continue
+        cycles = [access["cycle"] for access in own]
+        say(f"  {instance} ({cell}): {len(own)} accesses ({count_kinds(own)}), cycles {min(cycles)} to {max(cycles)}")
+    strangers = sorted({access["macro"] for access in accesses} - {instance for instance, _ in macros})
+    if strangers:
+        raise RunError(f"accesses reported for macros not in the netlist: {', '.join(strangers)}")
 
 
 def main():
@@ -488,7 +627,9 @@ def main():
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                         "platforms/asap7/verilog/stdcell"),
                         help="folder of the kit's cell models")
+    parser.add_argument("--models", type=Path, help="folder of the SRAM macro models instead of tb/models")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds the simulation may take")
     parser.add_argument("--structure-only", action="store_true", help="check the netlist and skip the simulation")
     arguments = parser.parse_args()
 
@@ -496,6 +637,7 @@ def main():
     netlist_path = arguments.netlist or arguments.folder / "dplace.v"
     chain_path = arguments.chains or arguments.folder / "scan_chains.txt"
     work = arguments.work.resolve()
+    models = (arguments.models or root / "tb/models").resolve()
 
     try:
         for path in (netlist_path, chain_path):
@@ -517,9 +659,18 @@ def main():
 
         # Collect the models
         cell_files = kit_flavors(arguments.cells, flavors, work)
-        macro_files = sorted(str(root / "tb/models" / f"{name}.sv")
-                             for name in ("fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"))
-        design = Design(netlist, model_directions(cell_files + macro_files))
+        macro_files = sorted(str(models / f"{name}.sv") for name in MACRO_MASTERS)
+        for path in macro_files:
+            if not Path(path).is_file():
+                raise RunError(f"{path} is missing")
+        say(f"macro models from {models}")
+        directions = model_directions(cell_files + macro_files)
+        design = Design(netlist, directions)
+
+        # Find the SRAM macros
+        macros = find_macros(netlist, directions)
+        say(f"{len(macros)} SRAM macros to watch in shift: "
+            f"{', '.join(f'{instance} ({cell})' for instance, cell in macros)}")
 
         # Check every register is in one chain
         listed = {}
@@ -560,16 +711,27 @@ def main():
                 say(f"  ... and {len(result['problems']) - 5} more")
 
         # Shift the patterns
-        shifted = {}
+        run = None
         if not arguments.structure_only and results:
             vectors = work / "scan_vectors.txt"
             cycles = write_vectors(vectors, results, arguments.seed)
             say(f"{cycles} shift cycles with seed {arguments.seed} in {vectors}")
+            watch = work / "scan_macro_watch.sv"
+            write_watch(watch, macros)
+            say(f"macro watch in {watch}")
             file_list = work / "scan_shift.f"
             netlist_file = netlist_path.resolve()
-            file_list.write_text("\n".join([str(root / "tb/scan_shift_tb.sv"), str(netlist_file)]
+            file_list.write_text("\n".join([str(root / "tb/scan_shift_tb.sv"), str(watch), str(netlist_file)]
                                            + macro_files + cell_files) + "\n")
-            shifted = simulate(arguments.sim, file_list, vectors, work, work / "scan_shift_sim.log")
+            log_path = work / "scan_shift_sim.log"
+            run = simulate(arguments.sim, file_list, vectors, work, log_path, arguments.timeout)
+            if run["watched"] != len(macros):
+                raise RunError(f"the testbench watched {run['watched']} macros, the netlist has {len(macros)}")
+
+            # Sum up the macro accesses
+            if run["accesses"]:
+                say("SRAM accesses while scan_en is high, per macro:")
+                report_accesses(run["accesses"], macros)
     except RunError as error:
         say(f"error: {error}")
         say(f"0 chains passed, {CHAINS} failed")
@@ -584,8 +746,8 @@ def main():
             reasons.append("missing")
         elif result["problems"]:
             reasons.append(f"{len(result['problems'])} structure problems")
-        if not arguments.structure_only and chain in results:
-            shift_passed, detail = shifted[chain]
+        if run is not None and chain in results:
+            shift_passed, detail = run["chains"][chain]
             if not shift_passed:
                 reasons.append(f"shift failed: {detail}")
         if problems_outside:
@@ -597,7 +759,29 @@ def main():
             say(f"chain {chain} PASS")
     failed = CHAINS - passed
     say(f"{passed} chains passed, {failed} failed")
-    return 1 if failed else 0
+
+    # Judge the whole run
+    if run is None:
+        say("no simulation, so no SRAM watch and no log check")
+        return 1 if failed else 0
+    faults = []
+    if run["accesses"]:
+        touched = len({access["macro"] for access in run["accesses"]})
+        faults.append(f"{len(run['accesses'])} SRAM accesses while scan_en is high on {touched} of {len(macros)} "
+                      f"macros ({count_kinds(run['accesses'])})")
+    else:
+        say(f"no SRAM access while scan_en is high on any of the {len(macros)} macros")
+    if run["errors"]:
+        faults.append(f"{len(run['errors'])} error lines in the simulation log {log_path}")
+    if run["status"] != 0:
+        faults.append(f"simulator exit status {run['status']}")
+    if failed:
+        faults.append(f"{failed} chains failed")
+    if faults:
+        say(f"FAIL: {'; '.join(faults)}")
+        return 1
+    say("PASS")
+    return 0
 
 
 if __name__ == "__main__":
