@@ -75,9 +75,10 @@ fi
 
 # Read the design description
 cd "$project"
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c in json.load(open("design.json"))["clocks"]))')
+design_json=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json; print(json.load(open("'$design_json'"))["top"])')
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("'$design_json'"))["files"]))')
+clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c in json.load(open("'$design_json'"))["clocks"]))')
 sources=("${sources[@]/#/$project/}")
 
 # Read the libraries of the flow
