@@ -100,6 +100,8 @@ or the rest of the sector) are always sent in consecutive cycles, so
 symbol of each sector, and a one-symbol sector has both.
 
 ``out_llr0`` and ``out_llr1`` lie in -31 to 31. A positive LLR favours bit 0.
+In release 1.1 they carry the LLRs scaled by the LLR_SCALE value of their
+sector (see LLR scale below).
 
 AHB-Lite slave
 --------------
@@ -139,10 +141,13 @@ Register map
 Offset       Name         Access  Fields
 ===========  ===========  ======  ===========================================
 0x000-0xFFF  WEIGHTS      RW      The weight store, byte, halfword or word
-0x1000       ID           RO      31:16 0x5444, 15:8 version 0x01, 7:0 ``N_HIDDEN``
+0x1000       ID           RO      31:16 0x5444, 15:8 version (0x01 in release
+                                  1.0, 0x02 in release 1.1), 7:0 ``N_HIDDEN``
 0x1004       SELECT       RW      3:0 ZONE (0 to 11), 4 HEAD; reset 0
 0x1008       COMMAND      WO      0 COPY: write 1 to request a weight copy. Reads 0
 0x100C       STATUS       RO      See below
+0x1010       LLR_SCALE    RW      2:0 S, the LLR scale; reset 0. Release 1.1
+                                  only; release 1.0 answers ERROR here
 ===========  ===========  ======  ===========================================
 
 Unlisted fields read as zero and ignore writes.
@@ -174,6 +179,25 @@ Zone and head select
 SELECT chooses the set copied into the weight registers at the next copy:
 set ``2 * ZONE + HEAD``. A write changes nothing in a sector that is open.
 
+LLR scale (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+LLR_SCALE holds the scale *S* that the specification applies to every
+output LLR: a magnitude *m* leaves as ``floor((m * (8 - S) + 4) / 8)``
+with its sign. Any value may be written, bits 31:3 are ignored and read as
+zero, and ``rst_n`` returns S to 0 (``hresetn`` alone leaves it). A write
+crosses to ``clk`` as a SELECT write does and takes effect at one rising edge
+*W* of ``clk``.
+
+Each sector uses the S that the register holds at the edge *E* that accepts
+its first symbol (``in_sos``, ``in_valid`` and ``in_ready`` high), so a
+write with *W* before *E* applies to that sector, and a write with *W* at
+*E* or later applies from the next sector on. The sector keeps its S to the
+output, however many sectors are in flight, so you can change S in any gap
+or inside a sector without disturbing the sectors already taken. A COPY
+command crosses in the same way: on an idle stream it starts its copy at
+once, with ``in_ready`` still high at edge *W* + 1 and low from *W* + 2.
+
 Where requests meet
 -------------------
 
@@ -198,6 +222,9 @@ SELECT write during a sector                Takes effect at the next copy, norma
 SELECT write and a copy start               If the write reaches ``clk`` before the copy starts,
                                             the copy uses the new set, else the next copy does.
                                             The order is free to the software.
+LLR_SCALE write and an ``in_sos`` symbol    A write that reaches ``clk`` at the accepting edge or
+(release 1.1)                               later applies from the next sector, an earlier one to
+                                            this sector.
 ``rst_n`` and ``hresetn`` together          Each domain resets as if its reset came alone. The
                                             outcome does not depend on their order.
 ==========================================  ======================================================
@@ -274,7 +301,9 @@ SRAM wrappers' input registers) then comes out one cycle earlier than its
 length, because each of them shifts in the same cycle as the register ahead
 of it.
 
-Scan shift writes into the SRAMs, because their enables come from scan
-registers. After scan, the weight store and the survivor and reorder banks
-hold no defined data, so you reload the weight store and reset both domains
-before functional use.
+In release 1.0, scan shift reads and writes the SRAMs, because their
+enables come from scan registers. Release 1.1 holds every macro's chip
+enable and write enable inactive while ``scan_en`` is high, so shift leaves
+the SRAMs alone. Capture cycles (``scan_en`` low) can still access them, so
+in both releases you reload the weight store and reset both domains after
+scan before functional use.

@@ -219,6 +219,22 @@ Only the steps that a pass decodes are written out. Tracers during the
 training part of a pass change only steps that are not written, except those
 that start in its last 16 steps, which reach into the decoded block.
 
+LLR scale (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 scales every LLR on its way out, because a soft-output Viterbi
+detector gives optimistic reliabilities and the LDPC decoder's schedule
+expects them scaled. With the scale *S* (0 to 7) of the LLR's sector, a
+magnitude *m* leaves as::
+
+    m' = floor((m * (8 - S) + 4) / 8)
+
+with its sign unchanged, so an LLR whose magnitude becomes 0 leaves as 0.
+With *S* = 0 the output is release 1.0's. *S* is the value of the LLR_SCALE
+register at the edge that accepts the sector's first symbol, and it stays
+with the sector to the output (see the interface document). Hard decisions,
+framing and latency do not change. Release 1.0 has no scale and sends *m*.
+
 Schedule
 --------
 
