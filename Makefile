@@ -225,8 +225,9 @@ schedule:
 	python3 model/schedule.py --doc
 
 # Whole sign-off from a clean checkout
-# Builds every stage to GDS, runs the project's own checks, writes and
-# checks the hand-off folder, then runs the sign-off command on every check.
+# Builds every stage of release 1.0 to GDS, runs the project's own checks,
+# writes and checks the hand-off folder, runs the sign-off command on every
+# check, and then does the same for release 1.1's ECO.
 # Give SIGNOFF_FLAGS=--record after a change that moves the figures, or
 # SIGNOFF_FLAGS=--release for the release bars.
 SIGNOFF_FLAGS ?=
@@ -236,6 +237,7 @@ SIGNOFF_FLAGS ?=
 signoff: route route-reports loop-report equiv scan-shift reset-x check-place handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory loop-report
+	$(MAKE) --no-print-directory eco11-signoff
 
 # Testbench, coverage and mutants by the sign-off command
 bench:
@@ -249,3 +251,108 @@ clean:
 
 # Hand-off views
 include flow/views.mk
+
+# Release 1.1
+# A functional ECO on the routed release 1.0. The RTL and test changes are
+# the patches in eco/, applied in order to a copy of the sources in
+# build/eco11/src; release 1.0's sources and stages stay as they are.
+ECO = eco11
+ECO_BUILD = build/$(ECO)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl tb model tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_LOGS = $(ECO_BUILD)/logs
+
+.PHONY: eco11-src eco11-synth eco11 eco11-gds eco11-scan-shift eco11-gate-share eco11-vt-share eco11-loop-report \
+  eco11-loop-cone eco11-equiv eco11-reset-x eco11-views eco11-function eco11-signoff
+
+# Patched copy
+# The copy is made afresh in a scratch folder and synced by content, so that
+# unchanged files keep their hashes and the stages after it stay built.
+eco11-src:
+	@rm -rf $(ECO_BUILD)/src.new && mkdir -p $(ECO_BUILD)/src.new
+	@cp -r $(ECO_COPIED) $(ECO_BUILD)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patched copy: $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD)/src.new < $$patch || exit 1; \
+	done
+	@python3 scripts/patched_design.py $(ECO_BUILD)/src.new/design.json $(ECO_SRC)
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_BUILD)/src.new
+
+$(ECO_RTL): eco11-src
+
+# Synthesis of the patched copy
+eco11-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(call hashed,$(ECO_RTL) $(SYNTH_SCRIPT) flow/config.tcl $(FUNC_SDC)) | eco11-src
+	@mkdir -p $(ECO_LOGS)
+	@echo "synthesis of the release 1.1 copy at N_HIDDEN=$(N_DEFAULT)"
+	SYNTH_OUT=$(ECO_BUILD) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) N_HIDDEN=$(N_DEFAULT) THREADS=$(THREADS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(ECO_LOGS)/synth.log
+
+# ECO on the routed database
+# Starts from release 1.0's final database and writes the ECO's own.
+eco11: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.odb: $(call hashed,build/$(DESIGN)/final.odb $(ECO_BUILD)/synth.v flow/eco11.tcl $(wildcard flow/eco11_*.tcl) \
+  $(wildcard tools/eco11_*.tcl) $(ROUTE_COMMON) $(FLOW_COMMON))
+	@mkdir -p $(ECO_LOGS)
+	@echo "release 1.1 ECO on build/$(DESIGN)/final.odb"
+	RESULTS=build/$(DESIGN) ECO_RESULTS=$(ECO_BUILD) ECO_NETLIST=$(ECO_BUILD)/synth.v PNR_SETUP=$(PNR_SETUP) \
+	  $(PNR_RUN) flow/eco11.tcl 2>&1 | tee $(ECO_LOGS)/eco11.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
+
+eco11-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.gds: $(call hashed,$(ECO_BUILD)/final.def flow/gds.py flow/config.tcl)
+	$(PYTHON) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Own checks on the ECO's layout
+ECO_SCAN_WORK = build/scan/$(ECO)
+
+eco11-scan-shift: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_SCAN_WORK)
+	python3 scripts/scan_shift.py $(ECO_BUILD) --netlist $(ECO_BUILD)/final.v --models $(ECO_SRC)/tb/models \
+	  --work $(ECO_SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 | tee $(ECO_SCAN_WORK)/scan_shift.log
+	python3 tests/faults/ungated_write_enable.py 2>&1 | tee $(ECO_SCAN_WORK)/ungated_write_enable.log
+
+# The ECO adds no ungated register, so release 1.0's list holds.
+eco11-gate-share: $(ECO_BUILD)/final.def
+	DEF=$(ECO_BUILD)/final.def UNGATED=scripts/ungated_registers.tsv openroad -no_splash -no_init -threads $(THREADS) -exit \
+	  scripts/gate_share.tcl 2>&1 | tee $(ECO_LOGS)/gate_share.log
+
+eco11-vt-share: $(ECO_BUILD)/final.def
+	DEF=$(ECO_BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit scripts/vt_share.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/vt_share.log
+
+eco11-loop-report: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef
+	THREADS=$(THREADS) scripts/loop_report.sh $(ECO_BUILD) $(ECO_BUILD)/loop doc/loop_report_1.1.rst 2>&1 \
+	  | tee $(ECO_LOGS)/loop_report.log
+
+eco11-loop-cone: $(ECO_BUILD)/final.def build/$(DESIGN)/final.def
+	START_DEF=build/$(DESIGN)/final.def ECO_DEF=$(ECO_BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit \
+	  scripts/loop_cone.tcl 2>&1 | tee $(ECO_LOGS)/loop_cone.log
+
+eco11-equiv: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(ECO) $(ECO_BUILD) final.v synth.v 2>&1 \
+	  | tee $(ECO_LOGS)/equiv.log
+
+eco11-reset-x: eco11-src
+	@mkdir -p build/resetx/$(ECO)
+	@{ ls $(ECO_SRC)/tb/models/*.sv; printf '%s\n' $(ECO_RTL) $(ECO_SRC)/tb/reset_x_tb.sv; } > build/resetx/$(ECO)/files.f
+	$(SIM_TOOL) $(RESET_X_OPTIONS) build/resetx/$(ECO)/files.f --seed 1 2>&1 | tee build/resetx/$(ECO)/reset_x.log
+	@grep -q "PASS" build/resetx/$(ECO)/reset_x.log
+
+eco11-views:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
+
+# Function checks of the patched copy
+eco11-function: eco11-src
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(ECO)_function
+
+# Whole sign-off of release 1.1
+eco11-signoff: eco11 eco11-gds eco11-gate-share eco11-vt-share eco11-loop-cone eco11-loop-report eco11-equiv \
+  eco11-scan-shift eco11-reset-x eco11-views
+	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS)
