@@ -4,6 +4,7 @@ Design review findings
 The plan was reviewed before design work by reading it against the
 requirements, and a second reading added four cases. A reading of the
 signed-off layout, its constraints and its records added six more (14 to 19).
+The plan of release 1.1 was read in the same way, and gave 20 to 25.
 Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
@@ -230,3 +231,63 @@ Findings
      - Removed. Compiled files are ignored.
      - Repository contents.
      - Passed: removed at ``3851669``
+   * - 20
+     - Release 1.1. LLR_SCALE's flip-flops hung on the nearest clock gate
+       (SELECT's) would take its enable: a SELECT write would load S.
+     - High
+     - Each new group sits behind a gate whose enable is its own load
+       condition: new gates for LLR_SCALE and its sector sample, the block
+       list's own entry gates for the per-block scale.
+     - Equivalence of the ECO's netlist with the patched RTL (sign-off
+       ``equiv``, ``make eco11-equiv``) and ``make eco11-gate-share``.
+     - Open: the patched RTL has the gates; the ECO layout is not signed off
+       and neither check has run on it
+   * - 21
+     - Release 1.1. Repair in the ECO round could resize or move a start
+       cell, and legalization would then move it.
+     - High
+     - Start cells are locked and kept from resizing; repair buffers and
+       sizes new cells only.
+     - The sign-off's ``frozen`` placement item and the ``cells_moved`` goal.
+     - Open: the first ECO run moved and resized none (run 19); the
+       sign-off has not run
+   * - 22
+     - Release 1.1. No goal describes the path metric loop's cone, and a
+       restitch through the chain that ends on a path metric register
+       changes its fanout.
+     - Medium
+     - An own check compares the cone's cells and places with release 1.0's;
+       new flip-flops join no chain that passes through the ACS.
+     - ``make eco11-loop-cone`` and the ECO's loop report at SS and FF.
+     - Open: not yet run on an ECO layout with its scan chains
+   * - 23
+     - Release 1.1. A second function run and the ECO's route push CI past
+       30 minutes.
+     - Medium
+     - CI runs the function checks on the patched copy alone; ``make
+       signoff`` runs both releases.
+     - CI time of the release commit on a fresh clone.
+     - Open: CI without the ECO's route is recorded in run 19
+   * - 24
+     - Release 1.1. With S sampled when the first symbol leaves, a write
+       during output scales the sector's first symbol with the wrong S, and a
+       model written to the rule disagrees at the boundary.
+     - Medium
+     - S is sampled at the edge that accepts a sector's first symbol and
+       travels with the sector's blocks.
+     - Bench: writes landing at that edge and one cycle on either side, S
+       changed between sectors in flight, every S on the workload and
+       priors cases; a planted one-sector-late scale.
+     - Passed on the patched RTL; the late-scale fault fails eleven of
+       twelve runs (run 19)
+   * - 25
+     - Release 1.0's scan-shift run logged 21 weight-bank accesses with an
+       unknown address while ``scan_en`` was high and still passed.
+     - High
+     - Release 1.1 holds every macro's enables inactive while ``scan_en`` is
+       high. Every SRAM model flags unknown controls, and the scan-shift run
+       fails on any error line and on any SRAM access in shift.
+     - ``make eco11-scan-shift`` on the ECO's netlist, and a planted
+       ungated write enable that must fail it.
+     - Open: release 1.0 fails the new check (3,336 accesses, listed); the
+       ECO's netlist has not been shifted yet (run 19)

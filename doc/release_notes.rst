@@ -1,6 +1,75 @@
 Tellurite-DET release notes
 ===========================
 
+Release 1.1 (in progress, not signed off)
+-----------------------------------------
+
+Release 1.1 adds an LLR scale for the LDPC decoder and keeps the SRAMs idle
+in scan shift. It is a functional ECO on release 1.0's routed layout, so
+placement, pins, outline and clock tree stay those of release 1.0, and its
+sources are release 1.0's with the patches in ``eco/``.
+
+Changes
+~~~~~~~
+
+* LLR_SCALE (0x1010, bits 2:0, reset 0) scales every output LLR magnitude
+  *m* to ``floor((m * (8 - S) + 4) / 8)``, with the S sampled when a sector's
+  first symbol is accepted and carried with the sector. With S = 0 the output
+  is release 1.0's. Hard decisions, framing and the 840-cycle latency do not
+  change.
+* ID reads version 0x02.
+* Every macro's chip enable and write enable are held inactive while
+  ``scan_en`` is high, so scan shift no longer reads or writes the SRAMs.
+* Every SRAM model flags unknown controls, and the scan-shift run fails on
+  any error line and on any SRAM access while ``scan_en`` is high.
+
+Status
+~~~~~~
+
+The function of the patched copy passes the sign-off's lock, design, bench,
+coverage and mutant checks (run 19): the twelve runs pass, coverage is 99.8%
+of lines and 98.9% of branches, and 28 of 30 and 18 of 20 mutants are caught.
+The four-state reset run passes on it, and a planted fault that applies the
+scale one sector late fails eleven of the twelve runs.
+
+The ECO layout is open. Its first run (run 19) routed without router
+markers and moved or resized no release 1.0 cell, but its new flip-flops
+are on no scan chain yet, it adds 2,088 cells against the goal of 1,000,
+and it replaces the fillers. The sign-off of release 1.1
+(``signoff/tellurite_det_eco11.toml``), its release bars, its hand-off
+views and its DRC draws have not run. The figures below are those of that
+first run, from the ECO flow's own timer.
+
+==========================  ==============  ==============
+Figure                      Release 1.0     1.1, run 19
+==========================  ==============  ==============
+Setup, func, SS             +75.6 ps        +30.6 ps
+Hold, both modes, FF        +9.8 ps         +10.2 ps
+SLVT share                  8.6%            11.9%
+Cells added, moved          \-              2,088, 0
+==========================  ==============  ==============
+
+Building
+~~~~~~~~
+
+``make eco11-src`` writes the patched copy, ``make eco11-synth`` synthesizes
+it, and ``make eco11`` runs the ECO on ``build/tellurite_det/final.odb``,
+which make rebuilds from release 1.0's files. ``make eco11-function`` runs
+the function checks on the copy, and ``make eco11-signoff`` the own checks
+and the whole sign-off of the ECO's layout. ``make signoff`` does both
+releases.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0, and:
+
+* Capture cycles (``scan_en`` low) can still access the SRAMs, so the weight
+  store must be reloaded after scan in both releases.
+* Release 1.0 misses the SRAM watch of the scan-shift run (3,336 accesses on
+  eight macros, listed as ``scan_shift_sram``). Release 1.1 fixes it in the
+  RTL; the scan-shift run on the ECO's own netlist has not run yet.
+
 Release 1.0
 -----------
 

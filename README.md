@@ -37,6 +37,30 @@ is described in the [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
 limitations and how to rebuild it.
 
+## Release 1.1 (open)
+
+Release 1.1 adds the LLR_SCALE register (0x1010), which scales every output
+LLR by (8 - S) / 8 with rounding, with S sampled when a sector's first
+symbol is accepted, and holds every SRAM's enables inactive while `scan_en`
+is high. It is a functional ECO on release 1.0's routed layout: release
+1.0's sources and scripts stay as they are, the RTL and test changes are the
+patches in [eco/](eco), and `flow/eco11.tcl` brings the changed logic into
+release 1.0's final database. Release 1.1 is not signed off: its function
+passes, its ECO layout does not meet its targets yet (run 19).
+
+| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 19) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, release bars pass | not run |
+| Bench, 12 runs | pass | pass on the patched copy |
+| Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% |
+| Mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, new logic in the draw |
+| Throughput, latency | 1.0000, 840 | 1.0000, 840 |
+| Setup at SS, func | +75.6 ps (sign-off) | +30.6 ps (ECO flow's own timer) |
+| Hold at FF, both modes | +9.8 ps (sign-off) | +10.2 ps (ECO flow's own timer) |
+| SLVT share | 8.6% | 11.9% |
+| Cells added, moved | - | 2,088 (goal 1,000), 0 |
+| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | not run; the 57 new flip-flops are on no chain yet |
+
 ## Targets and results
 
 The figures come from the whole sign-off of run 18 unless the last column
@@ -90,6 +114,14 @@ Closed:
 
 Open and known weaknesses:
 
+- Release 1.1's ECO layout: the new flip-flops join no scan chain yet, the
+  ECO adds 2,088 cells against its goal of 1,000, and the fillers are
+  replaced rather than kept. Its sign-off, own checks on the layout, loop
+  cone check, hand-off views, DRC draws and release run have not run.
+- Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
+  high on all eight macros, because the macro enables come from scan
+  registers. It is listed as `scan_shift_sram` in
+  [signoff/pending](signoff/pending) and fixed in release 1.1's RTL.
 - The rtl check pairs every register by name, but its solver leaves 1,382
   of 22,067 compare points undecided (the product sums of both network
   layers), which rest on its random runs. `make equiv` proves the final and
@@ -133,7 +165,7 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: model test, bench, coverage and mutants, reset run, flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift |
+| `bash .ci/run` | The test command: release 1.1's model test, bench, coverage, mutants and reset run, release 1.0's flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift |
 | `make signoff` | Every stage to GDS, the project's own checks, the hand-off, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
 | `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
@@ -143,6 +175,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make check-place`, `make route-reports` | Floorplan and scan targets; clock, SLVT, clock-gate and utilization reports |
 | `make picture`, `make picture-final` | The placed and routed pictures, cells coloured by unit |
 | `make cells` | Synthesis at `N_HIDDEN` 3 to 7 and the cell counts |
+| `make eco11-src`, `make eco11-function` | Release 1.1's patched copy, and its bench, coverage and mutants |
+| `make eco11`, `make eco11-signoff` | Release 1.1's ECO on release 1.0's database, and its own checks and sign-off |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
 A fresh checkout builds everything into `build/`. Make `build/` a link to a
@@ -154,7 +188,7 @@ folder of your own outside the checkout if you want results to persist.
 - [Interface](doc/interface.rst): ports, registers, resets
 - [Integration notes](doc/integration.rst): views, outline, pins, supplies, clocks, budgets
 - [Loop report](doc/loop_report.rst): the path metric loop at SS and FF
-- [Release notes](doc/release_notes.rst): release 1.0
+- [Release notes](doc/release_notes.rst): releases 1.0 and 1.1
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
 - [Design review](doc/design_review.rst): findings and the tests that cover them
