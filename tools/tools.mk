@@ -26,3 +26,9 @@ EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
 
 # Four-state reset simulation
 RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
+
+# Release 1.1 ECO
+# The changed cones are compared by the equivalence tool, and the netlist
+# is taken into the routed database by the router's own update command.
+ECO_COMPARE = tools/eco11_compare.sh
+ECO_UPDATE = tools/eco11_update.tcl
