@@ -263,6 +263,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model tests design.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_LOGS = $(ECO_BUILD)/logs
+ECO_SYNTH = $(ECO_BUILD)/synth
 
 .PHONY: eco11-src eco11-synth eco11 eco11-gds eco11-scan-shift eco11-gate-share eco11-vt-share eco11-loop-report \
   eco11-loop-cone eco11-equiv eco11-reset-x eco11-views eco11-function eco11-signoff
@@ -283,24 +284,24 @@ eco11-src:
 $(ECO_RTL): eco11-src
 
 # Synthesis of the patched copy
-eco11-synth: $(ECO_BUILD)/synth.v
+eco11-synth: $(ECO_SYNTH)/synth.v
 
-$(ECO_BUILD)/synth.v: $(call hashed,$(ECO_RTL) $(SYNTH_SCRIPT) flow/config.tcl $(FUNC_SDC)) | eco11-src
-	@mkdir -p $(ECO_LOGS)
+$(ECO_SYNTH)/synth.v: $(call hashed,$(ECO_RTL) $(SYNTH_SCRIPT) flow/config.tcl $(FUNC_SDC)) | eco11-src
+	@mkdir -p $(ECO_SYNTH)/logs
 	@echo "synthesis of the release 1.1 copy at N_HIDDEN=$(N_DEFAULT)"
-	SYNTH_OUT=$(ECO_BUILD) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) N_HIDDEN=$(N_DEFAULT) THREADS=$(THREADS) \
-	  $(SYNTH_RUN) 2>&1 | tee $(ECO_LOGS)/synth.log
+	SYNTH_OUT=$(ECO_SYNTH) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) N_HIDDEN=$(N_DEFAULT) THREADS=$(THREADS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(ECO_SYNTH)/logs/synth.log
 
 # ECO on the routed database
 # Starts from release 1.0's final database and writes the ECO's own.
 eco11: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb: $(call hashed,build/$(DESIGN)/final.odb $(ECO_BUILD)/synth.v flow/eco11.tcl $(wildcard flow/eco11_*.tcl) \
-  $(wildcard tools/eco11_*.tcl) $(ROUTE_COMMON) $(FLOW_COMMON))
+$(ECO_BUILD)/final.odb: $(call hashed,build/$(DESIGN)/final.odb $(ECO_SYNTH)/synth.v flow/eco11.tcl $(wildcard flow/eco11_*) \
+  $(ECO_COMPARE) $(ECO_UPDATE) $(ROUTE_COMMON) $(FLOW_COMMON))
 	@mkdir -p $(ECO_LOGS)
 	@echo "release 1.1 ECO on build/$(DESIGN)/final.odb"
-	RESULTS=build/$(DESIGN) ECO_RESULTS=$(ECO_BUILD) ECO_NETLIST=$(ECO_BUILD)/synth.v PNR_SETUP=$(PNR_SETUP) \
-	  $(PNR_RUN) flow/eco11.tcl 2>&1 | tee $(ECO_LOGS)/eco11.log
+	RESULTS=build/$(DESIGN) ECO_RESULTS=$(ECO_BUILD) ECO_NETLIST=$(ECO_SYNTH)/synth.v PNR_SETUP=$(PNR_SETUP) \
+	  ECO_COMPARE=$(ECO_COMPARE) ECO_UPDATE=$(ECO_UPDATE) $(PNR_RUN) flow/eco11.tcl 2>&1 | tee $(ECO_LOGS)/eco11.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
 
@@ -335,8 +336,8 @@ eco11-loop-cone: $(ECO_BUILD)/final.def build/$(DESIGN)/final.def
 	START_DEF=build/$(DESIGN)/final.def ECO_DEF=$(ECO_BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit \
 	  scripts/loop_cone.tcl 2>&1 | tee $(ECO_LOGS)/loop_cone.log
 
-eco11-equiv: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
-	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(ECO) $(ECO_BUILD) final.v synth.v 2>&1 \
+eco11-equiv: $(ECO_BUILD)/final.odb $(ECO_SYNTH)/synth.v
+	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(ECO) $(ECO_SYNTH) $(ECO_BUILD)/final.v synth.v 2>&1 \
 	  | tee $(ECO_LOGS)/equiv.log
 
 eco11-reset-x: eco11-src

@@ -4,7 +4,7 @@ design = "build/eco11/src/design.json"
 
 # The patched copy's netlist and the ECO's layout
 [files]
-synth = "build/eco11/synth.v"
+synth = "build/eco11/synth/synth.v"
 def = "build/eco11/final.def"
 gds = "build/eco11/final.gds"
 
