@@ -240,8 +240,9 @@ Findings
        list's own entry gates for the per-block scale.
      - Equivalence of the ECO's netlist with the patched RTL (sign-off
        ``equiv``, ``make eco11-equiv``) and ``make eco11-gate-share``.
-     - Open: the patched RTL has the gates; the ECO layout is not signed off
-       and neither check has run on it
+     - Open: the patched RTL has the gates, and the ECO's netlist was proved
+       equal to the patched copy's netlist in the ECO flow (run 19);
+       ``make eco11-gate-share`` and the sign-off have not run
    * - 21
      - Release 1.1. Repair in the ECO round could resize or move a start
        cell, and legalization would then move it.
@@ -259,7 +260,8 @@ Findings
      - An own check compares the cone's cells and places with release 1.0's;
        new flip-flops join no chain that passes through the ACS.
      - ``make eco11-loop-cone`` and the ECO's loop report at SS and FF.
-     - Open: not yet run on an ECO layout with its scan chains
+     - Open: the check fails on run 19's layout, where repair put 12
+       buffers into the cone
    * - 23
      - Release 1.1. A second function run and the ECO's route push CI past
        30 minutes.
@@ -267,7 +269,8 @@ Findings
      - CI runs the function checks on the patched copy alone; ``make
        signoff`` runs both releases.
      - CI time of the release commit on a fresh clone.
-     - Open: CI without the ECO's route is recorded in run 19
+     - Open: CI without the ECO's route took 16 min 38 s on a fresh
+       clone (run 19); the ECO's route is not in CI yet
    * - 24
      - Release 1.1. With S sampled when the first symbol leaves, a write
        during output scales the sector's first symbol with the wrong S, and a

@@ -32,21 +32,22 @@ of lines and 98.9% of branches, and 28 of 30 and 18 of 20 mutants are caught.
 The four-state reset run passes on it, and a planted fault that applies the
 scale one sector late fails eleven of the twelve runs.
 
-The ECO layout is open. Its first run (run 19) routed without router
-markers and moved or resized no release 1.0 cell, but its new flip-flops
-are on no scan chain yet, it adds 2,088 cells against the goal of 1,000,
-and it replaces the fillers. The sign-off of release 1.1
+The ECO layout is open. Its run 19 routed without router markers, moved or
+resized no release 1.0 cell, added 966 cells (goal at most 1,000) and was
+proved equal to the patched copy's netlist, but its new flip-flops are on no
+scan chain yet, repair buffers stand in the path metric loop's cone, and it
+replaces the fillers. The sign-off of release 1.1
 (``signoff/tellurite_det_eco11.toml``), its release bars, its hand-off
-views and its DRC draws have not run. The figures below are those of that
-first run, from the ECO flow's own timer.
+views and its DRC draws have not run. The figures below are those of run 19,
+from the ECO flow's own timer.
 
 ==========================  ==============  ==============
 Figure                      Release 1.0     1.1, run 19
 ==========================  ==============  ==============
-Setup, func, SS             +75.6 ps        +30.6 ps
-Hold, both modes, FF        +9.8 ps         +10.2 ps
-SLVT share                  8.6%            11.9%
-Cells added, moved          \-              2,088, 0
+Setup, func, SS             +75.6 ps        +72.0 ps
+Hold, both modes, FF        +9.8 ps         +10.0 ps
+SLVT share                  8.6%            9.9%
+Cells added, moved          \-              966, 0
 ==========================  ==============  ==============
 
 Building

@@ -60,29 +60,54 @@ ungated register (``tests/faults/ungated_write_enable.py``) fails the check
 on a scratch netlist with the gating added by hand; it has not yet run on
 the ECO's own netlist.
 
-First ECO layout
-----------------
+ECO layouts
+-----------
 
-The first run of ``flow/eco11.tcl`` on the 1.0 database gave a routed layout
-with no router marker, antenna or unrouted net, no start cell moved or
-resized, and these figures from the flow's own timer:
+``flow/eco11.tcl`` copies the fan-in cones of the changed registers, macro
+pins and ports from the patched copy's netlist into release 1.0's final
+database, sweeps the gates left without loads, places the new cells with
+every start cell locked, repairs new cells only, routes the changed nets
+incrementally and fills. Its first run copied too much of the resynthesized
+logic and added 2,088 cells, setup +30.6 ps. The cone copy was narrowed to
+the registers, macro pins and ports whose function the patches change
+(40 compare points), and the next runs gave:
 
 =============================  ============  ==============
-Figure                         Release 1.0   ECO, first run
+Figure                         Release 1.0   ECO, run 19
 =============================  ============  ==============
-Setup, func, SS                +75.6 ps      +30.6 ps
-Hold, func and shift, FF       +9.8 ps       +10.2 ps
-Setup, shift, SS               +2,726.5 ps   +2,705.5 ps
-SLVT share                     8.6%          11.9%
-Cells added                    \-            2,088
-Cells removed                  \-            175
-Cells moved                    \-            0
+Setup, func, SS                +75.6 ps      +72.0 ps
+Hold, func and shift, FF       +9.8 ps       +10.0 ps
+SLVT share                     8.6%          9.9%
+Cells added                    \-            966
+Cells removed                  \-            172
+Cells moved, resized           \-            0, 0
+Nets routed again              \-            2,036
+Router markers, antennas       0, 0          0, 0
 =============================  ============  ==============
 
-Release 1.0's column is the sign-off's (run 18), the ECO's is the flow's.
-It misses three targets, so it is not the release layout: the 57 new
-flip-flops are on no scan chain yet, 2,088 added cells are over the goal of
-1,000 (the copied cones of the changed registers still carry logic that the
-resynthesis of the patched copy restructured around them), and every filler
-was taken out and put back, which the frozen placement check counts as
-removed cells. The sign-off of release 1.1 has not been run on it.
+Release 1.0's column is the sign-off's (run 18), the ECO's the flow's own
+timer. The start DEF's sha256 matched ``93d29b3a33a5889c``. The patched
+copy's netlist and the ECO's final netlist were proved equal by the
+equivalence tool (exit 0, ``EQUIVALENT``).
+
+The layout is not the release layout yet:
+
+* The 57 new flip-flops (LLR_SCALE, its sector sample, the 48 block-list
+  scale bits and the head scale) are on no scan chain.
+* The loop cone check (``scripts/loop_cone.tcl``) fails with 12 differences
+  in the cone of ``u_acs.pm_q*``: repair put ``rebuffer*`` cells on nets of
+  the cone, so repair must be kept off the loop.
+* Every filler is taken out and new ones put in, which the sign-off's frozen
+  placement item would count as removed start cells.
+
+The sign-off of release 1.1 has not run. The committed ECO scripts are a
+later edit of those that gave the figures above, and have not completed a
+run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``57ef3a7``, with an empty home and build
+folder, passed 16 steps and failed none in 16 min 38 s. It runs the function
+checks and the reset run on the patched copy and release 1.0's flow; the
+ECO's route is not in it yet.

@@ -8,7 +8,7 @@ cells are the logic cells of the routed layout, without fillers and taps.
 Runs 11 to 13 ran the sign-off's slack group (and power) on their own
 layouts, not the whole sign-off. Run 14 gives the loop's own slack, and
 runs 14 and 15 read the layout of run 09. Run 19's figures are the ECO
-flow's own timer on its first layout, not the sign-off's.
+flow's own timer, not the sign-off's.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -32,5 +32,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 16    Clean make signoff        Sign-off     +78.0      0         +9.4      0         0     14,865      40,978
 17    Release bars, DRC seeds   Sign-off     +78.0      0         +9.4      \-        0     14,865      40,978
 18    Release 1.0               Sign-off     +75.6      0         +9.8      0         0     14,865      41,449
-19    Release 1.1 ECO, first    ECO route    +30.6      \-        +10.2     0         0     14,865      43,362
+19    Release 1.1 ECO           ECO route    +72.0      \-        +10.0     0         0     14,865      42,243
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
