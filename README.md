@@ -112,6 +112,10 @@ Closed:
   clock leaf after the clock tree, a threshold recovery stage, the hand-off
   folder with stand-alone constraints and a pin order table, and the whole
   sign-off with SIGNOFF PASS from a clean checkout, and the release bars.
+- Release 1.1's function: the patches in `eco/`, whose copy passes the
+  sign-off's lock, design, bench, coverage and mutant checks and the
+  four-state reset run, with the late-scale fault caught by eleven of the
+  twelve runs (run 19).
 
 Open and known weaknesses:
 
