@@ -28,7 +28,8 @@ EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
 RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
 
 # Release 1.1 ECO
-# The changed cones are compared by the equivalence tool, and the netlist
-# is taken into the routed database by the router's own update command.
+# The changed cones are compared by the equivalence tool. The router's own
+# netlist update is used only with ECO_METHOD=update, kept for comparison,
+# because it reuses heavily loaded start logic on the out_llr paths.
 ECO_COMPARE = tools/eco11_compare.sh
 ECO_UPDATE = tools/eco11_update.tcl
