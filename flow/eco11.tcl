@@ -27,8 +27,8 @@ puts "eco11: starting at the $start_from stage"
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set site_dbu [expr {round($site_width * $dbu)}]
 lassign [split $signal_layers -] bottom_layer top_layer
+set loop_registers {u_acs.pm_q*}
 
 # Pins of every net, by instance and pin name
 proc net_pins {block} {
@@ -123,9 +123,11 @@ proc loop_cone_nets {block pattern} {
 
 # Keep start cells and the loop cone out of reach
 # Start cells are locked and under dont_touch, and so are the nets that feed
-# the path metric registers, so that placement and repairs move, size and
-# buffer new cells and new nets alone. Each call gives back what the one
-# before took.
+# the path metric registers and every net that joins start cells alone, so
+# that placement and repairs move, size and buffer the new logic and no
+# more. Without that, repairs buffered unchanged start paths that the
+# global route estimate reads a few ps late, 400 buffers in one trial.
+# release_start gives back what hold_start took.
 proc hold_start {block start_logic} {
   set held {}
   foreach inst [$block getInsts] {
@@ -135,11 +137,26 @@ proc hold_start {block start_logic} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set cone [loop_cone_nets $block {u_acs.pm_q*}]
-  foreach net $cone {
+  set nets [loop_cone_nets $block $::loop_registers]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set start_only 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_logic [[$iterm getInst] getName]]} {
+        set start_only 0
+        break
+      }
+    }
+    if {$start_only} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
     $net setDoNotTouch 1
   }
-  return [list $held $cone]
+  return [list $held $nets]
 }
 
 proc release_start {held} {
@@ -151,6 +168,142 @@ proc release_start {held} {
   foreach net $cone {
     $net setDoNotTouch 0
   }
+}
+
+# Trace a net back to the clock gate or port above it
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      return [list gate $driver]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Find the leaf nets below a net
+# A leaf net drives clock pins of start registers or gates, or their scan
+# enables. Buffers and inverters are passed, and each leaf keeps the
+# count of inverters above it. Leaves with a load in the ACS are left out,
+# so that nothing new hangs on the nets of the path metric registers.
+proc leaf_nets {net pin_names} {
+  global start_insts
+  set leaves {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue end] net inversions
+    set queue [lrange $queue 0 end-1]
+    set sinks {}
+    set protected 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match u_acs.* [$inst getName]]} {
+        set protected 1
+      }
+      if {[regexp {^(BUF|HB)} $master] && [dict exists $start_insts [$inst getName]]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[regexp {^(INV|CKINV)} $master] && [dict exists $start_insts [$inst getName]]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $inversions}]]
+      } elseif {[[$iterm getMTerm] getName] in $pin_names && [dict exists $start_insts [$inst getName]]
+                && ![[$inst getMaster] isBlock]} {
+        lappend sinks $inst
+      }
+    }
+    if {[llength $sinks] && !$protected} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend leaves [list $net [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $inversions]
+    }
+  }
+  return $leaves
+}
+
+# Pick the leaf nearest an instance
+proc nearest_leaf {inst leaves {parity 0}} {
+  lassign [$inst getLocation] x y
+  set best "NULL"
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y inversions
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$inversions == $parity && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Distance between two cells
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Read the total power of a scene from its report
+proc total_power {scene file_name} {
+  report_power -scene $scene > $file_name
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
+    return "unknown"
+  }
+  return [format "%.2f mW" [expr {$total * 1000.0}]]
+}
+
+# Routing statement of every net in a DEF
+proc net_routes {def_file} {
+  set routes [dict create]
+  set channel [open $def_file]
+  set inside 0
+  set name ""
+  set text ""
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^NETS \d+ ;} $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s+- (\S+)} $line -> next]} {
+      set name $next
+      set text ""
+    }
+    append text $line
+    if {[string match "*;" [string trimright $line]]} {
+      dict set routes $name $text
+    }
+  }
+  close $channel
+  return $routes
 }
 
 # Count logic cells by threshold flavor
@@ -185,9 +338,22 @@ if {$start_from eq "netlist"} {
     puts "eco11: WARNING not the expected $expected_sha256..., so the start is another layout"
     puts "eco11: WARNING ****************************************************************"
   }
+  # Time the start on its extraction
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set channel [open $start_file w]
   puts $channel "def $start_def $start_sha256 $expected_sha256"
   puts $channel "slvt [slvt_share $block]"
+  puts $channel "power [total_power func_SS $eco_results/power_start.txt]"
+  foreach aim {aimed plain} {
+    set ::plain_timing [expr {$aim eq "plain"}]
+    source $env(PNR_SETUP)
+    foreach scene [get_scenes *] {
+      set name [get_name $scene]
+      puts $channel [format "timing %s_%s %.1f %.1f" $aim $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+    }
+  }
+  set ::plain_timing 0
+  source $env(PNR_SETUP)
   foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     puts $channel [list inst [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
@@ -199,11 +365,14 @@ if {$start_from eq "netlist"} {
 }
 set start_insts [dict create]
 set start_nets [dict create]
+set timing_before {}
 set channel [open $start_file]
 while {[gets $channel line] >= 0} {
   switch [lindex $line 0] {
     def {lassign $line - start_def start_sha256 expected_sha256}
     slvt {set slvt_before [lrange $line 1 end]}
+    power {set power_before [lrange $line 1 end]}
+    timing {lappend timing_before {*}[lrange $line 1 end]}
     inst {dict set start_insts [lindex $line 1] [lrange $line 2 end]}
     net {dict set start_nets [lindex $line 1] [lindex $line 2]}
   }
@@ -224,20 +393,22 @@ puts "eco11: start layout has [dict size $start_logic] cells besides fillers"
 # the logic that lost its loads swept; the helper checks it register by
 # register against the new synthesis. Its edits are applied as they are,
 # so the changed logic keeps the structure that synthesis timed, rather
-# than hanging on start cells that are under dont_touch. With ECO_UPDATE
-# set, the router's own netlist update takes on the netlist instead.
+# than hanging on start cells that are under dont_touch. With ECO_METHOD
+# set to update, the router's own netlist update (ECO_UPDATE) takes on the
+# netlist instead; it reuses loaded start logic on the new LLR paths and
+# missed setup by 1 ps plain and by 101 ps aimed in a trial.
 if {$start_from eq "netlist"} {
   global_route -start_incremental
   write_verilog $eco_results/start.v
   exec python3 $flow_dir/eco11_netlist.py $eco_results/start.v $env(ECO_NETLIST) $eco_results/eco_netlist.v \
-    --changes $eco_results/eco_changes.txt --edits $eco_results/eco_edits.txt \
+    --changes $eco_results/eco_changes.txt --edits $eco_results/eco_edits.txt --protect $loop_registers \
     --compare $env(ECO_COMPARE) --work $eco_results/compare >@ stdout 2>@ stderr
   set eco_netlist_file $eco_results/eco_netlist.v
 
   # Take the fillers out
   # New cells may land in any gap; the rows are filled again at the end.
   remove_fillers
-  if {[info exists env(ECO_UPDATE)] && $env(ECO_UPDATE) ne ""} {
+  if {[info exists env(ECO_METHOD)] && $env(ECO_METHOD) eq "update"} {
     source $env(ECO_UPDATE)
   } else {
 
@@ -336,95 +507,6 @@ if {$start_from eq "netlist"} {
 
   # Place the new cells legally
   legalize_new $block $start_logic
-
-  # Trace a net back to the clock gate or port above it
-  proc clock_source {net} {
-    while {$net ne "NULL"} {
-      foreach bterm [$net getBTerms] {
-        return [list port [$bterm getName]]
-      }
-      set driver "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "NULL"} {
-        return {}
-      }
-      set name [[$driver getMaster] getName]
-      if {[string match ICG* $name]} {
-        return [list gate $driver]
-      } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
-        set net [[$driver findITerm A] getNet]
-      } else {
-        return {}
-      }
-    }
-    return {}
-  }
-
-  # Find the leaf nets below a net
-  # A leaf net drives clock pins of start registers or gates, or their scan
-  # enables. Buffers and inverters are passed, and each leaf keeps the
-  # count of inverters above it. Leaves with a load in the ACS are left out,
-  # so that nothing new hangs on the nets of the path metric registers.
-  proc leaf_nets {net pin_names} {
-    global start_insts
-    set leaves {}
-    set queue [list [list $net 0]]
-    while {[llength $queue]} {
-      lassign [lindex $queue end] net inversions
-      set queue [lrange $queue 0 end-1]
-      set sinks {}
-      set protected 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match u_acs.* [$inst getName]]} {
-          set protected 1
-        }
-        if {[regexp {^(BUF|HB)} $master] && [dict exists $start_insts [$inst getName]]} {
-          lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-        } elseif {[regexp {^(INV|CKINV)} $master] && [dict exists $start_insts [$inst getName]]} {
-          lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $inversions}]]
-        } elseif {[[$iterm getMTerm] getName] in $pin_names && [dict exists $start_insts [$inst getName]]
-                  && ![[$inst getMaster] isBlock]} {
-          lappend sinks $inst
-        }
-      }
-      if {[llength $sinks] && !$protected} {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach inst $sinks {
-          lassign [$inst getLocation] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-        lappend leaves [list $net [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $inversions]
-      }
-    }
-    return $leaves
-  }
-
-  # Pick the leaf nearest an instance
-  proc nearest_leaf {inst leaves {parity 0}} {
-    lassign [$inst getLocation] x y
-    set best "NULL"
-    set best_distance inf
-    foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y inversions
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$inversions == $parity && $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    return [list $best $best_distance]
-  }
 
   # Sort the new cells
   set new_flops {}
@@ -553,7 +635,7 @@ if {$start_from eq "netlist"} {
   set chains [dict create]
   set channel [open $start_results/scan_chains.txt]
   while {[gets $channel line] >= 0} {
-    lassign $line chain name edge
+    lassign [split $line] chain name edge
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco11: $name of scan_chains.txt is not in the layout"
@@ -581,13 +663,7 @@ if {$start_from eq "netlist"} {
   # before a falling-edge one and never at the end, which stays the start's.
   # The register after it takes its scan input from the new QN, and the new
   # register takes the net that fed that scan input, hold buffers and all.
-  proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-  }
   set joined [dict create]
-  set chain_of [dict create]
   foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
     set best {}
     set best_cost inf
@@ -643,7 +719,6 @@ if {$start_from eq "netlist"} {
     }
     dict set chains $chain [linsert [dict get $chains $chain] $index [list $flop rise]]
     dict incr joined $chain
-    dict set chain_of [$flop getName] $chain
     puts [format "eco11: %s joins chain %d before %s, %.1f um more wire" \
       [$flop getName] $chain [$next getName] [expr {double($best_cost) / $dbu}]]
   }
@@ -766,6 +841,7 @@ foreach scene [get_scenes *] {
   set name [get_name $scene]
   lappend aimed_slacks $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]
 }
+set power_after [total_power func_SS $eco_results/power_final.txt]
 set ::plain_timing 1
 source $env(PNR_SETUP)
 set slacks {}
@@ -858,32 +934,6 @@ puts $channel [join $rewired \n]
 close $channel
 
 # Count the nets with other wires
-proc net_routes {def_file} {
-  set routes [dict create]
-  set channel [open $def_file]
-  set inside 0
-  set name ""
-  set text ""
-  while {[gets $channel line] >= 0} {
-    if {!$inside} {
-      set inside [regexp {^NETS \d+ ;} $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} {
-      break
-    }
-    if {[regexp {^\s+- (\S+)} $line -> next]} {
-      set name $next
-      set text ""
-    }
-    append text $line
-    if {[string match "*;" [string trimright $line]]} {
-      dict set routes $name $text
-    }
-  }
-  close $channel
-  return $routes
-}
 set start_routes [net_routes $start_def]
 set eco_routes [net_routes $eco_results/final.def]
 set rerouted 0
@@ -914,7 +964,8 @@ foreach inst [$block getInsts] {
 set chain_of [dict create]
 set channel [open $eco_results/scan_chains.txt]
 while {[gets $channel line] >= 0} {
-  dict set chain_of [lindex $line 1] [lindex $line 0]
+  lassign [split $line] chain name
+  dict set chain_of $name $chain
 }
 close $channel
 set channel [open $eco_results/eco_record.txt w]
@@ -945,6 +996,9 @@ foreach name [lsort $new_gates] {
 foreach name [lsort $removed_names] {
   puts $channel "removed_cell $name"
 }
+set removed_file [open $eco_results/eco_removed.txt w]
+puts -nonewline $removed_file [join [lsort $removed_names] \n]
+close $removed_file
 foreach {scene setup hold} $slacks {
   puts $channel [format "setup_ws_%s %.1f" $scene $setup]
   puts $channel [format "hold_ws_%s %.1f" $scene $hold]
@@ -953,6 +1007,13 @@ foreach {scene setup hold} $aimed_slacks {
   puts $channel [format "setup_ws_aimed_%s %.1f" $scene $setup]
   puts $channel [format "hold_ws_aimed_%s %.1f" $scene $hold]
 }
+foreach {scene setup hold} $timing_before {
+  regsub {^(aimed|plain)_(.*)$} $scene {\2_start_\1} key
+  puts $channel "setup_ws_$key $setup"
+  puts $channel "hold_ws_$key $hold"
+}
+puts $channel "power_func_SS_start $power_before"
+puts $channel "power_func_SS_after $power_after"
 puts $channel [format "new_sink_clock_slew_max %.1f" $worst_clock_slew]
 puts $channel "router_markers $markers"
 puts $channel "antenna_nets $antenna_nets"

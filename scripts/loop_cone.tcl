@@ -2,8 +2,8 @@
 
 source [file dirname [file normalize [info script]]]/../flow/config.tcl
 
-set start_def $env(CONE_START)
-set eco_def $env(CONE_ECO)
+set start_def $env(START_DEF)
+set eco_def $env(ECO_DEF)
 set fault [expr {[info exists env(CONE_FAULT)] ? $env(CONE_FAULT) : ""}]
 set loop_pattern {u_acs.pm_q*}
 

@@ -104,16 +104,46 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
 # Release 1.0's layout, unchanged but for the ECO's cells
-# The removed cells are gates that the new logic left without loads and the
-# fillers where new cells stand. The added flip-flops join the clock tree at
-# the leaves of the gates that their RTL names, and the two new gates
-# (LLR_SCALE and its sector sample) at leaves of the ungated clk tree.
+# The removed cells are the gates, hold cells and buffer that the new logic
+# left without loads, as the ECO flow lists them in eco_removed.txt. The
+# added flip-flops join the clock tree at leaves of the gates that their RTL
+# names, and the two new gates (LLR_SCALE and its sector sample) at leaves
+# of the ungated clk tree.
 [frozen]
 start = "build/tellurite_det/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "eco_removed*", "u_ctrl.llr_scale*", "u_ctrl.sector_scale*", "u_reorder.g_entry*.entry_scale*",
-  "u_reorder.head_scale*", "u_ctrl.scale_gate.icg", "u_ctrl.sector_scale_gate.icg"]
-reason = "a functional ECO: dead gates and fillers under new cells go, 57 flip-flops and two clock gates are added"
+except = ["u_ctrl.llr_scale*", "u_ctrl.sector_scale*", "u_reorder.g_entry*.entry_scale*", "u_reorder.head_scale*",
+  "u_ctrl.scale_gate.icg", "u_ctrl.sector_scale_gate.icg",
+  "_46026_", "_46027_", "_46068_", "_46069_", "_46110_", "_46111_",
+  "_46183_", "_46256_", "_46257_", "_46329_", "_46330_", "_46402_",
+  "_46476_", "_46910_", "_46916_", "_46926_", "_47199_", "_47200_",
+  "_47220_", "_47226_", "_47227_", "_47232_", "_47233_", "_47234_",
+  "_47235_", "_47237_", "_47238_", "_47239_", "_47240_", "_47241_",
+  "_47242_", "_47243_", "_47244_", "_47245_", "_47246_", "_47247_",
+  "_47248_", "_47249_", "_47250_", "_47251_", "_47252_", "_47253_",
+  "_47254_", "_47255_", "_47256_", "_47257_", "_47258_", "_47259_",
+  "_47260_", "_47261_", "_47262_", "_47263_", "_47264_", "_47265_",
+  "_47266_", "_47267_", "_47268_", "_47269_", "_47270_", "_47271_",
+  "_47272_", "_47273_", "_47274_", "_47275_", "_47276_", "_47277_",
+  "_47278_", "_47279_", "_47280_", "_47281_", "_47282_", "_47283_",
+  "_74653_", "_74654_", "_74655_", "_74656_", "_74657_", "_74658_",
+  "_74659_", "_74660_", "_74661_", "_74662_", "_74663_", "_74664_",
+  "_74665_", "_74666_", "_74667_", "_74668_", "_74669_", "_74670_",
+  "_74671_", "_74672_", "_74673_", "_74674_", "_74675_", "_74676_",
+  "_74677_", "_74678_", "_74679_", "_74680_", "_74681_", "_74682_",
+  "_74683_", "_74684_", "_74685_", "_74686_", "_74687_", "_74688_",
+  "_74689_", "_74690_", "_74691_", "_74692_", "_74693_", "_74694_",
+  "_74695_", "_74696_", "_74697_", "_74698_", "_74699_", "_74700_",
+  "_74701_", "_74702_", "_74703_", "_74704_", "_74705_", "_74706_",
+  "_74750_", "_74751_", "_74752_", "_74753_", "_74833_", "_74840_",
+  "_74841_", "_74842_", "_74843_", "_74845_", "_74846_", "_74847_",
+  "_75242_", "_75833_", "_75837_", "_75838_", "_75839_", "_75841_",
+  "_75842_", "_75843_", "_75844_", "_75845_", "_75846_", "_75848_",
+  "_75849_", "_76327_", "_76328_", "_76405_", "_76406_", "_76496_",
+  "_76497_", "_76498_", "_76499_", "_76500_", "hold5900", "hold5901",
+  "hold5902", "hold5903", "hold5904", "hold5905", "hold5922", "hold5923",
+  "hold5967", "hold6069", "hold6071", "rebuffer1544"]
+reason = "a functional ECO: dead gates go, 57 flip-flops and two clock gates are added"
 
 # ECO targets
 [[goal]]
