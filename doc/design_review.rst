@@ -260,8 +260,9 @@ Findings
      - An own check compares the cone's cells and places with release 1.0's;
        new flip-flops join no chain that passes through the ACS.
      - ``make eco11-loop-cone`` and the ECO's loop report at SS and FF.
-     - Open: the check fails on run 19's layout, where repair put 12
-       buffers into the cone
+     - Passed by the own check on run 19's layout (1,467 cells and 1,774
+       nets unchanged; fails on a moved cone cell); the ECO's loop report
+       has not run
    * - 23
      - Release 1.1. A second function run and the ECO's route push CI past
        30 minutes.
@@ -292,5 +293,6 @@ Findings
        fails on any error line and on any SRAM access in shift.
      - ``make eco11-scan-shift`` on the ECO's netlist, and a planted
        ungated write enable that must fail it.
-     - Open: release 1.0 fails the new check (3,336 accesses, listed); the
-       ECO's netlist has not been shifted yet (run 19)
+     - Passed on the ECO's netlist (run 19); release 1.0 fails the new
+       check (3,336 accesses, listed); the ungated write enable fault has
+       failed the check only on a hand-made netlist

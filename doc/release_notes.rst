@@ -33,10 +33,11 @@ The four-state reset run passes on it, and a planted fault that applies the
 scale one sector late fails eleven of the twelve runs.
 
 The ECO layout is open. Its run 19 routed without router markers, moved or
-resized no release 1.0 cell, added 966 cells (goal at most 1,000) and was
-proved equal to the patched copy's netlist, but its new flip-flops are on no
-scan chain yet, repair buffers stand in the path metric loop's cone, and it
-replaces the fillers. The sign-off of release 1.1
+resized no release 1.0 cell, added 891 cells (goal at most 1,000), put the
+57 new flip-flops on chains 0 to 30, kept the path metric loop's cone, and
+was proved equal to the patched copy's netlist. Its scan-shift run sees no
+SRAM access. With the sign-off aim, setup at SS misses by 15.4 ps on the new
+scaling path into ``out_llr0[4]`` and ``out_llr1[4]``. The sign-off of release 1.1
 (``signoff/tellurite_det_eco11.toml``), its release bars, its hand-off
 views and its DRC draws have not run. The figures below are those of run 19,
 from the ECO flow's own timer.
@@ -44,10 +45,10 @@ from the ECO flow's own timer.
 ==========================  ==============  ==============
 Figure                      Release 1.0     1.1, run 19
 ==========================  ==============  ==============
-Setup, func, SS             +75.6 ps        +72.0 ps
+Setup, func, SS             +75.6 ps        +63.5 ps
 Hold, both modes, FF        +9.8 ps         +10.0 ps
-SLVT share                  8.6%            9.9%
-Cells added, moved          \-              966, 0
+SLVT share                  8.6%            9.8%
+Cells added, moved          \-              891, 0
 ==========================  ==============  ==============
 
 Building
@@ -69,7 +70,7 @@ Those of release 1.0, and:
   store must be reloaded after scan in both releases.
 * Release 1.0 misses the SRAM watch of the scan-shift run (3,336 accesses on
   eight macros, listed as ``scan_shift_sram``). Release 1.1 fixes it in the
-  RTL; the scan-shift run on the ECO's own netlist has not run yet.
+  RTL, and the ECO's own scan-shift run sees no SRAM access (run 19).
 
 Release 1.0
 -----------

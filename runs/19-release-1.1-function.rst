@@ -70,39 +70,51 @@ every start cell locked, repairs new cells only, routes the changed nets
 incrementally and fills. Its first run copied too much of the resynthesized
 logic and added 2,088 cells, setup +30.6 ps. The cone copy was narrowed to
 the registers, macro pins and ports whose function the patches change
-(40 compare points), and the next runs gave:
+(40 compare points), and the flip-flops were stitched and repair kept off
+start cells and the loop cone. The last run of the committed flow
+(``9222fd5``) gave:
 
 =============================  ============  ==============
 Figure                         Release 1.0   ECO, run 19
 =============================  ============  ==============
-Setup, func, SS                +75.6 ps      +72.0 ps
-Hold, func and shift, FF       +9.8 ps       +10.0 ps
-SLVT share                     8.6%          9.9%
-Cells added                    \-            966
+Setup, func, SS                +71.4 ps      +63.5 ps
+Setup, func, SS, aimed         +4.6 ps       -15.4 ps
+Hold, func and shift, FF       +10.0 ps      +10.0 ps
+SLVT share                     8.6%          9.8%
+Cells added                    \-            891
 Cells removed                  \-            172
 Cells moved, resized           \-            0, 0
-Nets routed again              \-            2,036
+Nets routed again              \-            1,698
 Router markers, antennas       0, 0          0, 0
 =============================  ============  ==============
 
-Release 1.0's column is the sign-off's (run 18), the ECO's the flow's own
-timer. The start DEF's sha256 matched ``93d29b3a33a5889c``. The patched
-copy's netlist and the ECO's final netlist were proved equal by the
-equivalence tool (exit 0, ``EQUIVALENT``).
+Both columns are the flow's own timer on extracted parasitics, plain and
+with the sign-off aim (sign-off itself gave +75.6 ps for release 1.0 in run
+18). The start DEF's sha256 matched ``93d29b3a33a5889c``. The ECO's final
+netlist was proved equal to the patched copy's netlist by the equivalence
+tool, register by register. The 57 new flip-flops joined chains 6, 12 to
+18, 23, 24 and 26 to 30 (at most four a chain, none on chain 31 or on the
+chains through ``u_acs``), and the ECO's scan-shift run passed: every chain
+shifts and no SRAM is accessed while ``scan_en`` is high. The loop cone check
+passed (1,467 cells and 1,774 nets unchanged) and fails on a copy with one
+cone cell moved by one site. The new clock sinks see at most 53.5 ps of
+slew at SS.
 
-The layout is not the release layout yet:
+Open on this layout:
 
-* The 57 new flip-flops (LLR_SCALE, its sector sample, the 48 block-list
-  scale bits and the head scale) are on no scan chain.
-* The loop cone check (``scripts/loop_cone.tcl``) fails with 12 differences
-  in the cone of ``u_acs.pm_q*``: repair put ``rebuffer*`` cells on nets of
-  the cone, so repair must be kept off the loop.
-* Every filler is taken out and new ones put in, which the sign-off's frozen
-  placement item would count as removed start cells.
-
-The sign-off of release 1.1 has not run. The committed ECO scripts are a
-later edit of those that gave the figures above, and have not completed a
-run.
+* With the aim, setup in the functional mode at SS misses by 15.4 ps on
+  ``u_reorder.out_llr0[4]`` and ``out_llr1[4]``, from ``entry_last_step``
+  through ``start`` and the scale select into the scaler. Synthesis already
+  estimated only +3 ps there, so the fix is in the RTL: register the scale
+  select, or scale ahead of the ``start`` multiplexer. The plain timer gives
+  +63.5 ps.
+* The sign-off of release 1.1 has not run, so the frozen, goals, timing and
+  layout checks on this layout are the flow's figures only.
+* ``make eco11-equiv`` (the full equivalence script against the patched RTL)
+  did not decide within its 1,800 s budget on the ECO's netlist; the ECO
+  netlist against the patched netlist took 15 s.
+* ``make eco11`` was not run through make: the flow ran with make's
+  environment so that release 1.0's stages were not rebuilt.
 
 CI
 --

@@ -32,5 +32,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 16    Clean make signoff        Sign-off     +78.0      0         +9.4      0         0     14,865      40,978
 17    Release bars, DRC seeds   Sign-off     +78.0      0         +9.4      \-        0     14,865      40,978
 18    Release 1.0               Sign-off     +75.6      0         +9.8      0         0     14,865      41,449
-19    Release 1.1 ECO           ECO route    +72.0      \-        +10.0     0         0     14,865      42,243
+19    Release 1.1 ECO           ECO route    +63.5      \-        +10.0     0         0     14,865      42,168
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

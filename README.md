@@ -46,8 +46,8 @@ is high. It is a functional ECO on release 1.0's routed layout: release
 1.0's sources and scripts stay as they are, the RTL and test changes are the
 patches in [eco/](eco), and `flow/eco11.tcl` brings the changed logic into
 release 1.0's final database. Release 1.1 is not signed off: its function
-passes, and its ECO layout is routed and proved equal to the patched
-netlist but misses three of its targets (run 19).
+passes, and its ECO layout is routed, stitched and proved equal to the
+patched netlist, with one setup risk open (run 19).
 
 | Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 19) |
 |---|---|---|
@@ -56,11 +56,11 @@ netlist but misses three of its targets (run 19).
 | Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% |
 | Mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, new logic in the draw |
 | Throughput, latency | 1.0000, 840 | 1.0000, 840 |
-| Setup at SS, func | +75.6 ps (sign-off) | +72.0 ps (ECO flow's own timer) |
+| Setup at SS, func | +75.6 ps (sign-off) | +63.5 ps plain, -15.4 ps with the sign-off aim (ECO flow's own timer) |
 | Hold at FF, both modes | +9.8 ps (sign-off) | +10.0 ps (ECO flow's own timer) |
-| SLVT share | 8.6% | 9.9% |
-| Cells added, moved | - | 966 (goal at most 1,000), 0 |
-| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | not run; the 57 new flip-flops are on no chain yet |
+| SLVT share | 8.6% | 9.8% |
+| Cells added, moved | - | 891 (goal at most 1,000), 0 |
+| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | 32 chains shift, no SRAM access in shift; 57 new flip-flops on chains 0 to 30 |
 
 ## Targets and results
 
@@ -119,10 +119,10 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 1.1's ECO layout: the new flip-flops join no scan chain yet,
-  repair buffers stand in the path metric loop's cone (the loop cone check
-  fails with 12 differences), and the fillers are replaced rather than
-  kept. Its sign-off, own checks on the layout, loop
+- Release 1.1's ECO layout: with the sign-off aim, setup at SS misses by
+  15.4 ps on the new scaling path into `out_llr0[4]` and `out_llr1[4]`,
+  which needs an RTL change (the plain timer gives +63.5 ps). The release
+  1.1 sign-off, its release run, hand-off views and DRC draws have not run. Its sign-off, own checks on the layout, loop
   cone check, hand-off views, DRC draws and release run have not run.
 - Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
   high on all eight macros, because the macro enables come from scan
