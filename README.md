@@ -49,7 +49,7 @@ release 1.0's final database. Release 1.1 is not signed off: its function
 passes, and its ECO layout is routed, stitched and proved equal to the
 patched netlist, with one setup risk open (run 19).
 
-| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 19) |
+| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 19: function at `6042365`, layout at `9222fd5`) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, release bars pass | not run |
 | Bench, 12 runs | pass | pass on the patched copy |
@@ -121,8 +121,13 @@ Open and known weaknesses:
 
 - Release 1.1's ECO layout: with the sign-off aim, setup at SS misses by
   15.4 ps on the new scaling path into `out_llr0[4]` and `out_llr1[4]`,
-  which needs an RTL change (the plain timer gives +63.5 ps). The release
-  1.1 sign-off, its release run, hand-off views and DRC draws have not run. Its sign-off, own checks on the layout, loop
+  which needs an RTL change (the plain timer gives +63.5 ps); it is listed in
+  [signoff/pending](signoff/pending). Not run on release 1.1: the sign-off
+  and its release run, `make eco11` end to end through make, the ungated
+  write enable fault on the ECO's netlist, the clock-gate report, the loop
+  report, `make eco11-equiv` (undecided within 1,800 s; the ECO netlist
+  against the patched netlist is proved), the hand-off views and the DRC
+  draws. Its sign-off, own checks on the layout, loop
   cone check, hand-off views, DRC draws and release run have not run.
 - Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
   high on all eight macros, because the macro enables come from scan
