@@ -336,9 +336,17 @@ eco11-loop-cone: $(ECO_BUILD)/final.def build/$(DESIGN)/final.def
 	START_DEF=build/$(DESIGN)/final.def ECO_DEF=$(ECO_BUILD)/final.def openroad -no_splash -no_init -threads $(THREADS) -exit \
 	  scripts/loop_cone.tcl 2>&1 | tee $(ECO_LOGS)/loop_cone.log
 
+# Prove the ECO's netlist in two steps
+# The patched netlist is proved equal to the patched RTL with its synthesis
+# stages as hints, and the ECO's netlist equal to the patched netlist register
+# by register. Those hints name none of release 1.0's cones, so a direct proof
+# of the ECO's netlist against the RTL ran out of its 1,800 s.
 eco11-equiv: $(ECO_BUILD)/final.odb $(ECO_SYNTH)/synth.v
-	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(ECO) $(ECO_SYNTH) $(ECO_BUILD)/final.v synth.v 2>&1 \
+	@mkdir -p $(ECO_LOGS)
+	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(ECO) $(ECO_SYNTH) synth.v 2>&1 \
 	  | tee $(ECO_LOGS)/equiv.log
+	$(ECO_COMPARE) -j $(THREADS) $(ECO_SYNTH)/synth.v $(ECO_BUILD)/final.v build/equiv/$(ECO)/final_synth 2>&1 \
+	  | tee $(ECO_LOGS)/equiv_final.log
 
 eco11-reset-x: eco11-src
 	@mkdir -p build/resetx/$(ECO)

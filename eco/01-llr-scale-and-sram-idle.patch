@@ -135,7 +135,7 @@ index 6e1f852..d6f82f7 100644
    // The access fields come straight from the crossing's held request, which
    // stays stable until reg_done.
 diff --git a/rtl/det_reorder.sv b/rtl/det_reorder.sv
-index 6419e4d..f0ad2f7 100644
+index 6419e4d..438445d 100644
 --- a/rtl/det_reorder.sv
 +++ b/rtl/det_reorder.sv
 @@ -10,6 +10,8 @@ module det_reorder #(
@@ -159,8 +159,8 @@ index 6419e4d..f0ad2f7 100644
    logic [7:0]             step;
    logic [7:0]             block_last_step;
    logic                   block_last;
-+  logic [2:0]             head_scale;
 +  logic [2:0]             scale_now;
++  logic [13:0]            llr_field;
    logic [3:0]             head;
    logic                   start;
    logic                   emit;
@@ -187,15 +187,7 @@ index 6419e4d..f0ad2f7 100644
      assign last_step[i] = entry_last_step;
      assign last_block[i] = entry_last;
    end
-@@ -382,6 +390,7 @@ module det_reorder #(
-   always_ff @(posedge gclk_block) begin
-     block_last_step <= last_step[head];
-     block_last <= last_block[head];
-+    head_scale <= block_scale[head];
-   end
- 
-   det_clock_gate gate_step (
-@@ -409,6 +418,21 @@ module det_reorder #(
+@@ -409,6 +417,26 @@ module det_reorder #(
        out_ptr <= out_ptr + {4'd0, emit && is_last};
    end
  
@@ -212,23 +204,39 @@ index 6419e4d..f0ad2f7 100644
 +    return llr[5] ? -rounded[5:0] : rounded[5:0];
 +  endfunction
 +
-+  assign scale_now = start ? block_scale[head] : head_scale;
++  // Select the scaler's input
++  // Keep start off the scaler's path. The head's list entry holds still until
++  // its last step, and a block's first step reads the low field while
++  // streaming is low, so neither needs the start term.
++  assign scale_now = block_scale[head];
++  assign llr_field = (streaming && step[0]) ? head_word[27:14] : head_word[13:0];
 +
    // Drive the output
    // Every output is zero while out_valid is low, so the gate opens for a step
    // and for the cycle after the last one.
-@@ -433,9 +457,9 @@ module det_reorder #(
+@@ -433,9 +461,9 @@ module det_reorder #(
        out_sos <= start && first_block[head];
        out_eos <= is_last && (start ? last_block[head] : block_last);
        out_bit0 <= field[0];
 -      out_llr0 <= field[6:1];
-+      out_llr0 <= scale_llr(field[6:1], scale_now);
++      out_llr0 <= scale_llr(llr_field[6:1], scale_now);
        out_bit1 <= field[7];
 -      out_llr1 <= field[13:8];
-+      out_llr1 <= scale_llr(field[13:8], scale_now);
++      out_llr1 <= scale_llr(llr_field[13:8], scale_now);
      end
    end
  
+@@ -460,6 +488,10 @@ module det_reorder #(
+         assert ({1'b0, write_base_q - fetch_addr} + {3'd0, write_offset_q} < 10'd512);
+       if (emit)
+         assert (fifo_count != 4'd0);
++      if (emit)
++        assert (llr_field == field);
++      if (emit && block_start)
++        assert (alloc_ptr[3:0] != head);
+       if (block_start)
+         assert ((alloc_ptr - out_ptr) != 5'd16);
+       if (done_valid)
 diff --git a/rtl/det_sram_128x64.sv b/rtl/det_sram_128x64.sv
 index 030369f..517338f 100644
 --- a/rtl/det_sram_128x64.sv

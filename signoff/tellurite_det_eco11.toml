@@ -112,7 +112,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [frozen]
 start = "build/tellurite_det/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ctrl.llr_scale*", "u_ctrl.sector_scale*", "u_reorder.g_entry*.entry_scale*", "u_reorder.head_scale*",
+except = ["u_ctrl.llr_scale*", "u_ctrl.sector_scale*", "u_reorder.g_entry*.entry_scale*",
   "u_ctrl.scale_gate.icg", "u_ctrl.sector_scale_gate.icg",
   "_46026_", "_46027_", "_46068_", "_46069_", "_46110_", "_46111_",
   "_46183_", "_46256_", "_46257_", "_46329_", "_46330_", "_46402_",
