@@ -354,8 +354,45 @@ eco11-reset-x: eco11-src
 	$(SIM_TOOL) $(RESET_X_OPTIONS) build/resetx/$(ECO)/files.f --seed 1 2>&1 | tee build/resetx/$(ECO)/reset_x.log
 	@grep -q "PASS" build/resetx/$(ECO)/reset_x.log
 
-eco11-views:
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
+# Views of the ECO's layout
+# The ECO's final files are taken as they are, so that the sub-make never
+# builds them by release 1.0's stage rules, which it also holds for them.
+# The text views are then copied for views/release-1.1, which sign-off
+# compares with them, and the generator's header line gives way to one that
+# names this target.
+ECO_VIEWS_TEXT = $(ECO_BUILD)/views_text
+ECO_VIEWS_NAMES = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_pins.txt \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(DESIGN)_$(mode)_$(corner).sdc))
+
+eco11-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_SCRATCH=build/views/$(ECO) \
+	  $(foreach file,final.odb final.def final.v final.spef final.gds,-o $(ECO_BUILD)/$(file)) views
+	@rm -rf $(ECO_VIEWS_TEXT) && mkdir -p $(ECO_VIEWS_TEXT)
+	@for name in $(ECO_VIEWS_NAMES); do \
+	  sed -e '1s|^/\* generated-by: .*|/* Written by make eco11-views from build/eco11/final.odb; do not edit. */|' \
+	    -e '1s|^# generated-by: .*|# Written by make eco11-views from build/eco11/final.odb; do not edit.|' \
+	    $(ECO_BUILD)/views/$$name > $(ECO_VIEWS_TEXT)/$$name || exit 1; \
+	done
+	@! grep -l "generated-by" $(ECO_VIEWS_TEXT)/* || { echo "views: a generator line is left"; exit 1; }
+	@echo "views: $(words $(ECO_VIEWS_NAMES)) text views in $(ECO_VIEWS_TEXT)"
+
+# DRC draws on the ECO's layout
+# The deck runs on a sample of the die's windows, and each seed draws
+# another sample. The coverage script reads back the window of each clipped
+# GDS and maps the die. Run the draws with make -j to have them side by side.
+ECO_DRC_SEEDS ?= 1 2 3 4
+ECO_DRC_DRAWS = $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/$(ECO)_drc_seed$(seed)/report.json)
+
+.PHONY: eco11-drc-draws eco11-drc-windows
+
+eco11-drc-draws: $(ECO_DRC_DRAWS)
+
+build/signoff/$(ECO)_drc_seed%/report.json: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only drc --seed $* -j 3 --out build/signoff/$(ECO)_drc_seed$*
+
+eco11-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --def $(ECO_BUILD)/final.def $(wildcard build/signoff/$(DESIGN)_$(ECO)) \
+	  $(sort $(wildcard build/signoff/$(ECO)_drc_seed*)) 2>&1 | tee $(ECO_LOGS)/drc_windows.log
 
 # Function checks of the patched copy
 eco11-function: eco11-src

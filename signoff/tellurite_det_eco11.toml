@@ -103,6 +103,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Hand-off views of release 1.1 that are text
+# views/release-1.1 holds the LEF, Liberty at SS and FF, the plain
+# constraints of both modes at both corners and the pin order table, as make
+# eco11-views writes them.
+[[rebuilt]]
+committed = "views/release-1.1/*"
+built = "build/eco11/views_text/*"
+
 # Release 1.0's layout, unchanged but for the ECO's cells
 # The removed cells are the gates, hold cells and buffer that the new logic
 # left without loads, as the ECO flow lists them in eco_removed.txt. The
