@@ -265,7 +265,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_SYNTH = $(ECO_BUILD)/synth
 
-.PHONY: eco11-src eco11-synth eco11 eco11-gds eco11-scan-shift eco11-gate-share eco11-vt-share eco11-loop-report \
+.PHONY: eco11-src eco11-synth eco11 eco11-gds eco11-picture eco11-scan-shift eco11-gate-share eco11-vt-share eco11-loop-report \
   eco11-loop-cone eco11-equiv eco11-reset-x eco11-views eco11-function eco11-signoff
 
 # Patched copy
@@ -309,6 +309,13 @@ eco11-gds: $(ECO_BUILD)/final.gds
 
 $(ECO_BUILD)/final.gds: $(call hashed,$(ECO_BUILD)/final.def flow/gds.py flow/config.tcl)
 	$(PYTHON) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# Picture of the ECO's layout
+# Only the cells that the ECO added are coloured.
+eco11-picture: $(ECO_BUILD)/final_eco.png
+
+$(ECO_BUILD)/final_eco.png: $(call hashed,$(ECO_BUILD)/final.def build/$(DESIGN)/final.def scripts/picture.py flow/config.tcl)
+	$(PYTHON) scripts/picture.py $(ECO_BUILD)/final.def $@ --since build/$(DESIGN)/final.def 2>&1 | tee $(ECO_LOGS)/picture.log
 
 # Own checks on the ECO's layout
 ECO_SCAN_WORK = build/scan/$(ECO)

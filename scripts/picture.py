@@ -31,6 +31,8 @@ UNITS = [
 CLOCK = ("clock tree", "#505050")
 OTHER = ("buffers and other cells", "#b8b8b8")
 MACRO = ("SRAM macros", "#000000")
+ADDED = ("added cells", "#d62728")
+KEPT = ("start layout's cells", "#c8c8c8")
 PIN = ("pins", "#000000")
 
 # Nets with more pins than this are left out when logic is matched to units
@@ -192,6 +194,7 @@ def main():
     parser.add_argument("def_file", type=pathlib.Path)
     parser.add_argument("png_file", type=pathlib.Path)
     parser.add_argument("--width", type=int, default=int(os.environ.get("WIDTH", 1800)))
+    parser.add_argument("--since", type=pathlib.Path, help="start layout of an ECO: colour only what was added since")
     args = parser.parse_args()
 
     lef_files = flow_views()
@@ -205,12 +208,20 @@ def main():
     if not components or not pins:
         fail("the DEF has no placed instances or no pins")
     unit = match_logic(components, nets)
+    start = None
+    if args.since:
+        if not args.since.is_file():
+            fail(f"no file {args.since}")
+        say(f"reading the start layout {args.since}")
+        start = set(read_def(args.since)[2])
+        if not start:
+            fail("the start layout has no placed instances")
 
     # Make one layer for each legend entry
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
-    entries = list(range(len(UNITS))) + ["clock", "other", "macro", "pin", "outline"]
+    entries = list(range(len(UNITS))) + ["clock", "other", "macro", "pin", "outline", "kept", "added"]
     layers = {entry: layout.layer(index + 1, 0) for index, entry in enumerate(entries)}
 
     # Draw the instances
@@ -220,6 +231,8 @@ def main():
         entry = classify(name, master, unit)
         if entry is None:
             continue
+        if start is not None and entry != "macro":
+            entry = "kept" if name in start else "added"
         if master not in sizes:
             missing.add(master)
             continue
@@ -247,8 +260,11 @@ def main():
     # Draw the legend beside the die
     step = round(3.0 * units)
     size = round(2.0 * units)
-    legend = [(index, UNITS[index][1], UNITS[index][2]) for index in range(len(UNITS))]
-    legend += [("clock", *CLOCK), ("other", *OTHER), ("macro", *MACRO), ("pin", *PIN)]
+    if start is None:
+        legend = [(index, UNITS[index][1], UNITS[index][2]) for index in range(len(UNITS))]
+        legend += [("clock", *CLOCK), ("other", *OTHER), ("macro", *MACRO), ("pin", *PIN)]
+    else:
+        legend = [("added", *ADDED), ("kept", *KEPT), ("macro", *MACRO), ("pin", *PIN)]
     text_layer = layout.layer(100, 0)
     lx = x1 + round(4.0 * units)
     ly = y1 - size
@@ -274,7 +290,8 @@ def main():
     view.set_config("text-color", "#000000")
     view.clear_layers()
     colours = {index: UNITS[index][2] for index in range(len(UNITS))}
-    colours.update({"clock": CLOCK[1], "other": OTHER[1], "macro": MACRO[1], "pin": PIN[1], "outline": "#000000"})
+    colours.update({"clock": CLOCK[1], "other": OTHER[1], "macro": MACRO[1], "pin": PIN[1], "outline": "#000000",
+                    "added": ADDED[1], "kept": KEPT[1]})
     for entry in entries:
         node = lay.LayerPropertiesNode()
         node.source = f"{entries.index(entry) + 1}/0"
