@@ -14,3 +14,18 @@ tellurite_det,setup_slack_ns,0.075635
 tellurite_det,synth_cells,37958
 tellurite_det,timed_endpoints,30052
 tellurite_det,wire_length_um,216212
+tellurite_det_eco11,bench_latency_cycles,840
+tellurite_det_eco11,bench_symbols_per_cycle,1
+tellurite_det_eco11,cell_area_um2,6654.02
+tellurite_det_eco11,core_area_um2,14864.6
+tellurite_det_eco11,die_area_um2,15968
+tellurite_det_eco11,excepted_endpoints,354
+tellurite_det_eco11,exceptions,27
+tellurite_det_eco11,hold_slack_ns,0.009867
+tellurite_det_eco11,max_delays_ns,13.4
+tellurite_det_eco11,period_ns,0.9
+tellurite_det_eco11,power_mw,57.994
+tellurite_det_eco11,setup_slack_ns,0.075646
+tellurite_det_eco11,synth_cells,38340
+tellurite_det_eco11,timed_endpoints,30256
+tellurite_det_eco11,wire_length_um,220101
