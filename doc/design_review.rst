@@ -240,9 +240,10 @@ Findings
        list's own entry gates for the per-block scale.
      - Equivalence of the ECO's netlist with the patched RTL (sign-off
        ``equiv``, ``make eco11-equiv``) and ``make eco11-gate-share``.
-     - Open: the patched RTL has the gates, and the ECO's netlist was proved
-       equal to the patched copy's netlist in the ECO flow (run 19);
-       ``make eco11-gate-share`` and the sign-off have not run
+     - Passed: ``make eco11-gate-share`` on the ECO's layout (7,108 of
+       7,215 flip-flops behind gates, every ungated group listed) and ``make
+       eco11-equiv`` (run 20). The sign-off's ``equiv`` leaves 209 registers
+       of the hidden layer's adders undecided and is listed as a tool limit
    * - 21
      - Release 1.1. Repair in the ECO round could resize or move a start
        cell, and legalization would then move it.
@@ -250,8 +251,8 @@ Findings
      - Start cells are locked and kept from resizing; repair buffers and
        sizes new cells only.
      - The sign-off's ``frozen`` placement item and the ``cells_moved`` goal.
-     - Open: the first ECO run moved and resized none (run 19); the
-       sign-off has not run
+     - Passed: ``frozen`` finds no change beyond the listed ones, and
+       ``cells_moved`` and ``cells_resized`` are 0 (run 20)
    * - 22
      - Release 1.1. No goal describes the path metric loop's cone, and a
        restitch through the chain that ends on a path metric register
@@ -260,9 +261,9 @@ Findings
      - An own check compares the cone's cells and places with release 1.0's;
        new flip-flops join no chain that passes through the ACS.
      - ``make eco11-loop-cone`` and the ECO's loop report at SS and FF.
-     - Passed by the own check on run 19's layout (1,467 cells and 1,774
-       nets unchanged; fails on a moved cone cell); the ECO's loop report
-       has not run
+     - Passed: the own check (1,467 cells and 1,774 nets unchanged; fails
+       on a moved cone cell) and the ECO's loop report at SS and FF
+       (run 20)
    * - 23
      - Release 1.1. A second function run and the ECO's route push CI past
        30 minutes.
@@ -270,8 +271,9 @@ Findings
      - CI runs the function checks on the patched copy alone; ``make
        signoff`` runs both releases.
      - CI time of the release commit on a fresh clone.
-     - Open: CI without the ECO's route took 16 min 38 s on a fresh
-       clone (run 19); the ECO's route is not in CI yet
+     - Passed: CI with the ECO's synthesis, route, routed checks,
+       equivalence and scan shift took 26 min 20 s on a fresh clone of the
+       release commit ``1703d20`` (run 20)
    * - 24
      - Release 1.1. With S sampled when the first symbol leaves, a write
        during output scales the sector's first symbol with the wrong S, and a
@@ -283,7 +285,7 @@ Findings
        changed between sectors in flight, every S on the workload and
        priors cases; a planted one-sector-late scale.
      - Passed on the patched RTL; the late-scale fault fails eleven of
-       twelve runs (run 19)
+       twelve runs (run 19) and the sign-off's ``faults`` check (run 20)
    * - 25
      - Release 1.0's scan-shift run logged 21 weight-bank accesses with an
        unknown address while ``scan_en`` was high and still passed.
@@ -293,6 +295,6 @@ Findings
        fails on any error line and on any SRAM access in shift.
      - ``make eco11-scan-shift`` on the ECO's netlist, and a planted
        ungated write enable that must fail it.
-     - Passed on the ECO's netlist (run 19); release 1.0 fails the new
-       check (3,336 accesses, listed); the ungated write enable fault has
-       failed the check only on a hand-made netlist
+     - Passed on the ECO's netlist, and the ungated write enable planted in
+       it fails the check with 263 accesses (run 20); release 1.0 fails the
+       new check (3,336 accesses, listed)

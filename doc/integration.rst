@@ -49,6 +49,17 @@ and three more                  mode at each corner, in plain SDC
                                 the layout
 ==============================  ==============================================
 
+For release 1.1, ``make eco11-views`` writes the same views from the ECO's
+layout into ``build/eco11/views/``, and ``views/release-1.1`` in the
+checkout holds its text views (the LEF, both Liberty files, the four
+constraint files and the pin order table). Release 1.1 keeps release 1.0's
+ports, pins, outline and clock tree, so its LEF equals release 1.0's in
+everything but its header line, and its pin order table is the same file
+(run 20). The timing models, netlist and parasitics differ, and so do the
+port delays of the plain constraints, by at most 1.0 ps, since
+they count from the clock arrival of a register that is picked again on each
+layout.
+
 The SRAM macros inside the block are the kit's fakeram views. They have a
 typical timing view only and no layout, so the GDS places each of them as an
 empty cell, which you replace with the SRAM's own layout. Every figure that

@@ -1,13 +1,14 @@
 Tellurite-DET release notes
 ===========================
 
-Release 1.1 (in progress, not signed off)
------------------------------------------
+Release 1.1 (not signed off, one check open)
+--------------------------------------------
 
 Release 1.1 adds an LLR scale for the LDPC decoder and keeps the SRAMs idle
 in scan shift. It is a functional ECO on release 1.0's routed layout, so
 placement, pins, outline and clock tree stay those of release 1.0, and its
-sources are release 1.0's with the patches in ``eco/``.
+sources are release 1.0's with the patches in ``eco/``. It is built from
+commit ``1703d20``.
 
 Changes
 ~~~~~~~
@@ -26,30 +27,61 @@ Changes
 Status
 ~~~~~~
 
-The function of the patched copy passes the sign-off's lock, design, bench,
-coverage and mutant checks (run 19): the twelve runs pass, coverage is 99.8%
-of lines and 98.9% of branches, and 28 of 30 and 18 of 20 mutants are caught.
-The four-state reset run passes on it, and a planted fault that applies the
-scale one sector late fails eleven of the twelve runs.
+A clean checkout of ``1703d20``, built with ``make signoff THREADS=8``,
+gives SIGNOFF PASS for release 1.0 and SIGNOFF OPEN for release 1.1
+(run 20): 30 checks pass and ``equiv`` is open. The figures were recorded
+by a clean build of ``e25f6ec``; the commits between the two add that
+record, the loop reports, the picture target and documents, and change CI's
+step list. That
+check compares the ECO's netlist with the patched copy's new synthesis and
+leaves 209 registers of the hidden layer's adders undecided, because the new
+synthesis builds those adders otherwise than the release 1.0 netlist that
+the ECO keeps. It is listed as a tool limit, and ``make eco11-equiv`` proves
+the same comparison and stands in. The release bars fail on the open item.
 
-The ECO layout is open. Its run 19 routed without router markers, moved or
-resized no release 1.0 cell, added 891 cells (goal at most 1,000), put the
-57 new flip-flops on chains 0 to 30, kept the path metric loop's cone, and
-was proved equal to the patched copy's netlist. Its scan-shift run sees no
-SRAM access. With the sign-off aim, setup at SS misses by 15.4 ps on the new
-scaling path into ``out_llr0[4]`` and ``out_llr1[4]``. The sign-off of release 1.1
-(``signoff/tellurite_det_eco11.toml``), its release bars, its hand-off
-views and its DRC draws have not run. The figures below are those of run 19,
-from the ECO flow's own timer.
+The ECO added 731 cells (goal at most 1,000), removed 172 that the change
+left without loads, and moved or resized none. The ``frozen`` check finds
+pins, pin order, outline, placement and clock tree unchanged but for the
+listed cells. The 54 new flip-flops are on chains 0 to 30, and the loop
+cone of ``u_acs.pm_q*`` keeps its cells and places.
 
-==========================  ==============  ==============
-Figure                      Release 1.0     1.1, run 19
-==========================  ==============  ==============
-Setup, func, SS             +75.6 ps        +63.5 ps
-Hold, both modes, FF        +9.8 ps         +10.0 ps
-SLVT share                  8.6%            9.8%
-Cells added, moved          \-              891, 0
-==========================  ==============  ==============
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  ==============
+Setup, func, SS                 +75.6 ps        +75.6 ps
+Hold, both modes, FF            +9.8 ps         +9.9 ps
+Workload power, TT (estimate)   57.90 mW        57.99 mW
+SLVT share                      8.6%            9.3%
+Cells placed                    41,449          42,008
+Cells added, removed            \-              731, 172
+Cells moved, resized            \-              0, 0
+Nets routed again               \-              1,515
+Loop report, SS and FF          PASS            PASS
+==============================  ==============  ==============
+
+Hand-off
+~~~~~~~~
+
+``views/release-1.1`` holds the text views: ``tellurite_det.lef``, Liberty
+at SS and FF, the plain constraints of both modes at both corners and the
+pin order table. The sign-off's ``rebuilt`` check finds them equal to those
+that ``make eco11-views`` builds. The GDS, netlist and SPEF are not
+committed. Those of the clean build of run 20 have these sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``e902f9510b210868042a1f6b2f2d6ada1365bb48ad17688e9e7d27ca9907c9fb``
+``tellurite_det.v``           ``2615d43e775dcd25fd4e41fe77c86785e935a633c58f71d5b7d0b2e10b2212fd``
+``tellurite_det_SS.spef``     ``cd3e6d1cc8b2098e093c571c018d2d02af30e3aba05cb495ea976b4ab4a6d41b``
+``tellurite_det_FF.spef``     ``da6392389a3a722817e48e0155e513b46dd95d7db6de60c22226816ae1ea0832``
+``tellurite_det.gds``         ``31080bc13b6e69c78b820c1abf7502a53f743ae1eacade9598388ca37db32b60``
+============================  ==================================================================
+
+The GDS records its write time in its library and cell headers, so its
+hash differs from one build to the next. Two builds of run 20 differed in
+those date fields alone (1,542 bytes), and the DEF, netlist and SPEF were
+equal.
 
 Building
 ~~~~~~~~
@@ -57,20 +89,24 @@ Building
 ``make eco11-src`` writes the patched copy, ``make eco11-synth`` synthesizes
 it, and ``make eco11`` runs the ECO on ``build/tellurite_det/final.odb``,
 which make rebuilds from release 1.0's files. ``make eco11-function`` runs
-the function checks on the copy, and ``make eco11-signoff`` the own checks
-and the whole sign-off of the ECO's layout. ``make signoff`` does both
-releases.
+the function checks on the copy, and ``make eco11-signoff`` the own checks,
+the views and the whole sign-off of the ECO's layout. ``make signoff`` does
+both releases.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 Those of release 1.0, and:
 
+* The sign-off's ``equiv`` check is open, as above.
 * Capture cycles (``scan_en`` low) can still access the SRAMs, so the weight
   store must be reloaded after scan in both releases.
 * Release 1.0 misses the SRAM watch of the scan-shift run (3,336 accesses on
   eight macros, listed as ``scan_shift_sram``). Release 1.1 fixes it in the
-  RTL, and the ECO's own scan-shift run sees no SRAM access (run 19).
+  RTL, and the ECO's own scan-shift run sees no SRAM access (run 20).
+* The DRC draws on release 1.1's layout cover 122 of the 160 windows. The
+  other 38, four of them with logic cells, were never drawn in seventeen
+  draws and have not been checked by the deck (run 20).
 
 Release 1.0
 -----------

@@ -8,7 +8,8 @@ cells are the logic cells of the routed layout, without fillers and taps.
 Runs 11 to 13 ran the sign-off's slack group (and power) on their own
 layouts, not the whole sign-off. Run 14 gives the loop's own slack, and
 runs 14 and 15 read the layout of run 09. Run 19's figures are the ECO
-flow's own timer, not the sign-off's.
+flow's own timer, not the sign-off's. Runs 19 and 20 are release 1.1's ECO
+on release 1.0's layout.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -33,4 +34,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 17    Release bars, DRC seeds   Sign-off     +78.0      0         +9.4      \-        0     14,865      40,978
 18    Release 1.0               Sign-off     +75.6      0         +9.8      0         0     14,865      41,449
 19    Release 1.1 ECO           ECO route    +63.5      \-        +10.0     0         0     14,865      42,168
+20    Release 1.1, clean build  Sign-off     +75.6      0         +9.9      0         0     14,865      42,008
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

@@ -29,15 +29,18 @@ registers and the network layers is approximate. The placed layout is in
 Release 1.0 is built from commit `9d1ae00`. A clean checkout of it, built
 with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, gives SIGNOFF PASS
 (29 checks passed, five not applicable), and the same layout passes the
-sign-off's release bars (run 18). The commits after `9d1ae00` change only
-documents, records, the pictures, the generated loop report and the wording
-of the pending row. Run 16 signed off the RTL before its last clock gates
+sign-off's release bars (run 18). The commits after `9d1ae00` leave
+release 1.0's RTL, bench, constraints and flow scripts as they are; release
+1.1 adds its patches, scripts, make targets and configuration beside them,
+and a stricter scan-shift watch that release 1.0 misses (listed). The clean
+build of `1703d20` in run 20 gives release 1.0 the same final DEF (sha256
+`93d29b3a33a5889c`) and SIGNOFF PASS again. Run 16 signed off the RTL before its last clock gates
 (`82b1040`) in the same way. The hand-off folder that `make handoff` writes
 is described in the [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
 limitations and how to rebuild it.
 
-## Release 1.1 (open)
+## Release 1.1 (not signed off: one check open on a tool limit)
 
 Release 1.1 adds the LLR_SCALE register (0x1010), which scales every output
 LLR by (8 - S) / 8 with rounding, with S sampled when a sector's first
@@ -45,22 +48,51 @@ symbol is accepted, and holds every SRAM's enables inactive while `scan_en`
 is high. It is a functional ECO on release 1.0's routed layout: release
 1.0's sources and scripts stay as they are, the RTL and test changes are the
 patches in [eco/](eco), and `flow/eco11.tcl` brings the changed logic into
-release 1.0's final database. Release 1.1 is not signed off: its function
-passes, and its ECO layout is routed, stitched and proved equal to the
-patched netlist, with one setup risk open (run 19).
+release 1.0's final database. Its text views (LEF, Liberty at SS and FF,
+plain constraints, pin order) are in [views/release-1.1](views/release-1.1).
 
-| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 19: function at `6042365`, layout at `9222fd5`) |
+Release 1.1 is built from commit `1703d20`. A clean checkout of it, built
+with `make signoff THREADS=8`, gives SIGNOFF PASS for release 1.0 and
+SIGNOFF OPEN for release 1.1 (30 checks passed, run 20), with every figure
+equal to those that a clean build of `e25f6ec` recorded in
+`runs/signoff.csv`. The commits between the two add that record, the
+loop reports, the picture target and documents, and change CI's step list.
+CI passes on a fresh clone of `1703d20` in 26 min 20 s. The commits after
+it change only documents and records.
+
+The open check is `equiv`: it compares the ECO's netlist with the patched
+copy's new synthesis register by register and leaves 209 next states of the
+hidden layer's adders undecided, because the new synthesis builds those
+adders otherwise than the release 1.0 netlist that the ECO keeps. Its solver
+stops at a conflict limit, and more patience did not change that. The item
+is listed in [signoff/pending](signoff/pending) with a reason that starts
+with `tool:`, and `make eco11-equiv` proves the same comparison (the ECO's
+netlist equal to the patched netlist, and that equal to the patched RTL) and
+stands in. The release bars fail on that open item.
+
+<img src="doc/images/release11_added.png" alt="Release 1.1 layout, cells added by the ECO in red" width="760">
+
+The picture is release 1.1's routed layout (`make eco11-picture`, run 20)
+with the 731 cells that the ECO added in red: the scale register and its
+sector sample by the control unit in the south-west, and the per-block scale
+and the scaler by the reorder unit in the south-east.
+
+| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 20, commit `1703d20`) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, release bars pass | not run |
-| Bench, 12 runs | pass | pass on the patched copy |
+| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF OPEN (equiv, listed as a tool limit) |
+| Bench, 12 runs | pass | pass |
 | Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% |
 | Mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, new logic in the draw |
 | Throughput, latency | 1.0000, 840 | 1.0000, 840 |
-| Setup at SS, func | +75.6 ps (sign-off) | +63.5 ps plain, -15.4 ps with the sign-off aim (ECO flow's own timer) |
-| Hold at FF, both modes | +9.8 ps (sign-off) | +10.0 ps (ECO flow's own timer) |
-| SLVT share | 8.6% | 9.8% |
-| Cells added, moved | - | 891 (goal at most 1,000), 0 |
-| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | 32 chains shift, no SRAM access in shift; 57 new flip-flops on chains 0 to 30 |
+| Setup at SS, func | +75.6 ps | +75.6 ps |
+| Hold at FF, both modes | +9.8 ps | +9.9 ps |
+| Workload power, TT (estimate) | 57.90 mW | 57.99 mW |
+| SLVT share | 8.6% | 9.3% |
+| Cells added, removed, moved, resized | - | 731 (goal at most 1,000), 172, 0, 0 |
+| Nets routed again | - | 1,515 |
+| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | 32 chains shift, no SRAM access in shift; 54 new flip-flops on chains 0 to 30 |
+| Loop report | PASS at SS and FF | PASS at SS and FF ([loop report 1.1](doc/loop_report_1.1.rst)) |
+| DRC | none on 106 of 160 windows over five draws | none on 122 of 160 windows over seventeen draws |
 
 ## Targets and results
 
@@ -101,8 +133,8 @@ a size.
 
 Closed:
 
-- The specification, interface document, integration notes, loop report
-  and design review table (doc/), with 19 findings, each with the run that
+- The specification, interface document, integration notes, loop reports
+  and design review table (doc/), with 25 findings, each with the run that
   covers it.
 - The bit-exact reference model and the schedule cycle model, which swept
   every sector length from 1 to 1,024 with every gap from 64 to 300.
@@ -114,29 +146,40 @@ Closed:
   sign-off with SIGNOFF PASS from a clean checkout, and the release bars.
 - Release 1.1's function: the patches in `eco/`, whose copy passes the
   sign-off's lock, design, bench, coverage and mutant checks and the
-  four-state reset run, with the late-scale fault caught by eleven of the
-  twelve runs (run 19).
+  four-state reset run, with the late-scale fault caught by the sign-off's
+  fault check (runs 19 and 20).
+- Release 1.1's ECO layout: every sign-off check but `equiv` passes from a
+  clean checkout, among them `frozen` (pins, pin order, outline, placement
+  and clock tree against release 1.0), the goals (731 cells added, none
+  moved), timing, gate simulation of the ECO's netlist and `rebuilt` on the
+  committed text views. The own checks pass on it: clock gating, SLVT share,
+  the loop cone, the loop report, scan shift with no SRAM access (and a
+  planted ungated write enable fails it), and the two-step equivalence proof
+  (run 20).
 
 Open and known weaknesses:
 
-- Release 1.1's ECO layout: with the sign-off aim, setup at SS misses by
-  15.4 ps on the new scaling path into `out_llr0[4]` and `out_llr1[4]`,
-  which needs an RTL change (the plain timer gives +63.5 ps); it is listed in
-  [signoff/pending](signoff/pending). Not run on release 1.1: the sign-off
-  and its release run, `make eco11` end to end through make, the ungated
-  write enable fault on the ECO's netlist, the clock-gate report, the loop
-  report, `make eco11-equiv` (undecided within 1,800 s; the ECO netlist
-  against the patched netlist is proved), the hand-off views and the DRC
-  draws. Its sign-off, own checks on the layout, loop
-  cone check, hand-off views, DRC draws and release run have not run.
+- Release 1.1 is not signed off. Its `equiv` check leaves 209 registers of
+  the hidden layer's adders undecided against the patched copy's new
+  synthesis and fails on them. It is listed as a tool limit in
+  [signoff/pending](signoff/pending), and `make eco11-equiv` stands in. The
+  release bars of release 1.1 fail on that open item.
+- The DRC draws on release 1.1's layout have covered 122 of the die's 160
+  windows, and the last four of seventeen draws added none. Columns 0 and 15
+  of the window grid, most of column 1, the windows over and between the
+  survivor banks and one window of the south row were never drawn; four of
+  them hold logic cells. The check's help does not say how it chooses
+  windows, so why it leaves them out is not known, and the deck has not
+  checked them (run 20).
 - Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
   high on all eight macros, because the macro enables come from scan
   registers. It is listed as `scan_shift_sram` in
   [signoff/pending](signoff/pending) and fixed in release 1.1's RTL.
 - The rtl check pairs every register by name, but its solver leaves 1,382
   of 22,067 compare points undecided (the product sums of both network
-  layers), which rest on its random runs. `make equiv` proves the final and
-  the synthesized netlists equal to the RTL in full and stands in. The item
+  layers, 1,382 of 22,229 on release 1.1), which rest on its random runs.
+  `make equiv` proves the final and the synthesized netlists equal to the
+  RTL in full and stands in, and `make eco11-equiv` on release 1.1. The item
   is listed in [signoff/pending](signoff/pending) with a reason that starts
   with `tool:`.
 - The SRAM macros have only typical timing views and no layout, so every
@@ -176,8 +219,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: release 1.1's model test, bench, coverage, mutants and reset run, release 1.0's flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift |
-| `make signoff` | Every stage to GDS, the project's own checks, the hand-off, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
+| `bash .ci/run` | The test command: release 1.1's model test, bench, coverage, mutants and reset run, release 1.0's flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift, then release 1.1's ECO with its routed, frozen and goal checks, equivalence and scan shift |
+| `make signoff` | Both releases: every stage to GDS, the ECO, the project's own checks, the hand-off, and the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
 | `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
 | `make views` | The views alone: LEF, Liberty at SS and FF, netlist, SPEF, plain SDC, pin order, GDS |
@@ -188,6 +231,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make cells` | Synthesis at `N_HIDDEN` 3 to 7 and the cell counts |
 | `make eco11-src`, `make eco11-function` | Release 1.1's patched copy, and its bench, coverage and mutants |
 | `make eco11`, `make eco11-signoff` | Release 1.1's ECO on release 1.0's database, and its own checks and sign-off |
+| `make eco11-views`, `make eco11-picture` | Release 1.1's views and its text copies for `views/release-1.1`; the picture of the added cells |
+| `make -j4 eco11-drc-draws ECO_DRC_SEEDS="1 2 3 4"`, `make eco11-drc-windows` | Further DRC draws on release 1.1's layout, and the map of the windows drawn |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
 A fresh checkout builds everything into `build/`. Make `build/` a link to a
@@ -198,7 +243,7 @@ folder of your own outside the checkout if you want results to persist.
 - [Specification](doc/specification.rst): function, arithmetic, schedule
 - [Interface](doc/interface.rst): ports, registers, resets
 - [Integration notes](doc/integration.rst): views, outline, pins, supplies, clocks, budgets
-- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF
+- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF, and [that of release 1.1](doc/loop_report_1.1.rst)
 - [Release notes](doc/release_notes.rst): releases 1.0 and 1.1
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
