@@ -29,7 +29,7 @@ Status
 
 A clean checkout of ``1703d20``, built with ``make signoff THREADS=8``,
 gives SIGNOFF PASS for release 1.0 and SIGNOFF OPEN for release 1.1
-(run 20): 30 checks pass and ``equiv`` is open. The figures were recorded
+(run 20): 31 checks pass and ``equiv`` is open. The figures were recorded
 by a clean build of ``e25f6ec``; the commits between the two add that
 record, the loop reports, the picture target and documents, and change CI's
 step list. That

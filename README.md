@@ -53,7 +53,7 @@ plain constraints, pin order) are in [views/release-1.1](views/release-1.1).
 
 Release 1.1 is built from commit `1703d20`. A clean checkout of it, built
 with `make signoff THREADS=8`, gives SIGNOFF PASS for release 1.0 and
-SIGNOFF OPEN for release 1.1 (30 checks passed, run 20), with every figure
+SIGNOFF OPEN for release 1.1 (31 checks passed, run 20), with every figure
 equal to those that a clean build of `e25f6ec` recorded in
 `runs/signoff.csv`. The commits between the two add that record, the
 loop reports, the picture target and documents, and change CI's step list.
@@ -171,6 +171,9 @@ Open and known weaknesses:
   them hold logic cells. The check's help does not say how it chooses
   windows, so why it leaves them out is not known, and the deck has not
   checked them (run 20).
+- Not run again on release 1.1: the one-step proof of the ECO's netlist
+  against the patched RTL, which ran out of its 1,800 s in run 19; the
+  two-step proof of `make eco11-equiv` replaced it.
 - Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
   high on all eight macros, because the macro enables come from scan
   registers. It is listed as `scan_shift_sram` in
