@@ -409,3 +409,64 @@ eco11-function: eco11-src
 eco11-signoff: eco11 eco11-gds eco11-gate-share eco11-vt-share eco11-loop-cone eco11-loop-report eco11-equiv \
   eco11-scan-shift eco11-reset-x eco11-views
 	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Release 1.2, the 1.25 GHz grade
+# A new implementation of release 1.1's patched copy at 800 ps, in release
+# 1.0's die and pins. Its stages are those of flow/1250, which links the
+# stage scripts that it takes unchanged from flow/.
+GRADE = tellurite_det_1250
+GRADE_BUILD = build/$(GRADE)
+GRADE_LOGS = $(GRADE_BUILD)/logs
+GRADE_FLOW = flow/1250
+GRADE_SDC = constraints/$(GRADE).sdc
+GRADE_COMMON = flow/config.tcl $(GRADE_FLOW)/config.tcl $(GRADE_FLOW)/open.tcl $(GRADE_SDC) $(PNR_SETUP)
+GRADE_ROUTE_COMMON = $(GRADE_FLOW)/open_corners.tcl $(SHIFT_SDC)
+
+.PHONY: 1250-synth 1250-place 1250-route 1250-design
+
+# Synthesis of the patched copy at 800 ps
+1250-synth: $(GRADE_BUILD)/synth.v
+
+$(GRADE_BUILD)/synth.v: $(call hashed,$(ECO_RTL) $(SYNTH_SCRIPT) flow/config.tcl $(GRADE_SDC)) | eco11-src
+	@mkdir -p $(GRADE_LOGS)
+	@echo "synthesis of the release 1.1 copy at 800 ps, N_HIDDEN=$(N_DEFAULT)"
+	SYNTH_OUT=$(GRADE_BUILD) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(GRADE_SDC) N_HIDDEN=$(N_DEFAULT) THREADS=$(THREADS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(GRADE_LOGS)/synth.log
+
+# Layout stages of the grade
+define grade_stage
+1250-$(1): $(GRADE_BUILD)/$(1).odb
+
+$(GRADE_BUILD)/$(1).odb: $(call hashed,$(GRADE_BUILD)/$(2) $(GRADE_FLOW)/$(1).tcl $(3) $(GRADE_COMMON))
+	@mkdir -p $(GRADE_LOGS)
+	@echo "layout stage $(1) of the 1.25 GHz grade"
+	RESULTS=$(GRADE_BUILD) PNR_SETUP=$(PNR_SETUP) $(PNR_RUN) $(GRADE_FLOW)/$(1).tcl 2>&1 | tee $(GRADE_LOGS)/$(1).log
+endef
+
+$(eval $(call grade_stage,floorplan,synth.v,))
+$(eval $(call grade_stage,macros,floorplan.odb,))
+$(eval $(call grade_stage,pins,macros.odb,$(GRADE_FLOW)/pin_order.tcl))
+$(eval $(call grade_stage,pdn,pins.odb,))
+$(eval $(call grade_stage,scan,pdn.odb,))
+$(eval $(call grade_stage,gplace,scan.odb,))
+$(eval $(call grade_stage,stitch,gplace.odb,))
+$(eval $(call grade_stage,dplace,stitch.odb,))
+$(eval $(call grade_stage,cts,dplace.odb,$(GRADE_ROUTE_COMMON) $(GRADE_FLOW)/restitch.tcl))
+$(eval $(call grade_stage,groute,cts.odb,$(GRADE_ROUTE_COMMON)))
+$(eval $(call grade_stage,droute,groute.odb,$(GRADE_ROUTE_COMMON)))
+$(eval $(call grade_stage,recover,droute.odb,$(GRADE_ROUTE_COMMON)))
+$(eval $(call grade_stage,fill,recover.odb,$(GRADE_ROUTE_COMMON)))
+$(eval $(call grade_stage,final,fill.odb,$(GRADE_ROUTE_COMMON)))
+
+$(GRADE_BUILD)/dplace.def: $(GRADE_BUILD)/dplace.odb
+$(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.spef $(GRADE_BUILD)/scan_chains.txt: $(GRADE_BUILD)/final.odb
+
+1250-place: 1250-dplace
+1250-route: 1250-final
+
+# Design description of the grade
+# The patched copy's description with clk at 0.8 ns, which the sign-off
+# passes to the workload run.
+1250-design: eco11-src
+	@mkdir -p $(GRADE_BUILD)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json $(GRADE_BUILD)/design.json
