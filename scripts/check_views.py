@@ -691,7 +691,9 @@ def main():
     parser.add_argument("--top", default="tellurite_det")
     parser.add_argument("--constraints", type=pathlib.Path, default=pathlib.Path("constraints"),
                         help="folder of the project's constraints")
+    parser.add_argument("--func-sdc", help="functional constraints in that folder (default: TOP.sdc)")
     parser.add_argument("--routed", action="store_true", help="the stage is routed, so every corner has a SPEF")
+    parser.add_argument("--gds", action="store_true", help="the folder holds the GDS of the layout")
     parser.add_argument("--handoff", action="store_true", help="the folder is the hand-off, with GDS and loop report")
     args = parser.parse_args()
 
@@ -712,7 +714,7 @@ def main():
         def_pin_places = check_def(checks, args, ports)
         check_pin_table(checks, args, ports, def_pin_places, lef_pins)
         netlist = check_netlist_scan(checks, args, ports)
-        for mode, sdc in (("func", f"{args.top}.sdc"), ("shift", f"{args.top}_shift.sdc")):
+        for mode, sdc in (("func", args.func_sdc or f"{args.top}.sdc"), ("shift", f"{args.top}_shift.sdc")):
             for corner in CORNERS:
                 check_sdc(checks, args, mode, corner, args.constraints / sdc, args.routed or args.handoff)
         if args.routed or args.handoff:
@@ -720,12 +722,13 @@ def main():
             if all(nets is not None for nets in corner_nets.values()):
                 checks.report(corner_nets["SS"] == corner_nets["FF"], "spef corners",
                               f"{len(corner_nets['SS'])} nets at SS, {len(corner_nets['FF'])} at FF")
-        if args.handoff:
+        if args.gds or args.handoff:
             try:
                 die = def_die(args.def_file)
             except ValueError:
                 die = None
             check_gds(checks, args, die)
+        if args.handoff:
             check_loop_report(checks, args)
 
     print(f"check_views: {checks.passed} passed, {checks.failed} failed")
