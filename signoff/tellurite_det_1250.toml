@@ -103,6 +103,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Hand-off views of release 1.2 that are text
+# views/release-1.2 holds the LEF, Liberty at SS and FF, the plain
+# constraints of both modes at both corners and the pin order table, as make
+# 1250-views writes them.
+[[rebuilt]]
+committed = "views/release-1.2/*"
+built = "build/tellurite_det_1250/views_text/*"
+
 # Release 1.0's die and pins
 # The grade drops into the place of release 1.0, so its pins keep their
 # shapes, places and order, and the die and core stay as they are. Cells,
