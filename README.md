@@ -236,6 +236,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make eco11`, `make eco11-signoff` | Release 1.1's ECO on release 1.0's database, and its own checks and sign-off |
 | `make eco11-views`, `make eco11-picture` | Release 1.1's views and its text copies for `views/release-1.1`; the picture of the added cells |
 | `make -j4 eco11-drc-draws ECO_DRC_SEEDS="1 2 3 4"`, `make eco11-drc-windows` | Further DRC draws on release 1.1's layout, and the map of the windows drawn |
+| `make 1250-gds`, `make 1250-views` | Release 1.2's GDS, and its views with their checks, the LEF pin comparison with `views/release-1.1` and the sha256 of the GDS, netlist and SPEF |
+| `make 1250-views-release`, `make 1250-lef-pins-fault` | Release 1.2's checked text views copied into `views/release-1.2`; the LEF pin comparison on a copy with one pin moved |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
 A fresh checkout builds everything into `build/`. Make `build/` a link to a
