@@ -1,8 +1,20 @@
 # Floorplan and scan check
 
-source [file dirname [file normalize [info script]]]/../flow/config.tcl
+# Read the flow settings
+# FLOW_CONFIG names another settings file, such as a grade's, which sets
+# flow_dir to its own folder and so also chooses the pin order.
+if {[info exists env(FLOW_CONFIG)]} {
+  source $env(FLOW_CONFIG)
+} else {
+  source [file dirname [file normalize [info script]]]/../flow/config.tcl
+}
 source $flow_dir/pin_order.tcl
 set results $env(RESULTS)
+set outline [expr {[info exists env(OUTLINE)] ? $env(OUTLINE) : "sized"}]
+if {$outline ni {sized frozen}} {
+  puts "check: OUTLINE is $outline, not sized or frozen"
+  exit 1
+}
 set passed 0
 set failed 0
 
@@ -31,35 +43,99 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts "check: [llength [$block getInsts]] instances in $env(DEF)"
 
+# Frozen outline
+# With OUTLINE=frozen the die must be frozen_die, with the core the margin
+# inside it, in the DEF and in the floorplan report. The starting
+# utilization is then the area cost of the netlist and is not bounded.
+if {$outline eq "frozen"} {
+  set report_file $results/floorplan.txt
+  if {[catch {open $report_file} channel]} {
+    puts "check: $report_file could not be read: $channel"
+    exit 1
+  }
+  set report [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(core_um|die_um|sized_die_um) ([0-9.]+ x [0-9.]+)$} $line -> key value]
+      || [regexp {^(cells|cell_area_um2|macro_area_um2|utilization_pct) ([0-9.]+)$} $line -> key value]} {
+      dict set report $key [string map {" x " " "} $value]
+    } else {
+      puts "check: $report_file has a line that is not understood: $line"
+      exit 1
+    }
+  }
+  close $channel
+  foreach key {cell_area_um2 macro_area_um2 core_um die_um} {
+    if {![dict exists $report $key]} {
+      puts "check: $report_file has no $key line"
+      exit 1
+    }
+  }
+
+  # Compare the die and the core
+  lassign $frozen_die width height
+  set expected [list die [list 0 0 $width $height] \
+    core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]]
+  set misses {}
+  set found {}
+  foreach {name box} $expected {
+    set rect [set $name]
+    set corners [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {double($value) / $dbu}}]
+    lassign $corners x0 y0 x1 y1
+    lappend found [format "%s %.3f x %.3f um" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    foreach value $corners frozen $box {
+      if {abs($value - $frozen) > 0.0005} {
+        lappend misses [format "%s of the DEF at %.3f %.3f %.3f %.3f um, frozen at %.3f %.3f %.3f %.3f um" \
+          $name {*}$corners {*}$box]
+        break
+      }
+    }
+    lassign [dict get $report ${name}_um] report_width report_height
+    lassign $box x0 y0 x1 y1
+    if {abs($report_width - ($x1 - $x0)) > 0.0005 || abs($report_height - ($y1 - $y0)) > 0.0005} {
+      lappend misses "${name}_um of the floorplan report is $report_width x $report_height um"
+    }
+  }
+  verdict frozen_outline [expr {![llength $misses]}] \
+    "[join $found {, }], frozen die $width x $height um with a $core_margin um margin [join $misses {, }]"
+
+  # Report the starting utilization
+  lassign [dict get $report core_um] core_width core_height
+  set start_area [expr {[dict get $report cell_area_um2] + [dict get $report macro_area_um2]}]
+  puts [format "check: starting utilization %.2f%%, %.1f um2 of synthesized cells and macros over the core, the area cost of the netlist (not bounded)" \
+    [expr {100.0 * $start_area / ($core_width * $core_height)}] $start_area]
+}
+
 # Outline
 # The die passes when it lies within one site in width and one row in
 # height of a 1.6:1 rectangle, which allows the width to stand a site plus
 # 1.6 rows off 1.6 times the height.
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
-set aspect_error [expr {$die_width - $die_aspect * $die_height}]
-set aspect_tolerance [expr {$site_width + $die_aspect * $row_height}]
-verdict outline [expr {$die_width > $die_height && abs($aspect_error) <= $aspect_tolerance + 1e-6}] \
-  [format "die %.3f x %.3f um, aspect %.4f, width %+.3f um off %.1f times the height (at most %.3f), long side %s" \
-  $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $die_aspect $aspect_tolerance \
-  [expr {$die_width > $die_height ? "south" : "west"}]]
+if {$outline eq "sized"} {
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
+  set aspect_error [expr {$die_width - $die_aspect * $die_height}]
+  set aspect_tolerance [expr {$site_width + $die_aspect * $row_height}]
+  verdict outline [expr {$die_width > $die_height && abs($aspect_error) <= $aspect_tolerance + 1e-6}] \
+    [format "die %.3f x %.3f um, aspect %.4f, width %+.3f um off %.1f times the height (at most %.3f), long side %s" \
+    $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $die_aspect $aspect_tolerance \
+    [expr {$die_width > $die_height ? "south" : "west"}]]
 
-# Starting utilization from the synthesized netlist
-set synth_area 0.0
-set netlist [open $results/synth.v]
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name]} {
-    set master [$db findMaster $master_name]
-    if {$master ne "NULL"} {
-      set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  # Starting utilization from the synthesized netlist
+  set synth_area 0.0
+  set netlist [open $results/synth.v]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master ne "NULL"} {
+        set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
     }
   }
+  close $netlist
+  set start [expr {100.0 * $synth_area / $core_area}]
+  verdict start_utilization [expr {abs($start - 100.0 * $core_utilization) <= 0.5}] \
+    [format "%.2f%% of the core from the synthesized cells and macros (target %.0f%%, within half a point)" \
+    $start [expr {100.0 * $core_utilization}]]
 }
-close $netlist
-set start [expr {100.0 * $synth_area / $core_area}]
-verdict start_utilization [expr {abs($start - 100.0 * $core_utilization) <= 0.5}] \
-  [format "%.2f%% of the core from the synthesized cells and macros (target %.0f%%, within half a point)" \
-  $start [expr {100.0 * $core_utilization}]]
 
 # Placed utilization
 set cell_area 0.0
@@ -76,8 +152,9 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict placed_utilization [expr {$placed <= 75.0}] \
-  [format "%.1f%% of the core in cells, taps and macros after placement (at most 75%%)" $placed]
+set placed_max [expr {[info exists placed_utilization_max] ? 100.0 * $placed_utilization_max : 75.0}]
+verdict placed_utilization [expr {$placed <= $placed_max}] \
+  [format "%.1f%% of the core in cells, taps and macros after placement (at most %.0f%%)" $placed $placed_max]
 
 # Macros inside the core and on the grid
 lassign $macro_grid grid_x grid_y
@@ -379,6 +456,45 @@ if {$unchained} {
 }
 verdict scan_chains [expr {$chains >= 1 && $chains <= $scan_chain_count && ![llength $misses]}] \
   "$chains chains (at most $scan_chain_count) holding [dict size $chained] registers [join [lrange $misses 0 9] {, }]"
+
+# Chain file
+# With SCAN_CHAINS set, the chain file of the flow must list exactly the
+# traced registers, each with the edge of its flip-flop, in as many chains.
+if {[info exists env(SCAN_CHAINS)]} {
+  if {[catch {open $env(SCAN_CHAINS)} channel]} {
+    puts "check: $env(SCAN_CHAINS) could not be read: $channel"
+    exit 1
+  }
+  set misses {}
+  set listed_chains [dict create]
+  set listed [dict create]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\d+) (\S+) (rise|fall)$} $line -> chain name edge]} {
+      puts "check: $env(SCAN_CHAINS) has a line that is not understood: $line"
+      exit 1
+    }
+    dict incr listed_chains $chain
+    if {[dict exists $listed $name]} {
+      lappend misses "$name listed twice"
+    }
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $chained $name]} {
+      lappend misses "$name listed but in no traced chain"
+    } elseif {[string match SDFL* [[$inst getMaster] getName]] != ($edge eq "fall")} {
+      lappend misses "$name listed as $edge"
+    }
+  }
+  close $channel
+  foreach name [dict keys $chained] {
+    if {![dict exists $listed $name]} {
+      lappend misses "$name traced but not listed"
+    }
+  }
+  set count [dict size $listed_chains]
+  verdict chain_file [expr {$count <= $scan_chain_count && $count == $chains && ![llength $misses]}] \
+    "$count chains (at most $scan_chain_count, $chains traced) listing [dict size $listed] registers in $env(SCAN_CHAINS) [join [lrange $misses 0 9] {, }]"
+}
 
 # Routing layers
 # The signal and clock ranges of the flow, and the pins, stay on M1 to M7.
