@@ -1,6 +1,13 @@
 # Core utilization
 
-source [file dirname [file normalize [info script]]]/../flow/config.tcl
+# Read the flow settings
+# FLOW_CONFIG names another settings file. Where it sets
+# placed_utilization_max, no layout may exceed that share.
+if {[info exists env(FLOW_CONFIG)]} {
+  source $env(FLOW_CONFIG)
+} else {
+  source [file dirname [file normalize [info script]]]/../flow/config.tcl
+}
 set results $env(RESULTS)
 
 # Read the frozen outline
@@ -64,8 +71,18 @@ foreach def $env(DEFS) {
     }
   }
   set core_area [expr {$width * $height}]
+  set share [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   puts [format "utilization: %-40s %6d cells %8.1f um2, macros %7.1f um2, core %8.1f um2, %5.1f%%" \
-    [file tail $def] $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    [file tail $def] $cells $cell_area $macro_area $core_area $share]
+  if {[info exists placed_utilization_max]} {
+    set ceiling [expr {100.0 * $placed_utilization_max}]
+    if {$share > $ceiling} {
+      puts [format "utilization: FAIL %s %.1f%% is over the ceiling of %.1f%%" $def $share $ceiling]
+      incr failed
+    } else {
+      puts [format "utilization: %s %.1f%% is within the ceiling of %.1f%%" $def $share $ceiling]
+    }
+  }
 }
 if {$failed} {
   puts "utilization: FAIL"
