@@ -10,6 +10,7 @@ timer=${LOOP_TIMER:-openroad}
 threads=${THREADS:-4}
 func_sdc=${LOOP_SDC:-constraints/tellurite_det.sdc}
 shift_sdc=${LOOP_SHIFT_SDC:-constraints/tellurite_det_shift.sdc}
+target=${LOOP_TARGET:-loop-report}
 scripts=$(dirname "$0")
 sessions="func:SS func:FF shift:SS"
 mkdir -p "$work"
@@ -47,7 +48,7 @@ done
 
 # Write the report
 python3 "$scripts/loop_report.py" --work "$work" --results "$results" --sdc "$func_sdc" --shift-sdc "$shift_sdc" \
-  --timer "$timer" --output "$report"
+  --timer "$timer" --target "$target" --output "$report"
 written=$?
 [ $written -eq 0 ] || status=1
 exit $status
