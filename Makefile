@@ -470,3 +470,4 @@ $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.spef $(GRAD
 1250-design: eco11-src
 	@mkdir -p $(GRADE_BUILD)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $(GRADE_BUILD)/design.json
+include flow/1250/checks.mk

@@ -1,0 +1,85 @@
+# Own checks of the 1.25 GHz grade
+
+GRADE_CONFIG = $(GRADE_FLOW)/config.tcl
+GRADE_OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
+LOOP_REGISTERS = u_acs.pm_q*
+
+.PHONY: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
+  1250-loop-report 1250-port-slacks 1250-checks
+
+# Floorplan and scan targets
+# The die and core are release 1.0's, so the outline is held to frozen_die,
+# and the starting utilization is printed as the area cost of the netlist.
+# Both layouts are checked before the target fails.
+1250-check-place: $(GRADE_BUILD)/dplace.def $(GRADE_BUILD)/final.def $(GRADE_BUILD)/scan_chains.txt
+	@mkdir -p $(GRADE_LOGS)
+	@status=0; \
+	for stage in dplace final; do \
+	  echo "check-place: $$stage.def of the 1.25 GHz grade"; \
+	  FLOW_CONFIG=$(GRADE_CONFIG) OUTLINE=frozen SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt RESULTS=$(GRADE_BUILD) \
+	    DEF=$(GRADE_BUILD)/$$stage.def $(GRADE_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(GRADE_LOGS)/check_place_$$stage.log || status=1; \
+	done; \
+	exit $$status
+
+# Clock gates, threshold flavors and utilization of the final layout
+# The grade's RTL is release 1.1's, which adds no ungated register, so
+# release 1.0's list holds.
+1250-gate-share: $(GRADE_BUILD)/final.def
+	@mkdir -p $(GRADE_LOGS)
+	DEF=$(GRADE_BUILD)/final.def UNGATED=scripts/ungated_registers.tsv $(GRADE_OPENROAD) scripts/gate_share.tcl 2>&1 \
+	  | tee $(GRADE_LOGS)/gate_share.log
+
+1250-vt-share: $(GRADE_BUILD)/final.def
+	@mkdir -p $(GRADE_LOGS)
+	DEF=$(GRADE_BUILD)/final.def CONE='$(LOOP_REGISTERS)' $(GRADE_OPENROAD) scripts/vt_share.tcl 2>&1 \
+	  | tee $(GRADE_LOGS)/vt_share.log
+
+1250-utilization: $(GRADE_BUILD)/dplace.def $(GRADE_BUILD)/final.def
+	@mkdir -p $(GRADE_LOGS)
+	FLOW_CONFIG=$(GRADE_CONFIG) RESULTS=$(GRADE_BUILD) DEFS="$(GRADE_BUILD)/dplace.def $(GRADE_BUILD)/final.def" \
+	  $(GRADE_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(GRADE_LOGS)/utilization.log
+
+# Scan shift through every chain
+# The SRAM models are the patched copy's. The grade has no listed miss, so
+# any failure stops make. The planted ungated write enable must then make
+# the same check fail on this netlist.
+GRADE_SCAN_WORK = build/scan/$(GRADE)
+
+1250-scan-shift: $(GRADE_BUILD)/final.v $(GRADE_BUILD)/scan_chains.txt eco11-src
+	@mkdir -p $(GRADE_SCAN_WORK)
+	python3 scripts/scan_shift.py $(GRADE_BUILD) --netlist $(GRADE_BUILD)/final.v --models $(ECO_SRC)/tb/models \
+	  --work $(GRADE_SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 | tee $(GRADE_SCAN_WORK)/scan_shift.log
+	python3 tests/faults/ungated_write_enable.py --netlist $(GRADE_BUILD)/final.v --models $(ECO_SRC)/tb/models \
+	  --work build/faults/$(GRADE)/ungated_write_enable 2>&1 | tee $(GRADE_SCAN_WORK)/ungated_write_enable.log
+
+# Four-state reset run
+# The grade's sources are release 1.1's patched copy, so its reset run is
+# release 1.1's, in build/resetx/eco11.
+1250-reset-x: eco11-reset-x
+
+# Proofs against the patched RTL
+# The final netlist and the synthesized one are proved with the grade's
+# own synthesis stages as hints.
+1250-equiv: $(GRADE_BUILD)/final.v $(GRADE_BUILD)/synth.v eco11-src
+	@mkdir -p $(GRADE_LOGS)
+	DESIGN_JSON=$(ECO_SRC)/design.json $(EQUIV_RUN) -n $(N_DEFAULT) -o build/equiv/$(GRADE) $(GRADE_BUILD) final.v synth.v \
+	  2>&1 | tee $(GRADE_LOGS)/equiv.log
+
+# Path metric loop report at 800 ps
+1250-loop-report: $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.spef
+	@mkdir -p $(GRADE_LOGS)
+	THREADS=$(THREADS) LOOP_SDC=$(GRADE_SDC) LOOP_TARGET=1250-loop-report scripts/loop_report.sh $(GRADE_BUILD) $(GRADE_BUILD)/loop doc/loop_report_1.2.rst \
+	  2>&1 | tee $(GRADE_LOGS)/loop_report.log
+
+# Stream port slacks by endpoint
+# Setup at SS and hold at FF, on the first placement with ideal clocks and
+# on the final layout with its extracted wires. The tables are written to
+# port_slacks in the build folder.
+1250-port-slacks: $(GRADE_BUILD)/dplace.odb $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.spef
+	@mkdir -p $(GRADE_LOGS)
+	PNR_SETUP=$(PNR_SETUP) python3 scripts/stream_slacks.py --timer "$(PNR_RUN)" --results $(GRADE_BUILD) --sdc $(GRADE_SDC) \
+	  --work $(GRADE_BUILD)/port_slacks 2>&1 | tee $(GRADE_LOGS)/port_slacks.log
+
+1250-checks: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
+  1250-loop-report 1250-port-slacks
