@@ -472,3 +472,4 @@ $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.spef $(GRAD
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $(GRADE_BUILD)/design.json
 
 include flow/1250/views.mk
+include flow/1250/checks.mk
