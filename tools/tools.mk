@@ -33,3 +33,7 @@ RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
 # because it reuses heavily loaded start logic on the out_llr paths.
 ECO_COMPARE = tools/eco11_compare.sh
 ECO_UPDATE = tools/eco11_update.tcl
+
+# Bench runs on a netlist
+# The runner appends a file list and the plusargs of each run.
+GATE_BENCH_OPTIONS = sim -nospecify --error-exit 1 --threads 4 --build-threads 4 --top tellurite_det_tb -f
