@@ -10,9 +10,12 @@ import sys
 
 from generated import table
 
+# Stages and the checks judged on each
+# Hold is repaired only once the clock tree is built, so the first
+# placement's hold slacks are printed but not judged.
 STAGES = (
-    ("dplace", "first placement, ideal clocks, placement parasitics"),
-    ("final", "final layout, propagated clocks, extracted parasitics"),
+    ("dplace", "first placement, ideal clocks, placement parasitics", ("setup",)),
+    ("final", "final layout, propagated clocks, extracted parasitics", ("setup", "hold")),
 )
 CHECKS = (("setup", "SS"), ("hold", "FF"))
 WATCHED = ("in_valid", "in_sos")
@@ -58,7 +61,7 @@ def slack_text(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-def judge_stage(args, stage, title):
+def judge_stage(args, stage, title, judged):
     ports = {}
     rows = {}
     for check, corner in CHECKS:
@@ -82,6 +85,8 @@ def judge_stage(args, stage, title):
         verdict = "ok"
         for check, corner in CHECKS:
             value = row.get(check)
+            if check not in judged:
+                continue
             if value is None:
                 failures.append(f"{stage}: {port} to {endpoint} has no {check} path at {corner}")
                 verdict = "FAIL"
@@ -92,7 +97,7 @@ def judge_stage(args, stage, title):
                       slack_text(row.get("setup")), slack_text(row.get("hold")), verdict])
 
     # Write and print the table
-    text = [f"Stream port slacks by endpoint, {title}, {args.sdc}", ""]
+    text = [f"Stream port slacks by endpoint, {title}, {args.sdc}, judged on {' and '.join(judged)}", ""]
     text += table(["Port", "Direction", "Endpoint", "Setup SS (ps)", "Hold FF (ps)", "Verdict"], lines)
     output = args.work / f"{stage}.txt"
     output.write_text("\n".join(text) + "\n")
@@ -121,9 +126,9 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
 
     failures = []
-    for stage, title in STAGES:
+    for stage, title, judged in STAGES:
         try:
-            failures += judge_stage(args, stage, title)
+            failures += judge_stage(args, stage, title, judged)
         except (SessionError, OSError) as error:
             failures.append(str(error))
     for failure in failures:
