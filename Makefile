@@ -227,7 +227,7 @@ schedule:
 # Whole sign-off from a clean checkout
 # Builds every stage of release 1.0 to GDS, runs the project's own checks,
 # writes and checks the hand-off folder, runs the sign-off command on every
-# check, and then does the same for release 1.1's ECO.
+# check, and then does the same for release 1.1's ECO and release 1.2.
 # Give SIGNOFF_FLAGS=--record after a change that moves the figures, or
 # SIGNOFF_FLAGS=--release for the release bars.
 SIGNOFF_FLAGS ?=
@@ -238,6 +238,7 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory loop-report
 	$(MAKE) --no-print-directory eco11-signoff
+	$(MAKE) --no-print-directory 1250-signoff
 
 # Testbench, coverage and mutants by the sign-off command
 bench:
@@ -422,7 +423,7 @@ GRADE_SDC = constraints/$(GRADE).sdc
 GRADE_COMMON = flow/config.tcl $(GRADE_FLOW)/config.tcl $(GRADE_FLOW)/open.tcl $(GRADE_SDC) $(PNR_SETUP)
 GRADE_ROUTE_COMMON = $(GRADE_FLOW)/open_corners.tcl $(SHIFT_SDC)
 
-.PHONY: 1250-synth 1250-place 1250-route 1250-design
+.PHONY: 1250-synth 1250-place 1250-route 1250-design 1250-picture 1250-signoff
 
 # Synthesis of the patched copy at 800 ps
 1250-synth: $(GRADE_BUILD)/synth.v
@@ -473,3 +474,25 @@ $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/final.spef $(GRAD
 
 include flow/1250/views.mk
 include flow/1250/checks.mk
+
+# Frozen releases
+# CI builds release 1.2 alone and holds the inputs of releases 1.0 and 1.1
+# to the content of release 1.1's commit, from which make signoff rebuilds
+# their layouts. The list is written from that commit by the same script.
+.PHONY: frozen-inputs
+
+frozen-inputs:
+	python3 scripts/frozen_inputs.py
+
+# Picture of the grade's layout
+1250-picture: $(GRADE_BUILD)/final.png
+
+$(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture.py flow/config.tcl)
+	$(PYTHON) scripts/picture.py $(GRADE_BUILD)/final.def $@ 2>&1 | tee $(GRADE_LOGS)/picture.log
+
+# Whole sign-off of release 1.2
+# The loop report is written again after the sign-off, so that it can
+# compare the loop's slack with the sign-off's worst slack.
+1250-signoff: 1250-route 1250-gds 1250-design 1250-checks 1250-views 1250-picture
+	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory 1250-loop-report

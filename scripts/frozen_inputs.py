@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# Frozen inputs of releases 1.0 and 1.1
+
+import argparse
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+LIST = Path(__file__).with_name("frozen_inputs.sha256")
+
+# Inputs of each frozen layout
+# Release 1.0's final DEF follows from its RTL, bench description,
+# constraints, stage scripts and tool settings, and release 1.1's ECO DEF
+# from those and its patches and ECO scripts.
+RELEASE_10 = [
+    "design.json",
+    "constraints/tellurite_det.sdc",
+    "constraints/tellurite_det_shift.sdc",
+    "flow/gds.py",
+    "tools/synth.tcl",
+    "tools/pnr_setup.tcl",
+] + [f"flow/{stage}.tcl" for stage in (
+    "config", "open", "open_corners", "floorplan", "macros", "pins", "pin_order", "pdn", "scan",
+    "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
+RELEASE_11 = [
+    "eco/01-llr-scale-and-sram-idle.patch",
+    "eco/02-sram-model-checks.patch",
+    "eco/03-llr-scale-bench.patch",
+    "flow/eco11.tcl",
+    "flow/eco11_netlist.py",
+    "tools/eco11_compare.sh",
+    "tools/eco11_update.tcl",
+]
+
+
+def rtl_files(root):
+    return sorted(str(path.relative_to(root)) for path in (root / "rtl").glob("*.sv"))
+
+
+def digest(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", default=".", help="checkout to check")
+parser.add_argument("--write", metavar="COMMIT", help="write the list from this commit's files")
+args = parser.parse_args()
+root = Path(args.root)
+
+# Write the list from a release commit
+if args.write:
+    names = [("1.0", name) for name in rtl_files(root) + RELEASE_10] + [("1.1", name) for name in RELEASE_11]
+    lines = ["# Written by scripts/frozen_inputs.py --write " + args.write + "; do not edit."]
+    for release, name in names:
+        data = subprocess.run(["git", "-C", str(root), "show", f"{args.write}:{name}"],
+                              check=True, capture_output=True).stdout
+        lines.append(f"{digest(data)}  {release}  {name}")
+    LIST.write_text("\n".join(lines) + "\n")
+    print(f"frozen inputs: {len(names)} files of {args.write} written to {LIST}")
+    sys.exit(0)
+
+# Compare every listed file
+if not LIST.exists():
+    sys.exit(f"frozen inputs: FAIL, {LIST} is missing")
+checked = 0
+changed = []
+for number, line in enumerate(LIST.read_text().splitlines(), 1):
+    if line.startswith("#"):
+        continue
+    fields = line.split()
+    if len(fields) != 3 or len(fields[0]) != 64:
+        sys.exit(f"frozen inputs: FAIL, line {number} of {LIST.name} is not 'sha256  release  path'")
+    expected, release, name = fields
+    path = root / name
+    checked += 1
+    if not path.is_file():
+        changed.append(f"release {release} input {name} is missing")
+    elif digest(path.read_bytes()) != expected:
+        changed.append(f"release {release} input {name} differs from the release")
+listed = {line.split()[2] for line in LIST.read_text().splitlines() if not line.startswith("#")}
+for name in rtl_files(root):
+    if name not in listed:
+        changed.append(f"release 1.0 input {name} is new")
+for message in changed:
+    print(f"frozen inputs: {message}")
+if changed or checked == 0:
+    print(f"frozen inputs: FAIL, {len(changed)} differences over {checked} listed inputs")
+    sys.exit(1)
+print(f"frozen inputs: PASS, {checked} inputs of releases 1.0 and 1.1 as released")
