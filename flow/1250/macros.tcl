@@ -58,17 +58,17 @@ foreach inst $weights {
 }
 
 # Reorder banks
-# Side by side over the out_* pins, with the pins facing west. Each bank's
-# read port lies at the foot of its pin edge, next to the output registers
-# in the strip below, and its write port at the head, toward the soft output
-# north of it. The east bank stands flush with the core edge and the west
-# bank a channel further west, which holds the east bank's port logic.
+# Side by side over the out_* pins, facing each other across a channel that
+# holds the reorder logic of both. The east bank stands flush with the core
+# edge and the west one is mirrored. Each bank's read port lies at the foot
+# of its pin edge, next to the output registers in the strip below, and its
+# write port at the head, toward the soft output north of it.
 set reorders [find_banks $reorder_banks]
 set bank_width [expr {double([[[lindex $reorders 0] getMaster] getWidth]) / $dbu}]
 set y [expr {$core_y0 + $reorder_strip}]
 set x [expr {$core_x1 - $bank_width}]
-foreach inst [lreverse $reorders] {
-  place_bank $inst $x $y R0
+foreach inst [lreverse $reorders] orientation {R0 MY} {
+  place_bank $inst $x $y $orientation
   set x [expr {$x - $reorder_channel - $bank_width}]
 }
 
