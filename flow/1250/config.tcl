@@ -23,8 +23,3 @@ set placed_utilization_max 0.75
 set reorder_strip 6.48
 set survivor_east_channel 22.0
 
-# Control unit region
-# The region spans the in_* pins with this margin on each side and reaches
-# this far into the core.
-set control_margin 4.32
-set control_depth 17.28

@@ -96,31 +96,6 @@ foreach inst $survivors column {west west east east} row {0 1 0 1} {
   }
 }
 
-# Keep the control unit at the in_* pins
-# in_valid and in_sos reach the enables of the symbol and state clock gates
-# without a register, so the control unit's registers and gates are held in
-# a region over the in_* pins, which placement may share with other cells.
-source $flow_dir/pin_order.tcl
-foreach {group first last names} $south_groups {
-  if {$group eq "in"} {
-    set x0 [expr {round(($core_x0 + $first * $core_width - $control_margin) * $dbu)}]
-    set x1 [expr {round(($core_x0 + $last * $core_width + $control_margin) * $dbu)}]
-  }
-}
-set y0 [$core yMin]
-set y1 [expr {round(($core_y0 + $control_depth) * $dbu)}]
-set region [odb::dbRegion_create $block control]
-odb::dbBox_create $region $x0 $y0 $x1 $y1
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_ctrl.* [$inst getName]]} {
-    $region addInst $inst
-    incr members
-  }
-}
-puts [format "macros: %d control unit cells held in %.1f to %.1f um by %.1f to %.1f um" $members \
-  [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
-
 # Keep cells out of the halos
 foreach inst [concat $weights $survivors $reorders] {
   set box [$inst getBBox]
