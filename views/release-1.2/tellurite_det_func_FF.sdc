@@ -46,34 +46,34 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 # mean. They carry no clock reconvergence credit, so an output path reads up
 # to the shared part of its clock path lower than against that register.
 set_propagated_clock [all_clocks]
-# clk: u_weights.op_wdata[32]$_DFF_P_/CLK, 110.859 ps early, 130.328 ps late
-# hclk: u_cdc.held_wdata[31]$_DFF_P_/CLK, 52.211 ps early, 61.515 ps late
+# clk: u_hidden.sum[2][6]$_DFF_P_/CLK, 110.418 ps early, 130.268 ps late
+# hclk: u_ahb.ahb_hrdata[18]$_SDFFE_PP0P_/CLK, 51.426 ps early, 61.692 ps late
 
 # Channel input stream
 set stream_inputs [get_ports {in_valid in_sos in_eos in_sample0[*] in_sample1[*] in_prior0[*] in_prior1[*]}]
-set_input_delay -clock clk -max 490.328 $stream_inputs
-set_input_delay -clock clk -min 110.859 $stream_inputs
-set_output_delay -clock clk -max 249.141 [get_ports in_ready]
-set_output_delay -clock clk -min -130.328 [get_ports in_ready]
+set_input_delay -clock clk -max 490.268 $stream_inputs
+set_input_delay -clock clk -min 110.418 $stream_inputs
+set_output_delay -clock clk -max 249.582 [get_ports in_ready]
+set_output_delay -clock clk -min -130.268 [get_ports in_ready]
 
 # Channel output stream
 set stream_outputs [get_ports {out_valid out_sos out_eos out_bit0 out_bit1 out_llr0[*] out_llr1[*]}]
-set_output_delay -clock clk -max 249.141 $stream_outputs
-set_output_delay -clock clk -min -130.328 $stream_outputs
+set_output_delay -clock clk -max 249.582 $stream_outputs
+set_output_delay -clock clk -min -130.268 $stream_outputs
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay -clock hclk -max 1311.515 $ahb_inputs
-set_input_delay -clock hclk -min 52.211 $ahb_inputs
-set_output_delay -clock hclk -max 1197.789 $ahb_outputs
-set_output_delay -clock hclk -min -61.515 $ahb_outputs
+set_input_delay -clock hclk -max 1311.692 $ahb_inputs
+set_input_delay -clock hclk -min 51.426 $ahb_inputs
+set_output_delay -clock hclk -max 1198.574 $ahb_outputs
+set_output_delay -clock hclk -min -61.692 $ahb_outputs
 
 # Fabric reset
 # hresetn is released in step with hclk, as AHB-Lite requires, and gets the
 # bus budget.
-set_input_delay -clock hclk -max 1311.515 [get_ports hresetn]
-set_input_delay -clock hclk -min 52.211 [get_ports hresetn]
+set_input_delay -clock hclk -max 1311.692 [get_ports hresetn]
+set_input_delay -clock hclk -min 51.426 [get_ports hresetn]
 
 # Scan outputs
 # The last register of each chain drives its scan output in every mode, so
@@ -83,10 +83,10 @@ set clk_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_output_delay -clock clk -max 289.141 $clk_scan_outputs
-set_output_delay -clock clk -min -130.328 $clk_scan_outputs
-set_output_delay -clock hclk -max 347.789 [get_ports {scan_out[31]}]
-set_output_delay -clock hclk -min -61.515 [get_ports {scan_out[31]}]
+set_output_delay -clock clk -max 289.582 $clk_scan_outputs
+set_output_delay -clock clk -min -130.268 $clk_scan_outputs
+set_output_delay -clock hclk -max 348.574 [get_ports {scan_out[31]}]
+set_output_delay -clock hclk -min -61.692 [get_ports {scan_out[31]}]
 
 # Asynchronous reset
 # rst_n has no clock and reaches only the first stages of its two reset

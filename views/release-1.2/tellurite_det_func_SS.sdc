@@ -46,34 +46,34 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 # mean. They carry no clock reconvergence credit, so an output path reads up
 # to the shared part of its clock path lower than against that register.
 set_propagated_clock [all_clocks]
-# clk: u_output.level[2][7]$_DFF_P_/CLK, 190.112 ps early, 226.166 ps late
-# hclk: u_cdc.held_wdata[28]$_DFF_P_/CLK, 89.047 ps early, 106.036 ps late
+# clk: u_hidden.sum[3][5]$_DFF_P_/CLK, 189.775 ps early, 225.337 ps late
+# hclk: u_ahb.ahb_hreadyout$_SDFFE_PP1P_/CLK, 87.039 ps early, 105.668 ps late
 
 # Channel input stream
 set stream_inputs [get_ports {in_valid in_sos in_eos in_sample0[*] in_sample1[*] in_prior0[*] in_prior1[*]}]
-set_input_delay -clock clk -max 586.166 $stream_inputs
-set_input_delay -clock clk -min 190.112 $stream_inputs
-set_output_delay -clock clk -max 169.888 [get_ports in_ready]
-set_output_delay -clock clk -min -226.166 [get_ports in_ready]
+set_input_delay -clock clk -max 585.337 $stream_inputs
+set_input_delay -clock clk -min 189.775 $stream_inputs
+set_output_delay -clock clk -max 170.225 [get_ports in_ready]
+set_output_delay -clock clk -min -225.337 [get_ports in_ready]
 
 # Channel output stream
 set stream_outputs [get_ports {out_valid out_sos out_eos out_bit0 out_bit1 out_llr0[*] out_llr1[*]}]
-set_output_delay -clock clk -max 169.888 $stream_outputs
-set_output_delay -clock clk -min -226.166 $stream_outputs
+set_output_delay -clock clk -max 170.225 $stream_outputs
+set_output_delay -clock clk -min -225.337 $stream_outputs
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay -clock hclk -max 1356.036 $ahb_inputs
-set_input_delay -clock hclk -min 89.047 $ahb_inputs
-set_output_delay -clock hclk -max 1160.953 $ahb_outputs
-set_output_delay -clock hclk -min -106.036 $ahb_outputs
+set_input_delay -clock hclk -max 1355.668 $ahb_inputs
+set_input_delay -clock hclk -min 87.039 $ahb_inputs
+set_output_delay -clock hclk -max 1162.961 $ahb_outputs
+set_output_delay -clock hclk -min -105.668 $ahb_outputs
 
 # Fabric reset
 # hresetn is released in step with hclk, as AHB-Lite requires, and gets the
 # bus budget.
-set_input_delay -clock hclk -max 1356.036 [get_ports hresetn]
-set_input_delay -clock hclk -min 89.047 [get_ports hresetn]
+set_input_delay -clock hclk -max 1355.668 [get_ports hresetn]
+set_input_delay -clock hclk -min 87.039 [get_ports hresetn]
 
 # Scan outputs
 # The last register of each chain drives its scan output in every mode, so
@@ -83,10 +83,10 @@ set clk_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_output_delay -clock clk -max 209.888 $clk_scan_outputs
-set_output_delay -clock clk -min -226.166 $clk_scan_outputs
-set_output_delay -clock hclk -max 310.953 [get_ports {scan_out[31]}]
-set_output_delay -clock hclk -min -106.036 [get_ports {scan_out[31]}]
+set_output_delay -clock clk -max 210.225 $clk_scan_outputs
+set_output_delay -clock clk -min -225.337 $clk_scan_outputs
+set_output_delay -clock hclk -max 312.961 [get_ports {scan_out[31]}]
+set_output_delay -clock hclk -min -105.668 [get_ports {scan_out[31]}]
 
 # Asynchronous reset
 # rst_n has no clock and reaches only the first stages of its two reset

@@ -43,8 +43,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 # mean. They carry no clock reconvergence credit, so an output path reads up
 # to the shared part of its clock path lower than against that register.
 set_propagated_clock [all_clocks]
-# clk: u_weights.op_wdata[32]$_DFF_P_/CLK, 110.859 ps early, 130.328 ps late
-# hclk: u_cdc.held_wdata[31]$_DFF_P_/CLK, 52.211 ps early, 61.515 ps late
+# clk: u_hidden.sum[2][6]$_DFF_P_/CLK, 110.418 ps early, 130.268 ps late
+# hclk: u_ahb.ahb_hrdata[18]$_SDFFE_PP0P_/CLK, 51.426 ps early, 61.692 ps late
 
 # Scan ports
 # Chains 0 to 30 shift on clk and chain 31 on hclk. The tester gets a fifth
@@ -55,31 +55,31 @@ for {set chain 0} {$chain < 31} {incr chain} {
   lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk -max 2130.328 $clk_scan_inputs
-set_input_delay -clock clk -min 110.859 $clk_scan_inputs
-set_output_delay -clock clk -max 1889.141 $clk_scan_outputs
-set_output_delay -clock clk -min -130.328 $clk_scan_outputs
-set_input_delay -clock hclk -max 2061.515 [get_ports {scan_in[31]}]
-set_input_delay -clock hclk -min 52.211 [get_ports {scan_in[31]}]
-set_output_delay -clock hclk -max 1947.789 [get_ports {scan_out[31]}]
-set_output_delay -clock hclk -min -61.515 [get_ports {scan_out[31]}]
+set_input_delay -clock clk -max 2130.268 $clk_scan_inputs
+set_input_delay -clock clk -min 110.418 $clk_scan_inputs
+set_output_delay -clock clk -max 1889.582 $clk_scan_outputs
+set_output_delay -clock clk -min -130.268 $clk_scan_outputs
+set_input_delay -clock hclk -max 2061.692 [get_ports {scan_in[31]}]
+set_input_delay -clock hclk -min 51.426 [get_ports {scan_in[31]}]
+set_output_delay -clock hclk -max 1948.574 [get_ports {scan_out[31]}]
+set_output_delay -clock hclk -min -61.692 [get_ports {scan_out[31]}]
 
 # Channel streams
 # The functional ports keep their timing in shift with the same share.
 set stream_inputs [get_ports {in_valid in_sos in_eos in_sample0[*] in_sample1[*] in_prior0[*] in_prior1[*]}]
 set stream_outputs [get_ports {in_ready out_valid out_sos out_eos out_bit0 out_bit1 out_llr0[*] out_llr1[*]}]
-set_input_delay -clock clk -max 2130.328 $stream_inputs
-set_input_delay -clock clk -min 110.859 $stream_inputs
-set_output_delay -clock clk -max 1889.141 $stream_outputs
-set_output_delay -clock clk -min -130.328 $stream_outputs
+set_input_delay -clock clk -max 2130.268 $stream_inputs
+set_input_delay -clock clk -min 110.418 $stream_inputs
+set_output_delay -clock clk -max 1889.582 $stream_outputs
+set_output_delay -clock clk -min -130.268 $stream_outputs
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay -clock hclk -max 2061.515 $ahb_inputs
-set_input_delay -clock hclk -min 52.211 $ahb_inputs
-set_output_delay -clock hclk -max 1947.789 $ahb_outputs
-set_output_delay -clock hclk -min -61.515 $ahb_outputs
+set_input_delay -clock hclk -max 2061.692 $ahb_inputs
+set_input_delay -clock hclk -min 51.426 $ahb_inputs
+set_output_delay -clock hclk -max 1948.574 $ahb_outputs
+set_output_delay -clock hclk -min -61.692 $ahb_outputs
 
 # Request into clk
 # The clocks stay asynchronous in shift. The crossing request enters clk

@@ -43,8 +43,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 # mean. They carry no clock reconvergence credit, so an output path reads up
 # to the shared part of its clock path lower than against that register.
 set_propagated_clock [all_clocks]
-# clk: u_output.level[2][7]$_DFF_P_/CLK, 190.112 ps early, 226.166 ps late
-# hclk: u_cdc.held_wdata[28]$_DFF_P_/CLK, 89.047 ps early, 106.036 ps late
+# clk: u_hidden.sum[3][5]$_DFF_P_/CLK, 189.775 ps early, 225.337 ps late
+# hclk: u_ahb.ahb_hreadyout$_SDFFE_PP1P_/CLK, 87.039 ps early, 105.668 ps late
 
 # Scan ports
 # Chains 0 to 30 shift on clk and chain 31 on hclk. The tester gets a fifth
@@ -55,31 +55,31 @@ for {set chain 0} {$chain < 31} {incr chain} {
   lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk -max 2226.166 $clk_scan_inputs
-set_input_delay -clock clk -min 190.112 $clk_scan_inputs
-set_output_delay -clock clk -max 1809.888 $clk_scan_outputs
-set_output_delay -clock clk -min -226.166 $clk_scan_outputs
-set_input_delay -clock hclk -max 2106.036 [get_ports {scan_in[31]}]
-set_input_delay -clock hclk -min 89.047 [get_ports {scan_in[31]}]
-set_output_delay -clock hclk -max 1910.953 [get_ports {scan_out[31]}]
-set_output_delay -clock hclk -min -106.036 [get_ports {scan_out[31]}]
+set_input_delay -clock clk -max 2225.337 $clk_scan_inputs
+set_input_delay -clock clk -min 189.775 $clk_scan_inputs
+set_output_delay -clock clk -max 1810.225 $clk_scan_outputs
+set_output_delay -clock clk -min -225.337 $clk_scan_outputs
+set_input_delay -clock hclk -max 2105.668 [get_ports {scan_in[31]}]
+set_input_delay -clock hclk -min 87.039 [get_ports {scan_in[31]}]
+set_output_delay -clock hclk -max 1912.961 [get_ports {scan_out[31]}]
+set_output_delay -clock hclk -min -105.668 [get_ports {scan_out[31]}]
 
 # Channel streams
 # The functional ports keep their timing in shift with the same share.
 set stream_inputs [get_ports {in_valid in_sos in_eos in_sample0[*] in_sample1[*] in_prior0[*] in_prior1[*]}]
 set stream_outputs [get_ports {in_ready out_valid out_sos out_eos out_bit0 out_bit1 out_llr0[*] out_llr1[*]}]
-set_input_delay -clock clk -max 2226.166 $stream_inputs
-set_input_delay -clock clk -min 190.112 $stream_inputs
-set_output_delay -clock clk -max 1809.888 $stream_outputs
-set_output_delay -clock clk -min -226.166 $stream_outputs
+set_input_delay -clock clk -max 2225.337 $stream_inputs
+set_input_delay -clock clk -min 189.775 $stream_inputs
+set_output_delay -clock clk -max 1810.225 $stream_outputs
+set_output_delay -clock clk -min -225.337 $stream_outputs
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set_input_delay -clock hclk -max 2106.036 $ahb_inputs
-set_input_delay -clock hclk -min 89.047 $ahb_inputs
-set_output_delay -clock hclk -max 1910.953 $ahb_outputs
-set_output_delay -clock hclk -min -106.036 $ahb_outputs
+set_input_delay -clock hclk -max 2105.668 $ahb_inputs
+set_input_delay -clock hclk -min 87.039 $ahb_inputs
+set_output_delay -clock hclk -max 1912.961 $ahb_outputs
+set_output_delay -clock hclk -min -105.668 $ahb_outputs
 
 # Request into clk
 # The clocks stay asynchronous in shift. The crossing request enters clk
