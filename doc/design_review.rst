@@ -4,7 +4,9 @@ Design review findings
 The plan was reviewed before design work by reading it against the
 requirements, and a second reading added four cases. A reading of the
 signed-off layout, its constraints and its records added six more (14 to 19).
-The plan of release 1.1 was read in the same way, and gave 20 to 25.
+The plan of release 1.1 was read in the same way, and gave 20 to 25, and
+the plan of release 1.2, the 1.25 GHz grade, gave 26 to 30. Finding 31 came
+from the grade's first whole sign-off.
 Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
@@ -298,3 +300,71 @@ Findings
      - Passed on the ECO's netlist, and the ungated write enable planted in
        it fails the check with 263 accesses (run 20); release 1.0 fails the
        new check (3,336 accesses, listed)
+   * - 26
+     - Release 1.2. The die is release 1.0's, whose core release 1.0 fills
+       to 62.15% at the start. The floorplan check passes within 0.5 points
+       of 62%, which leaves 52 um2, and release 1.1's RTL alone adds about
+       57 um2, so the grade's first floorplan check fails.
+     - High
+     - The grade keeps release 1.0's die and reports its own starting
+       utilization as the area cost of 800 ps. The placed utilization stays
+       at most 75%.
+     - ``make 1250-check-place`` in CI: die, core, pins, orientation,
+       halos, chains and layers, the 75% ceiling, and the starting figure
+       printed.
+     - Passed: starting utilization 63.0%, placed 70.9% and final
+       STATUS_FINAL_UTIL (runs 23 and 24)
+   * - 27
+     - Release 1.2. A configuration that includes release 1.0's locked
+       limits passes the lock, and its 0.9 ns period is only a longest
+       bound, so a grade constrained at 900 ps would sign off.
+     - High
+     - The grade's configuration includes its own locked limits, with
+       ``clk`` at 0.8 ns in the functional mode and the scaled macro powers.
+     - The ``lock`` item of ``signoff/tellurite_det_1250.toml``, in CI's
+       early run and in ``make signoff``.
+     - Passed: ``lock`` and ``sdc`` at 0.8 ns (run 24)
+   * - 28
+     - Release 1.2. The locked description gives ``clk`` 0.9 ns, and the
+       sign-off passes that period to the workload run, so the power check
+       fails at 800 ps and the drop is judged on activity about 11% low.
+     - Medium
+     - The grade's description, written by ``scripts/grade_design.py``,
+       gives ``clk`` 0.8 ns and keeps the locked bench section as it is.
+     - The grade's ``power`` item, whose workload log shows the 0.8 ns clock.
+     - Passed: the workload runs ``clk`` at 0.8 ns, STATUS_POWER (run 24)
+   * - 29
+     - Release 1.2. ``in_valid`` and ``in_sos`` reach the enables of the
+       symbol and state clock gates without a register. At 900 ps that path
+       had +97.6 ps, so about -2 ps at 800 ps on the same cells.
+     - Medium
+     - The control unit and its clock gates are held in a region over the
+       ``in_*`` pins. A D-input enable in place of the symbol gate stays in
+       reserve as a reviewed RTL change, and was not needed.
+     - ``make 1250-port-slacks``: every stream port by endpoint at 800 ps on
+       the first placement and the final layout; the sign-off's setup item.
+     - Passed: STATUS_PORTS (run 24)
+   * - 30
+     - Release 1.2. CI took 26 min 20 s with release 1.0's flow and release
+       1.1's ECO, and the grade's flow adds 9 to 12 minutes.
+     - Medium
+     - CI runs the function checks on the patched copy and the grade's flow
+       with its checks. Releases 1.0 and 1.1 leave CI, held by ``make
+       frozen-inputs``, which compares 51 of their inputs with release 1.1's
+       commit; ``make signoff`` rebuilds all three.
+     - CI time of the release commit on a fresh clone.
+     - STATUS_CI
+   * - 31
+     - Release 1.2's first whole sign-off. The locked bench's copy run fails
+       at 0.8 ns on any design, because its clock phase constants hold for
+       0.9 ns alone. Its gaps run leaves a junk offer on ``in_valid`` for the
+       last 16 cycles of its drain, which the device takes once ``in_ready``
+       rises, and fails seed 1 at 0.8 ns and seeds 2 and 3 at 0.9 ns.
+     - Medium
+     - None in the design, which behaves as the handshake defines. The bench
+       is locked and is not changed, so the two runs, coverage, mutants and
+       their gate simulations stand in ``signoff/pending``.
+     - ``make 1250-gate-bench``: both runs at 0.9 ns on the grade's
+       synthesized and final netlists; release 1.1's sign-off for coverage
+       and mutants of the same RTL.
+     - Open: listed in ``signoff/pending`` (runs 22 and 24)

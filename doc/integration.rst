@@ -276,3 +276,43 @@ inverts its data, and the falling-edge registers of the SRAM wrappers make
 their chain come out one cycle earlier than its length (Interface, Test
 controls). Scan shift writes the SRAMs, so you load the weight store again
 and reset both domains after a test.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.2 is a second layout of the block for a ``clk`` of 800 ps. You
+place it where release 1.0 or 1.1 goes without a change to your floorplan:
+the die, the pins (names, shapes, layers, places and order), the supply
+straps' layer and the LEF footprint are release 1.0's, and ``make
+1250-lef-pins`` compares the grade's LEF pin by pin with release 1.1's. The
+function, the registers and the cycle behaviour are release 1.1's, so the
+latency stays at 840 cycles and the throughput at one symbol a cycle. The
+specification's section on speed grades gives the budgets at 800 ps.
+
+``make 1250-views`` writes the grade's views into
+``build/tellurite_det_1250/views/``, with the same files and checks as
+release 1.0's, and ``views/release-1.2`` in the checkout holds its text
+views. What differs for you:
+
+=========================  ===========================  ============================
+Item                       Releases 1.0 and 1.1         Release 1.2
+=========================  ===========================  ============================
+``clk`` period at SS       900 ps                       800 ps
+Liberty and SPEF           Of their layouts             Of the grade's own layout,
+                                                        with new arcs and insertion
+``clk`` insertion, mean    220.0 ps at SS, 133.6 ps     @INS_SS@ ps at SS,
+                           at FF (run 18)               @INS_FF@ ps at FF (run 26)
+Scan outputs, func mode    450 ps outside               400 ps outside
+Workload power, TT         57.90 and 57.99 mW           @POWER@ mW (estimate, run 26)
+Static drop, block share   0.47% VDD, 0.39% VSS         @IR_VDD@ VDD, @IR_VSS@ VSS
+                                                        (estimate, run 26)
+Your share of the drop     At most 1.53% and 1.61%      At most @SHARE_VDD@ and
+                                                        @SHARE_VSS@
+Macro powers in the drop   3.0, 1.5, 1.0 mW             3.38, 1.69, 1.13 mW
+=========================  ===========================  ============================
+
+The stream and AHB-Lite budgets outside the block are the same (360 ps and
+1,250 ps), so your side of every port is unchanged, but your ``clk`` tree
+must follow the grade's insertion from its Liberty model. Release 1.2
+holds every SRAM's enables inactive while ``scan_en`` is high, as release
+1.1 does, so scan shift no longer writes the SRAMs.

@@ -11,7 +11,8 @@ bit order and at a fixed latency. Weights, the zone and head select and the
 status are reached over an AHB-Lite slave on ``hclk``.
 
 The block is one flat level, ``tellurite_det``, built on ASAP7 and closed at
-900 ps at the SS corner. The ports and registers are specified in the
+900 ps at the SS corner. Release 1.2 is a second speed grade of the same
+function, closed at 800 ps (see Speed grades). The ports and registers are specified in the
 interface document, and the floorplan, clocks and power in the integration
 notes. This document fixes the function bit-exactly. The reference model
 (``model/detector.py``) implements it, and the RTL must match the model on
@@ -356,3 +357,59 @@ behind a reset valid bit have no reset. ``hresetn`` is released synchronously to
 ``hclk``, as AHB-Lite requires, so the AHB address-phase register uses it
 directly. The reset behaviour and the minimum lengths are given in the
 interface document.
+
+Speed grades
+------------
+
+Release 1.2 is the 1.25 GHz grade, for drives that read at 2.5 Gb/s over
+both tracks. It has release 1.1's function, registers and cycle behaviour:
+one joint symbol a cycle and a latency of exactly 840 cycles from acceptance
+to LLR. It is a new layout of the same RTL in release 1.0's die, with the
+same pins in the same shapes, places and order. Only the main clock's
+period and the budgets that follow from it change.
+
+============================  ===================  ===================
+Target                        1.11 GHz grade       1.25 GHz grade
+============================  ===================  ===================
+``clk`` period at SS          900 ps               800 ps
+Setup and hold uncertainty    27 ps, 8 ps          27 ps, 8 ps
+On-chip variation             5%                   5%
+``hclk`` period               2.5 ns               2.5 ns
+Stream ports, outside         360 ps               360 ps
+Stream ports, inside          540 ps               440 ps
+AHB-Lite ports, outside       1,250 ps             1,250 ps
+Scan outputs in func mode     450 ps               400 ps
+Crossing bounds               900 ps               800 ps
+Macro powers for the drop     3.0, 1.5, 1.0 mW     3.38, 1.69, 1.13 mW
+============================  ===================  ===================
+
+The budgets of the 1.25 GHz grade are derived as follows.
+
+* A path between two ``clk`` registers has 800 ps less the 27 ps setup
+  uncertainty, so 773 ps for clock-to-output, logic and setup. The 5% OCV
+  derate lengthens the data path by 5% and takes 10% of the part of the
+  clock tree that launch and capture do not share. With about 220 ps of
+  insertion at SS, most of it shared, that costs 40 ps of data delay on a
+  path of 750 ps and a few picoseconds on the clock.
+* The add-compare-select loop, from a path metric register through the
+  branch metric sums, the compare and the select back to a path metric
+  register, must close in one cycle with no exception. At 900 ps its worst
+  path had +140.9 ps (run 18), so the same cells leave about +41 ps at
+  800 ps. SLVT cells go to the loop's cone first if it needs them, and
+  the ACS is kept in one compact region.
+* A stream input has 800 - 360 = 440 ps inside the block, counted from the
+  mean clock arrival at the block's registers, less the 27 ps uncertainty.
+  ``in_valid`` and ``in_sos`` reach the enables of the symbol and state clock
+  gates without a register, and a clock gate's clock pin lies ahead of the
+  register mean by its place in the tree, so these paths lose that lead
+  too. They had +97.6 ps at 900 ps (run 15), about -2 ps on the same cells at
+  800 ps. The grade closes them by synthesis and placement at 800 ps, and a
+  D-input enable on the symbol registers in place of their clock gate is the
+  change held in reserve.
+* A stream output has the same 440 ps from its register's clock to the pin,
+  and every output is driven from a register at the pins.
+* The scan outputs keep half the period in the functional mode, 400 ps.
+* Every crossing between ``clk`` and ``hclk`` is bounded to one ``clk``
+  period without clock latency, 800 ps.
+* The SRAMs' powers are given at 1.11 GHz and scale with the clock, so the
+  static drop is judged with them scaled by 1.25 / 1.11.

@@ -9,7 +9,9 @@ Runs 11 to 13 ran the sign-off's slack group (and power) on their own
 layouts, not the whole sign-off. Run 14 gives the loop's own slack, and
 runs 14 and 15 read the layout of run 09. Run 19's figures are the ECO
 flow's own timer, not the sign-off's. Runs 19 and 20 are release 1.1's ECO
-on release 1.0's layout.
+on release 1.0's layout. Runs 21 to 26 are release 1.2, the 1.25 GHz grade,
+at 800 ps; runs 21 to 25 ran the sign-off's slack group on their layouts,
+and their overflow is the global router's after repair.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -35,4 +37,9 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 18    Release 1.0               Sign-off     +75.6      0         +9.8      0         0     14,865      41,449
 19    Release 1.1 ECO           ECO route    +63.5      \-        +10.0     0         0     14,865      42,168
 20    Release 1.1, clean build  Sign-off     +75.6      0         +9.9      0         0     14,865      42,008
+21    1.25 GHz, 1.0 floorplan   Sign-off     +17.1      0         +9.8      30        0     14,865      42,778
+22    1.25 GHz, macros moved    Sign-off     +65.0      0         +9.2      4         0     14,865      43,682
+23    Control unit region       Sign-off     +41.4      0         +9.4      1         0     14,865      43,973
+24    Stream gates fixed        Sign-off     -5.9       -21.5     +10.1     1         0     14,865      \-
+25    1.25 GHz release layout   Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
