@@ -253,17 +253,17 @@ Passes
 The traceback engine runs one pass at a time, two steps a cycle, in the order
 in which the passes were requested:
 
-=========================  ================================================  =========================
-Event                      Pass                                              Steps written out
-=========================  ================================================  =========================
-Block *b* complete, not    From state 0 at step 255 of block *b* down to     Block *b* - 1
+=========================  ====================================================  =========================
+Event                      Pass                                                  Steps written out
+=========================  ====================================================  =========================
+Block *b* complete, not    From state 0 at step 255 of block *b* down to         Block *b* - 1
 the last, *b* ≥ 1          step 0 of block *b* - 1 (train *b*, decode *b*-1)
 Block 0 complete, not the  None
 last
-Last block *L* complete    From ``σ`` at the sector's last step down to      Blocks *L* and *L* - 1
+Last block *L* complete    From ``σ`` at the sector's last step down to          Blocks *L* and *L* - 1
                            step 0 of block *L* - 1 (or of *L* if *L* = 0),
                            with the two final tracers
-=========================  ================================================  =========================
+=========================  ====================================================  =========================
 
 A normal pass takes 256 cycles (128 training and 128 decoding), and a final
 pass takes ``ceil(r / 2)`` cycles plus 128 if *L* ≥ 1. A bank is free again
