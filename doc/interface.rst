@@ -274,16 +274,16 @@ Event                     Effect
 
 Minimum lengths, with both clocks running:
 
-==========  =====================================  =========================================
-Reset       Low for at least                       Why
-==========  =====================================  =========================================
-``rst_n``   16 ``clk`` cycles and 6 ``hclk``       Two synchronizer stages in each domain,
-            cycles                                 one cycle to clear the synchronous
-                                                   registers, and the ``hclk`` side's request
-                                                   cleared before the ``clk`` side leaves reset
-``hresetn`` 6 ``hclk`` cycles and 16 ``clk``       The same, the other way round
-            cycles
-==========  =====================================  =========================================
+===========  =====================================  =========================================
+Reset        Low for at least                       Why
+===========  =====================================  =========================================
+``rst_n``    16 ``clk`` cycles and 6 ``hclk``       Two synchronizer stages in each domain,
+             cycles                                 one cycle to clear the synchronous
+                                                    registers, and the ``hclk`` side's request
+                                                    cleared before the ``clk`` side leaves reset
+``hresetn``  6 ``hclk`` cycles and 16 ``clk``       The same, the other way round
+             cycles
+===========  =====================================  =========================================
 
 Test controls
 -------------
