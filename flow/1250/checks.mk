@@ -100,3 +100,20 @@ GRADE_GATE_BENCH_RUNS = "+test=copy +period_ns=0.9"
 	    --work build/gate_bench/1250_$$netlist --sim "$(SIM_TOOL) $(GATE_BENCH_OPTIONS)" $(GRADE_GATE_BENCH_RUNS) \
 	    || exit 1; \
 	done 2>&1 | tee $(GRADE_LOGS)/gate_bench.log
+
+# DRC draws on the grade's layout
+# Each seed draws another sample of the die's windows; the coverage script
+# maps the windows that every draw so far has clipped.
+GRADE_DRC_SEEDS ?= 1 2 3 4
+GRADE_DRC_DRAWS = $(foreach seed,$(GRADE_DRC_SEEDS),build/signoff/1250_drc_seed$(seed)/report.json)
+
+.PHONY: 1250-drc-draws 1250-drc-windows
+
+1250-drc-draws: $(GRADE_DRC_DRAWS)
+
+build/signoff/1250_drc_seed%/report.json: $(GRADE_BUILD)/final.gds $(GRADE_BUILD)/final.def
+	signoff run signoff/$(GRADE).toml --only drc --seed $* -j 3 --out build/signoff/1250_drc_seed$*
+
+1250-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --def $(GRADE_BUILD)/final.def $(wildcard build/signoff/$(GRADE)) \
+	  $(sort $(wildcard build/signoff/1250_drc_seed*)) 2>&1 | tee $(GRADE_LOGS)/drc_windows.log
