@@ -4,6 +4,7 @@ import datetime
 import json
 import hashlib
 import pathlib
+import tomllib
 import subprocess
 
 
@@ -48,9 +49,23 @@ def commit():
     return head, sorted(line[3:] for line in changed if line.strip())
 
 
+def frozen_starts():
+    """Return the start layouts that the project's sign-off configurations compare with."""
+    starts = set()
+    for path in pathlib.Path("signoff").glob("*.toml"):
+        try:
+            start = tomllib.loads(path.read_text()).get("frozen", {}).get("start")
+        except (OSError, tomllib.TOMLDecodeError):
+            continue
+        if start:
+            starts.add(start)
+    return starts
+
+
 def signoff_reports(root, layout_sha):
     """Return the sign-off reports under root, each with its figures and whether it judged this layout."""
     found = []
+    starts = frozen_starts()
     for path in sorted(pathlib.Path(root).glob("*/report.json")):
         try:
             report = json.loads(path.read_text())
@@ -58,7 +73,10 @@ def signoff_reports(root, layout_sha):
             found.append({"path": path, "error": str(error)})
             continue
         inputs = report.get("inputs", {})
-        judged = [sha for name, sha in inputs.items() if name.endswith("final.def")]
+        # A report with a frozen comparison also reads its start layout,
+        # which it does not judge.
+        layouts = [name for name in inputs if name.endswith("final.def")]
+        judged = [inputs[name] for name in layouts if name not in starts] or [inputs[name] for name in layouts]
         found.append({
             "path": path,
             "verdict": report.get("verdict", "?"),
