@@ -14,6 +14,21 @@ tellurite_det,setup_slack_ns,0.075635
 tellurite_det,synth_cells,37958
 tellurite_det,timed_endpoints,30052
 tellurite_det,wire_length_um,216212
+tellurite_det_1250,bench_latency_cycles,840
+tellurite_det_1250,bench_symbols_per_cycle,1
+tellurite_det_1250,cell_area_um2,6891.09
+tellurite_det_1250,core_area_um2,14864.6
+tellurite_det_1250,die_area_um2,15968
+tellurite_det_1250,excepted_endpoints,354
+tellurite_det_1250,exceptions,27
+tellurite_det_1250,hold_slack_ns,0.009312
+tellurite_det_1250,max_delays_ns,13.3
+tellurite_det_1250,period_ns,0.8
+tellurite_det_1250,power_mw,66.2712
+tellurite_det_1250,setup_slack_ns,0.059081
+tellurite_det_1250,synth_cells,39030
+tellurite_det_1250,timed_endpoints,30256
+tellurite_det_1250,wire_length_um,222492
 tellurite_det_eco11,bench_latency_cycles,840
 tellurite_det_eco11,bench_symbols_per_cycle,1
 tellurite_det_eco11,cell_area_um2,6654.02
