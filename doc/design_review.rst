@@ -312,8 +312,8 @@ Findings
      - ``make 1250-check-place`` in CI: die, core, pins, orientation,
        halos, chains and layers, the 75% ceiling, and the starting figure
        printed.
-     - Passed: starting utilization 63.0%, placed 70.9% and final
-       STATUS_FINAL_UTIL (runs 23 and 24)
+     - Passed: starting utilization 63.01%, placed 68.7% and final 70.7%
+       (run 25)
    * - 27
      - Release 1.2. A configuration that includes release 1.0's locked
        limits passes the lock, and its 0.9 ns period is only a longest
@@ -323,7 +323,8 @@ Findings
        ``clk`` at 0.8 ns in the functional mode and the scaled macro powers.
      - The ``lock`` item of ``signoff/tellurite_det_1250.toml``, in CI's
        early run and in ``make signoff``.
-     - Passed: ``lock`` and ``sdc`` at 0.8 ns (run 24)
+     - Passed: ``lock`` in the release run of the clean build, ``sdc`` at
+       0.8 ns in every run, and ``lock`` in CI's early run (runs 25 and 26)
    * - 28
      - Release 1.2. The locked description gives ``clk`` 0.9 ns, and the
        sign-off passes that period to the workload run, so the power check
@@ -332,18 +333,24 @@ Findings
      - The grade's description, written by ``scripts/grade_design.py``,
        gives ``clk`` 0.8 ns and keeps the locked bench section as it is.
      - The grade's ``power`` item, whose workload log shows the 0.8 ns clock.
-     - Passed: the workload runs ``clk`` at 0.8 ns, STATUS_POWER (run 24)
+     - Passed: the workload runs ``clk`` at 0.8 ns, 66.27 mW at TT, and the
+       drop is 0.53% on ``VDD`` with the scaled macro powers (run 26)
    * - 29
      - Release 1.2. ``in_valid`` and ``in_sos`` reach the enables of the
        symbol and state clock gates without a register. At 900 ps that path
        had +97.6 ps, so about -2 ps at 800 ps on the same cells.
      - Medium
-     - The control unit and its clock gates are held in a region over the
-       ``in_*`` pins. A D-input enable in place of the symbol gate stays in
-       reserve as a reviewed RTL change, and was not needed.
+     - Port slack by endpoint is measured on the first placement and the
+       final layout, and a D-input enable in place of the symbol gate stays
+       in reserve as a reviewed RTL change. Synthesis and placement at
+       800 ps closed the path, so it was not needed. Holding the control
+       unit over the ``in_*`` pins cost slack both ways it was tried, so the
+       unit stays where the placer puts it, as in release 1.0.
      - ``make 1250-port-slacks``: every stream port by endpoint at 800 ps on
        the first placement and the final layout; the sign-off's setup item.
-     - Passed: STATUS_PORTS (run 24)
+     - Passed: worst stream setup +76.5 ps on the first placement and
+       +63.4 ps on the final layout, and +126.3 ps or more into the clock
+       gate enables (runs 23 to 25)
    * - 30
      - Release 1.2. CI took 26 min 20 s with release 1.0's flow and release
        1.1's ECO, and the grade's flow adds 9 to 12 minutes.
@@ -353,7 +360,10 @@ Findings
        frozen-inputs``, which compares 51 of their inputs with release 1.1's
        commit; ``make signoff`` rebuilds all three.
      - CI time of the release commit on a fresh clone.
-     - STATUS_CI
+     - Passed: CI took 21 min 3 s on a fresh clone of the release commit
+       ``610d41c``, 15 steps passed. The clone of ``b2318c9`` failed the
+       frozen check, which needs release 1.0's DEF; CI now compares the
+       grade's LEF pins instead (run 26)
    * - 31
      - Release 1.2's first whole sign-off. The locked bench's copy run fails
        at 0.8 ns on any design, because its clock phase constants hold for

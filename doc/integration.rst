@@ -300,14 +300,14 @@ Item                       Releases 1.0 and 1.1         Release 1.2
 ``clk`` period at SS       900 ps                       800 ps
 Liberty and SPEF           Of their layouts             Of the grade's own layout,
                                                         with new arcs and insertion
-``clk`` insertion, mean    220.0 ps at SS, 133.6 ps     @INS_SS@ ps at SS,
-                           at FF (run 18)               @INS_FF@ ps at FF (run 26)
+``clk`` insertion, mean    220.0 ps at SS, 133.6 ps     205.2 ps at SS,
+                           at FF (run 18)               119.4 ps at FF (run 26)
 Scan outputs, func mode    450 ps outside               400 ps outside
-Workload power, TT         57.90 and 57.99 mW           @POWER@ mW (estimate, run 26)
-Static drop, block share   0.47% VDD, 0.39% VSS         @IR_VDD@ VDD, @IR_VSS@ VSS
+Workload power, TT         57.90 and 57.99 mW           66.27 mW (estimate, run 26)
+Static drop, block share   0.47% VDD, 0.39% VSS         0.53% VDD, 0.46% VSS
                                                         (estimate, run 26)
-Your share of the drop     At most 1.53% and 1.61%      At most @SHARE_VDD@ and
-                                                        @SHARE_VSS@
+Your share of the drop     At most 1.53% and 1.61%      At most 1.47% and
+                                                        1.54%
 Macro powers in the drop   3.0, 1.5, 1.0 mW             3.38, 1.69, 1.13 mW
 =========================  ===========================  ============================
 

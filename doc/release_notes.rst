@@ -1,6 +1,109 @@
 Tellurite-DET release notes
 ===========================
 
+Release 1.2, the 1.25 GHz grade (not signed off: the locked bench's two runs are open)
+--------------------------------------------------------------------------------------
+
+Release 1.2 is release 1.1's function on a 1.25 GHz main clock (800 ps at
+SS), for drives that read at 2.5 Gb/s over both tracks. It is a new layout
+of release 1.1's patched copy, in release 1.0's die and with release 1.0's
+pins in the same shapes, places and order, so it drops into the place of
+either earlier release. It is built from commit ``610d41c``.
+
+Changes
+~~~~~~~
+
+* ``clk`` is 800 ps at SS, with the same uncertainty and OCV. The stream and
+  AHB-Lite budgets outside the block are unchanged, and the scan outputs
+  keep half the period (400 ps) in the functional mode.
+* The RTL, registers, function and cycle behaviour are release 1.1's: one
+  joint symbol a cycle and 840 cycles from acceptance to LLR. ID reads 0x02.
+* The layout is new: synthesis at 800 ps, the reorder banks over the
+  ``out_*`` pins facing each other, the survivor banks against the north
+  edge, and its own clock tree, timing repair and threshold mix.
+* The Liberty models, netlist, SPEF and GDS are new; the LEF's pins and
+  outline equal release 1.0's.
+
+Status
+~~~~~~
+
+A clean checkout of ``b2318c9``, built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, gives SIGNOFF PASS for release 1.0, SIGNOFF OPEN
+for release 1.1 on its listed tool row, and SIGNOFF OPEN for release 1.2,
+with 25 checks passed and only the listed items of the locked bench open
+(run 26). ``610d41c`` differs from it only in CI's step list, the grade's
+DRC draw targets, the loop report's matching of sign-off reports, the record
+and documents. On the same layout, ``signoff run --release`` from a
+checkout of ``610d41c`` passes 27 checks, ``lock``, ``frozen`` and
+``record`` among them, and fails only on those open items, which the release
+bars do not admit. CI passes on a fresh clone
+of ``610d41c`` in 21 min 3 s.
+
+Release 1.2's open items are faults of the locked testbench at 0.8 ns. Its
+copy run places commands from clock-phase constants that hold for 0.9 ns
+alone, and its gaps run leaves a junk offer on ``in_valid`` at the end of its
+drain, which the device takes once ``in_ready`` rises. Coverage and mutants
+need every run to pass and stop on the copy run. These items and the gate
+simulations of the two runs are listed in ``signoff/pending``; the copy run
+passes at 0.9 ns on both of the grade's netlists (``make 1250-gate-bench``),
+and release 1.1's sign-off covers the same RTL's coverage and mutants.
+
+==============================  ==============  ==============  ==============
+Figure                          Release 1.0     Release 1.1     Release 1.2
+==============================  ==============  ==============  ==============
+Main clock at SS                900 ps          900 ps          800 ps
+Setup, func, SS                 +75.6 ps        +75.6 ps        +59.1 ps
+Hold, both modes, FF            +9.8 ps         +9.9 ps         +9.3 ps
+Loop setup at SS, loop report   +140.9 ps       \-              +84.1 ps
+Workload power, TT (estimate)   57.90 mW        57.99 mW        66.27 mW
+Static drop, VDD (estimate)     0.47%           0.47%           0.53%
+SLVT share                      8.6%            9.3%            15.4%
+Starting utilization            62.15%          \-              63.01%
+Cells placed                    41,449          42,008          43,088
+==============================  ==============  ==============  ==============
+
+Hand-off
+~~~~~~~~
+
+``views/release-1.2`` holds the text views: ``tellurite_det.lef``, Liberty
+at SS and FF, the plain constraints of both modes at both corners and the
+pin order table. The sign-off's ``rebuilt`` check finds them equal to those
+that ``make 1250-views`` builds. The GDS, netlist and SPEF are not
+committed. Those of the clean build of run 26 have these sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``523e2bbbaddeb5d4fd41037327f6e2b1e276327034fa38529dc042421027b142``
+``tellurite_det.v``           ``b88d29e69c0c5e72c59f9aa788e84ab55d38be8cc22baf1449d918613d7bc3da``
+``tellurite_det_SS.spef``     ``ca004ef5b1b6784cd05d0cb22f658f56b1b56336a0fe2dba85c64afcd512e8c1``
+``tellurite_det_FF.spef``     ``5b7c03e8d121f2f9bba345fe0c5db3a1344d206117feff99e0bc9ee94b2d61a7``
+``tellurite_det.gds``         ``486793010255943951ee3ce969683e36940e1d528a167141f6c2bc7e2460d365``
+============================  ==================================================================
+
+The GDS records its write time, so its hash differs from one build to the
+next.
+
+Building
+~~~~~~~~
+
+``make 1250-route`` synthesizes the patched copy at 800 ps and builds the
+layout into ``build/tellurite_det_1250/``, ``make 1250-views`` writes and
+checks the views, and ``make 1250-signoff`` runs the own checks, the views
+and the whole sign-off. ``make signoff`` does all three releases.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 but its scan-shift and ``equiv`` items, and:
+
+* The locked bench's copy and gaps runs fail at 0.8 ns, as above, so the
+  grade's coverage and mutants are not measured at its own clock.
+* The control unit's state registers and state clock gate sit beside the
+  register crossing, 30 um west of the ``in_*`` pins, as in release 1.0.
+* The DRC deck has run on 117 of the die's 160 windows over nine draws; 43,
+  14 of them with logic cells, were never drawn (run 26).
+
 Release 1.1 (not signed off, one check open)
 --------------------------------------------
 

@@ -53,6 +53,8 @@ SLVT share             15.4% of 43,088 cells; 45 of the 1,142 cells of the loop
 Scan shift             32 chains shift, no SRAM access in shift; the planted
                        ungated write enable fails it (261 accesses)
 Equivalence            ``final.v`` and ``synth.v`` proved equal to the patched RTL
+Four-state reset run   PASS on the patched RTL, with ``clk`` at the locked
+                       reset bench's 0.9 ns; it was not run at 0.8 ns
 Loop report            PASS: +84.1 ps setup at SS, +51.1 ps hold at FF, no
                        exception or constant on the loop
 Stream port slacks     PASS: worst setup +76.5 ps on the first placement and

@@ -42,4 +42,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 23    Control unit region       Sign-off     +41.4      0         +9.4      1         0     14,865      43,973
 24    Stream gates fixed        Sign-off     -5.9       -21.5     +10.1     1         0     14,865      \-
 25    1.25 GHz release layout   Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
+26    1.25 GHz, clean build     Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======

@@ -1,9 +1,9 @@
 # Tellurite-DET
 
 Tellurite-DET is the neural-network joint detector of a two-track (TDMR)
-hard-disk read channel. Each cycle of its 1.11 GHz clock it takes one joint
-symbol, a 6-bit equalized sample from each of two readers and a prior LLR per
-track. A window of five samples per reader feeds a hidden layer of
+hard-disk read channel. Each cycle of its clock (1.11 GHz in releases 1.0
+and 1.1, 1.25 GHz in release 1.2) it takes one joint symbol, a 6-bit
+equalized sample from each of two readers and a prior LLR per track. A window of five samples per reader feeds a hidden layer of
 `N_HIDDEN` = 7 neurons and an output layer that forms sixteen branch
 metrics. A fully connected 4-state add-compare-select keeps 10-bit modulo
 path metrics, and a block traceback with soft output returns a hard decision
@@ -11,18 +11,41 @@ and a 6-bit LLR per track, in bit order, 840 cycles after each symbol. An
 AHB-Lite slave on the 400 MHz fabric clock loads 24 zone-and-head weight
 sets. The block is one flat level on ASAP7, with eight SRAM macros.
 
-<img src="doc/images/routed.png" alt="Routed layout, cells coloured by unit" width="760">
+<img src="doc/images/release12.png" alt="Release 1.2 routed layout, cells coloured by unit" width="760">
 
-The picture is the routed layout of run 18 (`make picture-final`), with
-every cell coloured by its unit. The data flow reads from the `in_*` pins in
-the south through the sample window and hidden layer (south), the
-output layer (north-west) and the ACS (north of the centre), down the
-survivor column between the four survivor banks, through the traceback and
-soft output (east) to the reorder banks and the `out_*` pins in the
-south-east. The weight banks stand on the west edge. Logic cells take the
-unit of the nearest register on their nets, so the split between the weight
-registers and the network layers is approximate. The placed layout is in
-[doc/images/placed.png](doc/images/placed.png).
+The picture is release 1.2's routed layout, the 1.25 GHz grade
+(`make 1250-picture`, the layout of runs 25 and 26), with every cell
+coloured by its unit. The
+data flow reads from the `in_*` pins in the south through the sample window
+and hidden layer (south-west), the output layer (north-west and centre) and
+the compact ACS (centre), which writes the four survivor banks against the
+north edge. The traceback lies in the pocket between the survivor columns
+and in the channel east of them, the soft output in the north-east, and the
+reorder banks stand over the `out_*` pins in the south-east, facing the
+channel that holds their logic. The weight banks stand on the west edge.
+Logic cells take the unit of the nearest register on their nets, so the
+split between the weight registers and the network layers is approximate.
+Release 1.0's routed layout is in [doc/images/routed.png](doc/images/routed.png)
+and its placed layout in [doc/images/placed.png](doc/images/placed.png).
+
+| Figure | Release 1.0 (run 18, `9d1ae00`) | Release 1.1 (run 20, `1703d20`) | Release 1.2 (run 26, `610d41c`) |
+|---|---|---|---|
+| Main clock at SS | 900 ps | 900 ps | 800 ps |
+| Layout | own flow | ECO on release 1.0 | own flow in release 1.0's die and pins |
+| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF OPEN (equiv, a tool limit) | SIGNOFF OPEN on the locked bench's faults at 0.8 ns (listed) |
+| Bench, 12 runs | pass | pass | 10 pass; copy and gaps fail on the locked bench's own timing (listed) |
+| Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% | not measured at 0.8 ns (listed); 99.8%, 98.9% at 0.9 ns on the same RTL |
+| Throughput, latency | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 |
+| Setup at SS, func | +75.6 ps | +75.6 ps | +59.1 ps |
+| Hold at FF, both modes | +9.8 ps | +9.9 ps | +9.3 ps |
+| ACS loop at SS (loop report) | +140.9 ps | see loop report 1.1 | +84.1 ps |
+| Workload power, TT (estimate) | 57.90 mW | 57.99 mW | 66.27 mW |
+| Static drop, VDD and VSS (estimate) | 0.47%, 0.39% | as release 1.0 | 0.53%, 0.46% |
+| SLVT share | 8.6% | 9.3% | 15.4% |
+| Starting utilization | 62.15% | (ECO) | 63.01%, the grade's area cost |
+| Utilization after routing | 68.6% | 68.6% | 70.7% |
+| Scan shift | 32 chains; SRAM watch fails (listed) | 32 chains, no SRAM access in shift | 32 chains, no SRAM access in shift |
+| DRC | none on 106 of 160 windows | none on 122 of 160 windows | none on 117 of 160 windows |
 
 ## Release 1.0
 
@@ -32,9 +55,11 @@ with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, gives SIGNOFF PASS
 sign-off's release bars (run 18). The commits after `9d1ae00` leave
 release 1.0's RTL, bench, constraints and flow scripts as they are; release
 1.1 adds its patches, scripts, make targets and configuration beside them,
-and a stricter scan-shift watch that release 1.0 misses (listed). The clean
+and a stricter scan-shift watch that release 1.0 misses (listed), and
+release 1.2 its own flow folder, constraints and configuration. The clean
 build of `1703d20` in run 20 gives release 1.0 the same final DEF (sha256
-`93d29b3a33a5889c`) and SIGNOFF PASS again. Run 16 signed off the RTL before its last clock gates
+`93d29b3a33a5889c`) and SIGNOFF PASS again, and so does the clean build of
+`b2318c9` in run 26. Run 16 signed off the RTL before its last clock gates
 (`82b1040`) in the same way. The hand-off folder that `make handoff` writes
 is described in the [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
@@ -77,27 +102,59 @@ with the 731 cells that the ECO added in red: the scale register and its
 sector sample by the control unit in the south-west, and the per-block scale
 and the scaler by the reorder unit in the south-east.
 
-| Figure | Release 1.0 (run 18, commit `9d1ae00`) | Release 1.1 (run 20, commit `1703d20`) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF OPEN (equiv, listed as a tool limit) |
-| Bench, 12 runs | pass | pass |
-| Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% |
-| Mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, new logic in the draw |
-| Throughput, latency | 1.0000, 840 | 1.0000, 840 |
-| Setup at SS, func | +75.6 ps | +75.6 ps |
-| Hold at FF, both modes | +9.8 ps | +9.9 ps |
-| Workload power, TT (estimate) | 57.90 mW | 57.99 mW |
-| SLVT share | 8.6% | 9.3% |
-| Cells added, removed, moved, resized | - | 731 (goal at most 1,000), 172, 0, 0 |
-| Nets routed again | - | 1,515 |
-| Scan shift | 32 chains shift; SRAM watch fails (3,336 accesses, listed) | 32 chains shift, no SRAM access in shift; 54 new flip-flops on chains 0 to 30 |
-| Loop report | PASS at SS and FF | PASS at SS and FF ([loop report 1.1](doc/loop_report_1.1.rst)) |
-| DRC | none on 106 of 160 windows over five draws | none on 122 of 160 windows over seventeen draws |
+## Release 1.2, the 1.25 GHz grade (not signed off: the locked bench's two runs are open)
 
-## Targets and results
+Release 1.2 is release 1.1's function on an 800 ps main clock, for drives
+that read at 2.5 Gb/s over both tracks. It is a new implementation, from
+synthesis at 800 ps to GDS, of release 1.1's patched copy, unchanged, in
+release 1.0's die and with release 1.0's pins in the same shapes, places and
+order, so the SoC takes it without a floorplan change. Its flow is
+`flow/1250`, whose stage scripts are release 1.0's where they serve and its
+own where they differ (the macro places, the constraints at 800 ps and the
+views), and its configuration `signoff/tellurite_det_1250.toml` includes the
+grade's own locked limits, with `clk` at 0.8 ns. Its text views are in
+[views/release-1.2](views/release-1.2), and its loop report is
+[doc/loop_report_1.2.rst](doc/loop_report_1.2.rst).
+
+Release 1.2 is built from commit `610d41c`. A clean checkout of `b2318c9`,
+which differs from it only in CI's step list, the grade's DRC draw targets,
+the loop report's matching of sign-off reports, the record and documents,
+built with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, gave SIGNOFF
+PASS for release 1.0, SIGNOFF OPEN for release 1.1 on its listed tool row,
+and SIGNOFF OPEN for release 1.2, with 25 checks passed and only the listed
+items of the locked bench open (run 26). On the same layout, `signoff run
+--release` from a checkout of `610d41c` passes 27 checks, `lock`, `frozen`
+and `record` among them, and fails only on those items, which the release
+bars do not admit (run 26). CI passes on a fresh clone of `610d41c` in 21 min 3 s. On `b2318c9`
+it failed one step, the frozen check, which reads release 1.0's DEF that CI
+no longer builds; CI now compares the grade's LEF pins with release 1.1's
+instead.
+
+The floorplan was designed again for 800 ps (runs 21 to 25). On release
+1.0's floorplan the grade met setup by only 17.1 ps, on a half-cycle path
+into a weight bank's falling-edge clock gate, and threshold recovery could
+not start. The reorder banks now stand over the `out_*` pins, facing each
+other across the channel that holds their logic, and the survivor banks
+against the north edge, so that the ACS settles compact south of them.
+Setup rose to +59.1 ps and SLVT fell to 15.4%. Two ways of holding the
+control unit over the `in_*` pins were tried and dropped (runs 23 and 24),
+and the stream paths into its clock gate enables keep +126.3 ps or more.
+
+What is not signed off: the locked testbench cannot run its copy test at
+0.8 ns, because that test places its commands from clock-phase constants
+that hold for 0.9 ns alone, and its gaps test leaves a junk offer on
+`in_valid` at the end of its drain, which fails seed 1 at 0.8 ns (and seeds 2
+and 3 at 0.9 ns on release 1.1's RTL too). Both are faults of the bench, not
+of the design, and the bench is locked. The two runs, coverage and mutants
+(which need every run to pass) and the gate simulations of the two runs are
+listed in [signoff/pending](signoff/pending). `make 1250-gate-bench` runs
+the copy test at 0.9 ns on the grade's synthesized and final netlists, and
+release 1.1's sign-off measures coverage and mutants of the same RTL.
+
+## Targets and results of release 1.0
 
 The figures come from the whole sign-off of run 18 unless the last column
-names another source.
+names another source. Release 1.2's are in the table at the top.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -134,7 +191,7 @@ a size.
 Closed:
 
 - The specification, interface document, integration notes, loop reports
-  and design review table (doc/), with 25 findings, each with the run that
+  and design review table (doc/), with 31 findings, each with the run that
   covers it.
 - The bit-exact reference model and the schedule cycle model, which swept
   every sector length from 1 to 1,024 with every gap from 64 to 300.
@@ -156,9 +213,39 @@ Closed:
   the loop cone, the loop report, scan shift with no SRAM access (and a
   planted ungated write enable fails it), and the two-step equivalence proof
   (run 20).
+- Release 1.2's layout at 800 ps in release 1.0's die and pins: every
+  sign-off check passes from a clean checkout but the bench, coverage,
+  mutants and gate simulation items of the locked bench's two runs, among
+  them `slack`, `frozen` (pins, pin order and outline against release 1.0),
+  `equiv`, `rtl`, `power` on the workload at 0.8 ns, `ir` with the scaled
+  macro powers, `lock` on the grade's own limits and `rebuilt` on the
+  committed text views (run 26). The own checks pass on it: floorplan and
+  scan targets, clock gating, SLVT share overall and in the loop cone, scan
+  shift with no SRAM access, the four-state reset run, the proofs of both
+  netlists, the loop report at SS and FF, the stream port slacks by endpoint
+  on the first placement and the final layout, and the copy run at 0.9 ns
+  on both netlists (runs 25 and 26).
+- CI builds release 1.2 and holds the inputs of releases 1.0 and 1.1 to
+  their released content (`make frozen-inputs`); `make signoff` rebuilds
+  all three releases.
 
 Open and known weaknesses:
 
+- Release 1.2 is not signed off. The locked testbench's copy run fails at
+  0.8 ns on its own clock-phase constants, and its gaps run on a junk offer
+  that its drain leaves standing; coverage and mutants stop on the copy run.
+  These items and the two runs' gate simulations are listed in
+  [signoff/pending](signoff/pending) with their reasons, and the release bars
+  fail on them. The gaps fault also fails seeds 2 and 3 at 0.9 ns on release
+  1.1's RTL, which the sign-off of releases 1.0 and 1.1 does not run.
+- Release 1.2's control unit is not held over the `in_*` pins, as the plan
+  asks: its state registers and state clock gate sit beside the register
+  crossing, 30 um west of the pins, as in release 1.0. Both ways tried to
+  move them cost slack (runs 23 and 24); the stream paths into the clock
+  gate enables keep +126.3 ps or more on the final layout.
+- Release 1.2's DRC has been drawn on 117 of the die's 160 windows over nine
+  draws, and the last two added five. The other 43, 14 of them with logic
+  cells, have not been checked by the deck (run 26).
 - Release 1.1 is not signed off. Its `equiv` check leaves 209 registers of
   the hidden layer's adders undecided against the patched copy's new
   synthesis and fails on them. It is listed as a tool limit in
@@ -222,8 +309,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: release 1.1's model test, bench, coverage, mutants and reset run, release 1.0's flow to GDS, placed and routed checks, loop report, hand-off, equivalence, scan shift, then release 1.1's ECO with its routed, frozen and goal checks, equivalence and scan shift |
-| `make signoff` | Both releases: every stage to GDS, the ECO, the project's own checks, the hand-off, and the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
+| `bash .ci/run` | The test command: the patched copy's model test, bench, coverage, mutants and reset run, the check that releases 1.0 and 1.1 keep their released inputs, then release 1.2's flow to the final layout with its early and routed sign-off checks, floorplan, clock-gate, SLVT, utilization and port checks, loop report, equivalence, scan shift and LEF pin comparison |
+| `make signoff` | All three releases: every stage to GDS, the ECO, the project's own checks, the views and hand-off, and the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
 | `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
 | `make views` | The views alone: LEF, Liberty at SS and FF, netlist, SPEF, plain SDC, pin order, GDS |
@@ -236,6 +323,9 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make eco11`, `make eco11-signoff` | Release 1.1's ECO on release 1.0's database, and its own checks and sign-off |
 | `make eco11-views`, `make eco11-picture` | Release 1.1's views and its text copies for `views/release-1.1`; the picture of the added cells |
 | `make -j4 eco11-drc-draws ECO_DRC_SEEDS="1 2 3 4"`, `make eco11-drc-windows` | Further DRC draws on release 1.1's layout, and the map of the windows drawn |
+| `make 1250-place`, `make 1250-route`, `make 1250-picture` | Release 1.2's synthesis at 800 ps and layout to detailed placement, or to the final layout; its picture |
+| `make 1250-checks`, `make 1250-signoff` | Release 1.2's own checks; those, its views and its whole sign-off |
+| `make frozen-inputs` | The check that the inputs of releases 1.0 and 1.1 keep their released content |
 | `make 1250-gds`, `make 1250-views` | Release 1.2's GDS, and its views with their checks, the LEF pin comparison with `views/release-1.1` and the sha256 of the GDS, netlist and SPEF |
 | `make 1250-views-release`, `make 1250-lef-pins-fault` | Release 1.2's checked text views copied into `views/release-1.2`; the LEF pin comparison on a copy with one pin moved |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
@@ -248,8 +338,8 @@ folder of your own outside the checkout if you want results to persist.
 - [Specification](doc/specification.rst): function, arithmetic, schedule
 - [Interface](doc/interface.rst): ports, registers, resets
 - [Integration notes](doc/integration.rst): views, outline, pins, supplies, clocks, budgets
-- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF, and [that of release 1.1](doc/loop_report_1.1.rst)
-- [Release notes](doc/release_notes.rst): releases 1.0 and 1.1
+- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF, and those of [release 1.1](doc/loop_report_1.1.rst) and [release 1.2](doc/loop_report_1.2.rst)
+- [Release notes](doc/release_notes.rst): releases 1.0, 1.1 and 1.2
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
 - [Design review](doc/design_review.rst): findings and the tests that cover them
