@@ -242,7 +242,8 @@ Open and known weaknesses:
   asks: its state registers and state clock gate sit beside the register
   crossing, 30 um west of the pins, as in release 1.0. Both ways tried to
   move them cost slack (runs 23 and 24); the stream paths into the clock
-  gate enables keep +126.3 ps or more on the final layout.
+  gate enables keep +126.3 ps or more on the final layout. The miss is
+  listed as `grade_control_unit_at_pins` in [signoff/pending](signoff/pending).
 - Release 1.2's DRC has been drawn on 117 of the die's 160 windows over nine
   draws, and the last two added five. The other 43, 14 of them with logic
   cells, have not been checked by the deck (run 26).
