@@ -357,7 +357,7 @@ Findings
      - Medium
      - CI runs the function checks on the patched copy and the grade's flow
        with its checks. Releases 1.0 and 1.1 leave CI, held by ``make
-       frozen-inputs``, which compares 51 of their inputs with release 1.1's
+       frozen-inputs``, which compares 49 of their inputs with release 1.1's
        commit; ``make signoff`` rebuilds all three.
      - CI time of the release commit on a fresh clone.
      - Passed: CI took 21 min 3 s on a fresh clone of the release commit

@@ -12,7 +12,8 @@ LIST = Path(__file__).with_name("frozen_inputs.sha256")
 # Inputs of each frozen layout
 # Release 1.0's final DEF follows from its RTL, bench description,
 # constraints, stage scripts and tool settings, and release 1.1's ECO DEF
-# from those and its patches and ECO scripts.
+# from those and its RTL patch and ECO scripts. The bench patches change
+# only tb/, which no layout stage reads, so the lock holds them instead.
 RELEASE_10 = [
     "design.json",
     "constraints/tellurite_det.sdc",
@@ -25,8 +26,6 @@ RELEASE_10 = [
     "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
 RELEASE_11 = [
     "eco/01-llr-scale-and-sram-idle.patch",
-    "eco/02-sram-model-checks.patch",
-    "eco/03-llr-scale-bench.patch",
     "flow/eco11.tcl",
     "flow/eco11_netlist.py",
     "tools/eco11_compare.sh",
