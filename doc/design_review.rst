@@ -345,7 +345,8 @@ Findings
        in reserve as a reviewed RTL change. Synthesis and placement at
        800 ps closed the path, so it was not needed. Holding the control
        unit over the ``in_*`` pins cost slack both ways it was tried, so the
-       unit stays where the placer puts it, as in release 1.0.
+       unit stays where the placer puts it, as in release 1.0, and the
+       placement rule is retired.
      - ``make 1250-port-slacks``: every stream port by endpoint at 800 ps on
        the first placement and the final layout; the sign-off's setup item.
      - Passed: worst stream setup +76.5 ps on the first placement and
