@@ -244,6 +244,18 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff/bench
 
+# Every release on both simulators
+# Builds each source set once per simulator in build/bench_set, runs every
+# bench run at seeds 1 to 5 and each main clock of the release, and checks
+# that the planted copy fault fails. Give BENCH_SET_FLAGS to narrow it, for
+# example --sets 1.1 --tests copy.
+BENCH_SET_FLAGS ?=
+
+.PHONY: bench-set
+bench-set:
+	python3 scripts/bench_set.py --sim "$(SIM_TOOL) $(BENCH_SIM_OPTIONS)" --reset-sim "$(SIM_TOOL) $(RESET_X_OPTIONS)" \
+	  $(BENCH_SET_FLAGS)
+
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 4 --out build/signoff/mutants
 
