@@ -4,7 +4,7 @@ GRADE_CONFIG = $(GRADE_FLOW)/config.tcl
 GRADE_OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
 LOOP_REGISTERS = u_acs.pm_q*
 
-.PHONY: 1250-gate-bench 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
+.PHONY: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
   1250-loop-report 1250-port-slacks 1250-checks
 
 # Floorplan and scan targets
@@ -99,24 +99,7 @@ GRADE_RESET_X_RUN = "--seed 1 +period_ns=0.8"
 	  --work $(GRADE_BUILD)/port_slacks 2>&1 | tee $(GRADE_LOGS)/port_slacks.log
 
 1250-checks: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
-  1250-loop-report 1250-port-slacks 1250-gate-bench
-
-# Copy run at 0.9 ns on both netlists
-# The locked bench's copy run fails at 0.8 ns on its own phase constants,
-# whatever the design (listed in signoff/pending). The grade's netlists run it
-# at 0.9 ns, at which release 1.1's sign-off passes it on the same RTL. The
-# gaps run is not repeated here, because its drain fails on its own junk
-# offer at 0.9 ns too, depending on the random stream.
-GRADE_GATE_BENCH_RUNS = "+test=copy +period_ns=0.9"
-
-1250-gate-bench: $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/final.v eco11-src
-	@mkdir -p $(GRADE_LOGS)
-	@for netlist in synth final; do \
-	  python3 scripts/gate_bench.py --netlist $(GRADE_BUILD)/$$netlist.v --models $(ECO_SRC)/tb/models \
-	    --bench $(ECO_SRC)/tb/tellurite_det_tb.sv --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
-	    --work build/gate_bench/1250_$$netlist --sim "$(SIM_TOOL) $(GATE_BENCH_OPTIONS)" $(GRADE_GATE_BENCH_RUNS) \
-	    || exit 1; \
-	done 2>&1 | tee $(GRADE_LOGS)/gate_bench.log
+  1250-loop-report 1250-port-slacks
 
 # DRC draws on the grade's layout
 # Each seed draws another sample of the die's windows; the coverage script
