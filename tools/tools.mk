@@ -38,10 +38,6 @@ RESET_X_NETLIST_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-thre
 ECO_COMPARE = tools/eco11_compare.sh
 ECO_UPDATE = tools/eco11_update.tcl
 
-# Bench runs on a netlist
-# The runner appends a file list and the plusargs of each run.
-GATE_BENCH_OPTIONS = sim -nospecify --error-exit 1 --threads 4 --build-threads 4 --top tellurite_det_tb -f
-
 # Bench runs of every release
 # The runner replaces {cache} with a build folder of each source set, so that
 # each set is built once, and appends a file list and the plusargs of a run.
