@@ -233,12 +233,17 @@ schedule:
 SIGNOFF_FLAGS ?=
 
 # The loop report is written once more after the sign-off, so that it can
-# compare the loop's slack with the sign-off's worst slack.
+# compare the loop's slack with the sign-off's worst slack. Every release is
+# judged even when an earlier one fails, and make fails at the end if any
+# sign-off or check did.
 signoff: route route-reports loop-report equiv scan-shift reset-x check-place handoff
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory loop-report
-	$(MAKE) --no-print-directory eco11-signoff
-	$(MAKE) --no-print-directory 1250-signoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory loop-report || status=1; \
+	$(MAKE) --no-print-directory eco11-signoff || status=1; \
+	$(MAKE) --no-print-directory 1250-signoff || status=1; \
+	[ $$status -eq 0 ] || echo "make signoff: a release's sign-off or check failed, see above"; \
+	exit $$status
 
 # Testbench, coverage and mutants by the sign-off command
 bench:
@@ -496,6 +501,14 @@ include flow/1250/checks.mk
 frozen-inputs:
 	python3 scripts/frozen_inputs.py
 
+# Bench held to its corrected content
+# The sign-off's lock fails while the corrected bench awaits the lock's
+# renewal, so CI holds the bench files to the commit that is to be locked.
+.PHONY: bench-inputs
+
+bench-inputs:
+	python3 scripts/bench_inputs.py
+
 # Picture of the grade's layout
 1250-picture: $(GRADE_BUILD)/final.png
 
@@ -506,5 +519,7 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 # The loop report is written again after the sign-off, so that it can
 # compare the loop's slack with the sign-off's worst slack.
 1250-signoff: 1250-route 1250-gds 1250-design 1250-checks 1250-views 1250-picture
-	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory 1250-loop-report
+	@status=0; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory 1250-loop-report || status=1; \
+	exit $$status
