@@ -368,14 +368,23 @@ Findings
    * - 31
      - Release 1.2's first whole sign-off. The locked bench's copy run fails
        at 0.8 ns on any design, because its clock phase constants hold for
-       0.9 ns alone. Its gaps run leaves a junk offer on ``in_valid`` for the
-       last 16 cycles of its drain, which the device takes once ``in_ready``
-       rises, and fails seed 1 at 0.8 ns and seeds 2 and 3 at 0.9 ns.
-     - Medium
-     - None in the design, which behaves as the handshake defines. The bench
-       is locked and is not changed, so the two runs, coverage, mutants and
-       their gate simulations stand in ``signoff/pending``.
-     - ``make 1250-gate-bench``: both runs at 0.9 ns on the grade's
-       synthesized and final netlists; release 1.1's sign-off for coverage
-       and mutants of the same RTL.
-     - Open: listed in ``signoff/pending`` (runs 22 and 24)
+       0.9 ns alone. Its gaps run leaves a junk offer on ``in_valid`` while
+       it waits at the end of its plan, which the device takes once
+       ``in_ready`` rises (seed 1 at 0.8 ns, seeds 2 to 4 at 0.9 ns). Its
+       reset bench runs ``clk`` at 0.9 ns whatever the run asks.
+     - High
+     - None in the design, which behaves as the handshake defines. The
+       bench is corrected in ``a6f4c16`` (bench files of ``24fbbd2``): the
+       copy run derives its phase repeat from both clock periods, every slot
+       after a plan and a drain drives the stream idle, the reset bench reads
+       ``+period_ns``, and the LLR scale cover reads negative LLRs by their
+       six-bit code. Every check is kept. The sign-off refuses a pending row
+       on the lock, so this checkout keeps the locked bench until the
+       corrected one is locked.
+     - ``make bench-set``: every run at seeds 1 to 5 on both simulators, at
+       0.8 and 0.9 ns on release 1.1's RTL and 0.9 ns on release 1.0's, and
+       a planted late weight copy; the sign-off's bench, coverage, mutant,
+       gate simulation and fault items of release 1.2 on the corrected bench.
+     - Fixed in ``a6f4c16``: all 389 runs as expected, and release 1.2's
+       bench, coverage, mutants, gate simulation and fault check pass at
+       0.8 ns (run 27). Open here until the lock is renewed

@@ -42,11 +42,18 @@ of ``610d41c`` in 21 min 3 s.
 Release 1.2's open items are faults of the locked testbench at 0.8 ns. Its
 copy run places commands from clock-phase constants that hold for 0.9 ns
 alone, and its gaps run leaves a junk offer on ``in_valid`` at the end of its
-drain, which the device takes once ``in_ready`` rises. Coverage and mutants
-need every run to pass and stop on the copy run. These items and the gate
-simulations of the two runs are listed in ``signoff/pending``; the copy run
-passes at 0.9 ns on both of the grade's netlists (``make 1250-gate-bench``),
-and release 1.1's sign-off covers the same RTL's coverage and mutants.
+plan of sectors, which the device takes once ``in_ready`` rises. Coverage and
+mutants need every run to pass and stop on the copy run. These items and the
+gate simulations of the two runs are listed in ``signoff/pending``; the copy
+run passes at 0.9 ns on both of the grade's netlists (``make
+1250-gate-bench``).
+
+The bench corrected in ``a6f4c16`` (bench files of ``24fbbd2``) passes every
+bench run at 0.8 ns on release 1.2, with 99.8% of lines and 98.9% of
+branches covered, 28 of 30 mutants and 18 of 20 in control logic caught,
+and the gate simulation of both netlists (run 27). It awaits the lock's
+renewal; until then the lock fails with it, and this release's sign-off is
+run again once it is locked.
 
 ==============================  ==============  ==============  ==============
 Figure                          Release 1.0     Release 1.1     Release 1.2

@@ -28,13 +28,14 @@ split between the weight registers and the network layers is approximate.
 Release 1.0's routed layout is in [doc/images/routed.png](doc/images/routed.png)
 and its placed layout in [doc/images/placed.png](doc/images/placed.png).
 
-| Figure | Release 1.0 (run 18, `9d1ae00`) | Release 1.1 (run 20, `1703d20`) | Release 1.2 (run 26, `610d41c`) |
+| Figure | Release 1.0 (run 18, `9d1ae00`) | Release 1.1 (run 20, `1703d20`) | Release 1.2 (run 26, `610d41c`; bench run 27) |
 |---|---|---|---|
 | Main clock at SS | 900 ps | 900 ps | 800 ps |
 | Layout | own flow | ECO on release 1.0 | own flow in release 1.0's die and pins |
-| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF OPEN (equiv, a tool limit) | SIGNOFF OPEN on the locked bench's faults at 0.8 ns (listed) |
-| Bench, 12 runs | pass | pass | 10 pass; copy and gaps fail on the locked bench's own timing (listed) |
-| Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% | not measured at 0.8 ns (listed); 99.8%, 98.9% at 0.9 ns on the same RTL |
+| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF OPEN (equiv, a tool limit) | SIGNOFF OPEN on the locked bench's faults at 0.8 ns (listed); with the corrected bench, every other check passes and the lock fails until it is renewed (run 27) |
+| Bench, 12 runs | pass | pass | 12 pass at 0.8 ns on the corrected bench (run 27); on the locked bench copy and gaps fail (listed) |
+| Coverage, lines and branches | 99.8%, 98.8% | 99.8%, 98.9% | 99.8%, 98.9% at 0.8 ns on the corrected bench (run 27) |
+| Mutants caught, all and control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 at 0.8 ns on the corrected bench (run 27) |
 | Throughput, latency | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 |
 | Setup at SS, func | +75.6 ps | +75.6 ps | +59.1 ps |
 | Hold at FF, both modes | +9.8 ps | +9.9 ps | +9.3 ps |
@@ -59,7 +60,9 @@ and a stricter scan-shift watch that release 1.0 misses (listed), and
 release 1.2 its own flow folder, constraints and configuration. The clean
 build of `1703d20` in run 20 gives release 1.0 the same final DEF (sha256
 `93d29b3a33a5889c`) and SIGNOFF PASS again, and so does the clean build of
-`b2318c9` in run 26. Run 16 signed off the RTL before its last clock gates
+`b2318c9` in run 26. The clean build of `a6f4c16` in run 27 gives the same
+final DEF, and every check passes but the lock, which fails there on the
+corrected bench. Run 16 signed off the RTL before its last clock gates
 (`82b1040`) in the same way. The hand-off folder that `make handoff` writes
 is described in the [integration notes](doc/integration.rst), and the
 [release notes](doc/release_notes.rst) list what it contains, its known
@@ -144,14 +147,28 @@ keep +126.3 ps or more on the final layout (run 25), and `make
 
 What is not signed off: the locked testbench cannot run its copy test at
 0.8 ns, because that test places its commands from clock-phase constants
-that hold for 0.9 ns alone, and its gaps test leaves a junk offer on
-`in_valid` at the end of its drain, which fails seed 1 at 0.8 ns (and seeds 2
-and 3 at 0.9 ns on release 1.1's RTL too). Both are faults of the bench, not
-of the design, and the bench is locked. The two runs, coverage and mutants
+that hold for 0.9 ns alone, and its gaps test leaves a junk offer standing
+on `in_valid` at the end of its plan of sectors, which fails seed 1 at
+0.8 ns (and seeds 2 to 4 at 0.9 ns on release 1.1's RTL too). Both are
+faults of the bench, not of the design. The two runs, coverage and mutants
 (which need every run to pass) and the gate simulations of the two runs are
-listed in [signoff/pending](signoff/pending). `make 1250-gate-bench` runs
-the copy test at 0.9 ns on the grade's synthesized and final netlists, and
-release 1.1's sign-off measures coverage and mutants of the same RTL.
+listed in [signoff/pending](signoff/pending), and `make 1250-gate-bench`
+runs the copy test at 0.9 ns on the grade's synthesized and final netlists.
+
+The bench was corrected in commit `a6f4c16` (its bench files are those of
+`24fbbd2`): the copy run derives its clock phase from both clock periods,
+the stream is driven idle wherever the bench stops sending, the four-state
+reset bench takes its clock period from the run, and a cover check reads
+negative LLRs correctly (run 27). With it, release 1.2 passes all twelve
+bench runs at 0.8 ns, coverage (99.8% of lines, 98.9% of branches), the
+mutants (28 of 30, 18 of 20 in control logic) and the gate simulation of
+both netlists, and a weight copy planted one clock edge late fails the copy
+run at 0.8 and 0.9 ns. The corrected bench differs from the locked copy, so
+the lock fails in every configuration until the lock is renewed, and the
+sign-off admits no pending row on the lock. This checkout therefore keeps
+the locked bench (commit `4c6fd16`), and release 1.2 is not signed off
+until the bench of `24fbbd2` is locked and the sign-off is run again.
+`make bench-set` repeats every bench run of both releases from `a6f4c16`.
 
 ## Targets and results of release 1.0
 
@@ -227,19 +244,38 @@ Closed:
   netlists, the loop report at SS and FF, the stream port slacks by endpoint
   on the first placement and the final layout, and the copy run at 0.9 ns
   on both netlists (runs 25 and 26).
-- CI builds release 1.2 and holds the inputs of releases 1.0 and 1.1 to
-  their released content (`make frozen-inputs`); `make signoff` rebuilds
-  all three releases.
+- The testbench corrected at the grade's clock, in `a6f4c16`: with it,
+  release 1.2 passes every bench run, coverage, mutants, gate simulation and
+  a planted late weight copy at 0.8 ns, and every bench run passes at seeds
+  1 to 5 on both simulators, at 0.8 and 0.9 ns on release 1.1's RTL and at
+  0.9 ns on release 1.0's (`make bench-set`, run 27).
+- CI builds release 1.2 and holds the layout inputs of releases 1.0 and 1.1
+  to their released content (`make frozen-inputs`); `make signoff` rebuilds
+  all three releases and judges each even when an earlier one fails.
 
 Open and known weaknesses:
 
-- Release 1.2 is not signed off. The locked testbench's copy run fails at
-  0.8 ns on its own clock-phase constants, and its gaps run on a junk offer
-  that its drain leaves standing; coverage and mutants stop on the copy run.
-  These items and the two runs' gate simulations are listed in
-  [signoff/pending](signoff/pending) with their reasons, and the release bars
-  fail on them. The gaps fault also fails seeds 2 and 3 at 0.9 ns on release
-  1.1's RTL, which the sign-off of releases 1.0 and 1.1 does not run.
+- Release 1.2 is not signed off. This checkout keeps the locked testbench,
+  whose copy run fails at 0.8 ns on its own clock-phase constants and whose
+  gaps run fails on a junk offer that it leaves standing at the end of its
+  plan; coverage and mutants stop on the copy run. These items and the two
+  runs' gate simulations are listed in [signoff/pending](signoff/pending)
+  with their reasons, and the release bars fail on them. The corrected bench
+  of `24fbbd2` passes them all (run 27) and awaits the lock's renewal. The
+  sign-off refuses a pending row on the lock, so a checkout with the
+  corrected bench fails every sign-off, CI's early run included, on the lock
+  alone; that is why the corrected bench is not the one checked out here.
+- The gaps fault also fails seeds 2 to 4 at 0.9 ns on release 1.1's RTL with
+  the locked bench, which the sign-off of releases 1.0 and 1.1 does not run
+  (it runs seed 1).
+- With the corrected reset bench, release 1.2's final netlist shows
+  `scan_out` unknown after reset in 321 of 439 checks at 0.8 ns, because
+  chains end on registers that no reset clears; every control and data
+  output is known. The locked reset bench runs on the RTL alone, at 0.9 ns
+  (run 27).
+- The two simulators evaluate a call's arguments in opposite orders, and the
+  gaps and ahb runs draw twice from one random stream in one call, so their
+  stimulus differs between Verilator and the project's simulator (run 27).
 - Release 1.2's DRC has been drawn on 117 of the die's 160 windows over nine
   draws, and the last two added five. The other 43, 14 of them with logic
   cells, have not been checked by the deck (run 26).
@@ -312,6 +348,7 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
 | `make views` | The views alone: LEF, Liberty at SS and FF, netlist, SPEF, plain SDC, pin order, GDS |
 | `make bench`, `make mutants` | The sign-off's bench and mutant checks |
+| `make bench-set` | Every bench run of releases 1.0 and 1.1 at seeds 1 to 5 and each release's main clocks, on Verilator and the simulator, with the planted late copy, from the corrected bench of `a6f4c16` (`BENCH_SET_COMMIT=HEAD` for this checkout's bench) |
 | `make equiv`, `make scan-shift`, `make reset-x`, `make loop-report` | Equivalence, scan shift of every chain, four-state reset run, loop report |
 | `make check-place`, `make route-reports` | Floorplan and scan targets; clock, SLVT, clock-gate and utilization reports |
 | `make picture`, `make picture-final` | The placed and routed pictures, cells coloured by unit |
