@@ -217,6 +217,15 @@ The own checks passed as in run 26, except that release 1.2's reset run
 now ran at 0.8 ns: the RTL passed its 439 checks, and the final netlist
 failed on ``scan_out`` alone, listed then as ``reset_x_netlist_scan_out``.
 
+Tool rows tried again
+---------------------
+
+Release 1.1's ``equiv`` was run again on its own (``--only equiv``, 679 s)
+and left the same 209 of 7,215 next states of ``u_hidden.pair_sum``
+undecided, and the clean build's ``rtl`` check left 1,435 of 22,229 compare
+points of release 1.2 to its random cycles, as in run 26. Both rows stay in
+``signoff/pending``.
+
 Found and not fixed
 -------------------
 
