@@ -217,6 +217,27 @@ The own checks passed as in run 26, except that release 1.2's reset run
 now ran at 0.8 ns: the RTL passed its 439 checks, and the final netlist
 failed on ``scan_out`` alone, listed then as ``reset_x_netlist_scan_out``.
 
+Clean build of the locked bench
+-------------------------------
+
+A clean clone of ``e63476a``, which keeps the locked bench, ran the same
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` beside the lock in
+57 min 12 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellurite_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN tellurite_det_eco11 (not signed off): 30 passed; open: equiv;
+     not applicable: antenna, levels, record
+   SIGNOFF OPEN tellurite_det_1250 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: antenna, levels, faults, record
+
+The lock passes in all three configurations, the open items are the listed
+rows, and the three final DEFs keep their hashes. CI (``.ci/run`` with an
+empty ``HOME``) passed its 15 steps on a fresh clone of ``d92e63f`` beside
+the lock in 20 min 48 s, with the lock compared and passing; the commits
+after it change only documents and records.
+
 Tool rows tried again
 ---------------------
 

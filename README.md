@@ -169,6 +169,11 @@ sign-off admits no pending row on the lock. This checkout therefore keeps
 the locked bench (commit `4c6fd16`), and release 1.2 is not signed off
 until the bench of `24fbbd2` is locked and the sign-off is run again.
 `make bench-set` repeats every bench run of both releases from `a6f4c16`.
+A clean build of `e63476a`, with the locked bench, gives SIGNOFF PASS for
+release 1.0, and SIGNOFF OPEN for releases 1.1 and 1.2 on their listed
+items, with the lock passing and the three final DEFs as released (run 27).
+CI passes on a fresh clone of `d92e63f` beside the lock in 20 min 48 s; the
+commits after it change only documents, records and the loop reports.
 
 ## Targets and results of release 1.0
 
