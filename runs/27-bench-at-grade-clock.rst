@@ -235,8 +235,9 @@ A clean clone of ``e63476a``, which keeps the locked bench, ran the same
 The lock passes in all three configurations, the open items are the listed
 rows, and the three final DEFs keep their hashes. CI (``.ci/run`` with an
 empty ``HOME``) passed its 15 steps on a fresh clone of ``d92e63f`` beside
-the lock in 20 min 48 s, with the lock compared and passing; the commits
-after it change only documents and records.
+the lock in 20 min 48 s, with the lock compared and passing, and on
+``6b2acbc``, which adds only documents, records and the loop reports, in
+17 min 53 s.
 
 Tool rows tried again
 ---------------------

@@ -172,8 +172,9 @@ until the bench of `24fbbd2` is locked and the sign-off is run again.
 A clean build of `e63476a`, with the locked bench, gives SIGNOFF PASS for
 release 1.0, and SIGNOFF OPEN for releases 1.1 and 1.2 on their listed
 items, with the lock passing and the three final DEFs as released (run 27).
-CI passes on a fresh clone of `d92e63f` beside the lock in 20 min 48 s; the
-commits after it change only documents, records and the loop reports.
+CI passes on a fresh clone of `6b2acbc` beside the lock in 17 min 53 s, and
+did on `d92e63f` in 20 min 48 s; the commits after it change only the
+README and the run record.
 
 ## Targets and results of release 1.0
 
