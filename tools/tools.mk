@@ -27,16 +27,16 @@ EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
 # Four-state reset simulation
 RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
 
+# Four-state reset simulation of a netlist
+# The runner appends a file list and the plusargs of the run.
+RESET_X_NETLIST_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-threads 2 --top reset_x_tb -f
+
 # Release 1.1 ECO
 # The changed cones are compared by the equivalence tool. The router's own
 # netlist update is used only with ECO_METHOD=update, kept for comparison,
 # because it reuses heavily loaded start logic on the out_llr paths.
 ECO_COMPARE = tools/eco11_compare.sh
 ECO_UPDATE = tools/eco11_update.tcl
-
-# Bench runs on a netlist
-# The runner appends a file list and the plusargs of each run.
-GATE_BENCH_OPTIONS = sim -nospecify --error-exit 1 --threads 4 --build-threads 4 --top tellurite_det_tb -f
 
 # Bench runs of every release
 # The runner replaces {cache} with a build folder of each source set, so that
