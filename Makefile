@@ -256,18 +256,10 @@ bench:
 # example --sets 1.1 --tests copy.
 BENCH_SET_FLAGS ?=
 
-# The sources come from the commit of the corrected bench, which awaits the
-# lock's renewal; this checkout keeps the locked bench, whose copy run fails
-# at 0.8 ns. Give BENCH_SET_COMMIT=HEAD to run the bench checked out here.
-BENCH_SET_COMMIT ?= a6f4c16
-BENCH_SET_SOURCE = build/bench_set/source
-
 .PHONY: bench-set
 bench-set:
-	@rm -rf $(BENCH_SET_SOURCE) && mkdir -p $(BENCH_SET_SOURCE)
-	git archive $(BENCH_SET_COMMIT) | tar -x -C $(BENCH_SET_SOURCE)
-	python3 scripts/bench_set.py --root $(BENCH_SET_SOURCE) --sim "$(SIM_TOOL) $(BENCH_SIM_OPTIONS)" \
-	  --reset-sim "$(SIM_TOOL) $(RESET_X_OPTIONS)" $(BENCH_SET_FLAGS)
+	python3 scripts/bench_set.py --sim "$(SIM_TOOL) $(BENCH_SIM_OPTIONS)" --reset-sim "$(SIM_TOOL) $(RESET_X_OPTIONS)" \
+	  $(BENCH_SET_FLAGS)
 
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 4 --out build/signoff/mutants
@@ -508,6 +500,14 @@ include flow/1250/checks.mk
 
 frozen-inputs:
 	python3 scripts/frozen_inputs.py
+
+# Bench held to its corrected content
+# The sign-off's lock fails while the corrected bench awaits the lock's
+# renewal, so CI holds the bench files to the commit that is to be locked.
+.PHONY: bench-inputs
+
+bench-inputs:
+	python3 scripts/bench_inputs.py
 
 # Picture of the grade's layout
 1250-picture: $(GRADE_BUILD)/final.png

@@ -25,6 +25,7 @@ parser.add_argument("--cells", type=Path, required=True, help="folder of the kit
 parser.add_argument("--work", type=Path, required=True)
 parser.add_argument("--sim", required=True, help="simulator command, to which a file list is appended")
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--verdict", default="BENCH", help="first word of the bench's verdict line, which is followed by PASS or FAIL")
 parser.add_argument("runs", nargs="+", help="plusargs of each run, such as '+test=copy +period_ns=0.9'")
 args = parser.parse_args()
 
@@ -63,8 +64,8 @@ try:
         except subprocess.TimeoutExpired:
             raise RunError(f"{plusargs} ran past {args.timeout} s")
         log_path.write_text(result.stdout)
-        verdicts = [line for line in result.stdout.splitlines() if line.startswith("BENCH ")]
-        if verdicts == ["BENCH PASS"] and result.returncode == 0:
+        verdicts = [line for line in result.stdout.splitlines() if line.startswith(f"{args.verdict} ")]
+        if len(verdicts) == 1 and verdicts[0].split()[1].rstrip(":") == "PASS" and result.returncode == 0:
             say(f"PASS {plusargs}")
         else:
             failed += 1

@@ -118,3 +118,11 @@ built = "build/tellurite_det_1250/views_text/*"
 [frozen]
 start = "build/tellurite_det/final.def"
 keep = ["pins", "pin_order", "outline"]
+
+# A weight copy one clk edge late must fail the copy run at 0.8 ns
+# The copy is patched by a script, because patch refuses paths through the
+# build link.
+[[fault]]
+name = "copy_one_edge_late"
+build = "sh tests/faults/copy_one_edge_late.sh"
+fails = "bench:run/test=copy"

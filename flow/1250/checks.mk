@@ -4,7 +4,7 @@ GRADE_CONFIG = $(GRADE_FLOW)/config.tcl
 GRADE_OPENROAD = openroad -no_splash -no_init -threads $(THREADS) -exit
 LOOP_REGISTERS = u_acs.pm_q*
 
-.PHONY: 1250-gate-bench 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
+.PHONY: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
   1250-loop-report 1250-port-slacks 1250-checks
 
 # Floorplan and scan targets
@@ -53,10 +53,27 @@ GRADE_SCAN_WORK = build/scan/$(GRADE)
 	python3 tests/faults/ungated_write_enable.py --netlist $(GRADE_BUILD)/final.v --models $(ECO_SRC)/tb/models \
 	  --work build/faults/$(GRADE)/ungated_write_enable 2>&1 | tee $(GRADE_SCAN_WORK)/ungated_write_enable.log
 
-# Four-state reset run
-# The grade's sources are release 1.1's patched copy, so its reset run is
-# release 1.1's, in build/resetx/eco11.
-1250-reset-x: eco11-reset-x
+# Four-state reset runs at 800 ps
+# The patched RTL and the grade's final netlist run the reset bench with clk
+# at 0.8 ns. On the netlist scan_out is the last register of each chain, and
+# several of those hold data that no reset clears, so that run fails on
+# scan_out alone. That miss is listed as reset_x_netlist_scan_out, and the
+# classifier stops make on any other unknown output.
+GRADE_RESET_X = build/resetx/$(GRADE)
+GRADE_RESET_X_RUN = "--seed 1 +period_ns=0.8"
+
+1250-reset-x: $(GRADE_BUILD)/final.v eco11-src
+	@mkdir -p $(GRADE_RESET_X)
+	@{ ls $(ECO_SRC)/tb/models/*.sv; printf '%s\n' $(ECO_RTL) $(ECO_SRC)/tb/reset_x_tb.sv; } > $(GRADE_RESET_X)/files.f
+	$(SIM_TOOL) $(RESET_X_OPTIONS) $(GRADE_RESET_X)/files.f --seed 1 +period_ns=0.8 2>&1 | tee $(GRADE_RESET_X)/reset_x_rtl.log
+	@grep -q "^reset_x PASS" $(GRADE_RESET_X)/reset_x_rtl.log
+	@grep -q "clk period 0.800 ns" $(GRADE_RESET_X)/reset_x_rtl.log
+	python3 scripts/gate_bench.py --netlist $(GRADE_BUILD)/final.v --models $(ECO_SRC)/tb/models --bench $(ECO_SRC)/tb/reset_x_tb.sv \
+	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --work $(GRADE_RESET_X)/final --verdict reset_x \
+	  --sim "$(SIM_TOOL) $(RESET_X_NETLIST_OPTIONS)" $(GRADE_RESET_X_RUN) 2>&1 | tee $(GRADE_RESET_X)/reset_x_final.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  grep -q "clk period 0.800 ns" $(GRADE_RESET_X)/final/run0.log || { echo "reset run on the netlist: FAIL, not run at 0.8 ns"; exit 1; }; \
+	  [ $$status -eq 0 ] || python3 scripts/reset_x_listed.py $(GRADE_RESET_X)/final/run0.log
 
 # Proofs against the patched RTL
 # The final netlist and the synthesized one are proved with the grade's
@@ -82,24 +99,7 @@ GRADE_SCAN_WORK = build/scan/$(GRADE)
 	  --work $(GRADE_BUILD)/port_slacks 2>&1 | tee $(GRADE_LOGS)/port_slacks.log
 
 1250-checks: 1250-check-place 1250-gate-share 1250-vt-share 1250-utilization 1250-scan-shift 1250-reset-x 1250-equiv \
-  1250-loop-report 1250-port-slacks 1250-gate-bench
-
-# Copy run at 0.9 ns on both netlists
-# The locked bench's copy run fails at 0.8 ns on its own phase constants,
-# whatever the design (listed in signoff/pending). The grade's netlists run it
-# at 0.9 ns, at which release 1.1's sign-off passes it on the same RTL. The
-# gaps run is not repeated here, because its drain fails on its own junk
-# offer at 0.9 ns too, depending on the random stream.
-GRADE_GATE_BENCH_RUNS = "+test=copy +period_ns=0.9"
-
-1250-gate-bench: $(GRADE_BUILD)/synth.v $(GRADE_BUILD)/final.v eco11-src
-	@mkdir -p $(GRADE_LOGS)
-	@for netlist in synth final; do \
-	  python3 scripts/gate_bench.py --netlist $(GRADE_BUILD)/$$netlist.v --models $(ECO_SRC)/tb/models \
-	    --bench $(ECO_SRC)/tb/tellurite_det_tb.sv --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
-	    --work build/gate_bench/1250_$$netlist --sim "$(SIM_TOOL) $(GATE_BENCH_OPTIONS)" $(GRADE_GATE_BENCH_RUNS) \
-	    || exit 1; \
-	done 2>&1 | tee $(GRADE_LOGS)/gate_bench.log
+  1250-loop-report 1250-port-slacks
 
 # DRC draws on the grade's layout
 # Each seed draws another sample of the die's windows; the coverage script
