@@ -501,14 +501,6 @@ include flow/1250/checks.mk
 frozen-inputs:
 	python3 scripts/frozen_inputs.py
 
-# Bench held to its corrected content
-# The sign-off's lock fails while the corrected bench awaits the lock's
-# renewal, so CI holds the bench files to the commit that is to be locked.
-.PHONY: bench-inputs
-
-bench-inputs:
-	python3 scripts/bench_inputs.py
-
 # Picture of the grade's layout
 1250-picture: $(GRADE_BUILD)/final.png
 
