@@ -510,7 +510,7 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 # Whole sign-off of release 1.2
 # The loop report is written again after the sign-off, so that it can
 # compare the loop's slack with the sign-off's worst slack.
-1250-signoff: 1250-route 1250-gds 1250-design 1250-checks 1250-views 1250-picture
+1250-signoff: 1250-route 1250-gds 1250-design 1250-checks 1250-views 1250-handoff 1250-picture
 	@status=0; \
 	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory 1250-loop-report || status=1; \

@@ -289,10 +289,19 @@ function, the registers and the cycle behaviour are release 1.1's, so the
 latency stays at 840 cycles and the throughput at one symbol a cycle. The
 specification's section on speed grades gives the budgets at 800 ps.
 
-``make 1250-views`` writes the grade's views into
-``build/tellurite_det_1250/views/``, with the same files and checks as
-release 1.0's, and ``views/release-1.2`` in the checkout holds its text
-views. What differs for you:
+``make 1250-handoff`` writes the grade's hand-off folder into
+``build/tellurite_det_1250/handoff/`` from its final layout: the GDS, the
+final netlist, the LEF, the Liberty models and parasitics at SS and FF, the
+plain constraints of both modes at each corner with ``clk`` at 800 ps, the
+pin order, the scan chains, the loop report at 800 ps, these notes, the
+port slacks of the hand-off constraints against the grade's own, and
+``summary.rst`` with each file's hash, the final DEF's hash and the targets
+that rebuild them (``make 1250-route`` for the DEF, ``make 1250-gds`` for the
+GDS). It runs the same checks on the folder as release 1.0's hand-off, and
+``make 1250-handoff-faults`` shows each of them failing on a damaged copy.
+``views/release-1.2`` in the checkout holds its text views.
+
+What differs for you:
 
 =========================  ===========================  ============================
 Item                       Releases 1.0 and 1.1         Release 1.2
@@ -300,9 +309,16 @@ Item                       Releases 1.0 and 1.1         Release 1.2
 ``clk`` period at SS       900 ps                       800 ps
 Liberty and SPEF           Of their layouts             Of the grade's own layout,
                                                         with new arcs and insertion
-``clk`` insertion, mean    220.0 ps at SS, 133.6 ps     205.2 ps at SS,
-                           at FF (run 18)               119.4 ps at FF (run 26)
+``clk`` insertion, mean    220.0 ps at SS, 133.6 ps     207.3 ps at SS,
+                           at FF (run 18)               120.3 ps at FF (run 28)
+``clk`` register skew      24.7 ps at SS, 17.0 ps at    31.7 ps at SS, 17.0 ps at
+                           FF (run 18)                  FF (run 28)
+SRAM clock pins after the  +17.7 to +33.4 ps at SS      +12.7 to +51.7 ps at SS
+register mean              (run 18)                     (run 28)
 Scan outputs, func mode    450 ps outside               400 ps outside
+LLR_SCALE at 0x1010        Release 1.1 only; release    As release 1.1
+                           1.0 answers ERROR
+ID version                 0x01 and 0x02                0x02
 Workload power, TT         57.90 and 57.99 mW           66.27 mW (estimate, run 26)
 Static drop, block share   0.47% VDD, 0.39% VSS         0.53% VDD, 0.46% VSS
                                                         (estimate, run 26)
@@ -313,6 +329,28 @@ Macro powers in the drop   3.0, 1.5, 1.0 mW             3.38, 1.69, 1.13 mW
 
 The stream and AHB-Lite budgets outside the block are the same (360 ps and
 1,250 ps), so your side of every port is unchanged, but your ``clk`` tree
-must follow the grade's insertion from its Liberty model. Release 1.2
-holds every SRAM's enables inactive while ``scan_en`` is high, as release
-1.1 does, so scan shift no longer writes the SRAMs.
+must follow the grade's insertion from its Liberty model, which is about
+13 ps earlier at SS than release 1.0's. The ``hclk`` tree and its budgets are
+unchanged in kind, and ``summary.rst`` gives its insertion.
+
+The power grid is fed from the same M9 straps as release 1.0's, and the
+workload draws about 14% more (estimate), close to the ratio of the clocks.
+Your grid therefore gets a slightly smaller share of the 2% drop limit, as
+the table shows. The specification's limits scale the SRAM powers by
+1.25 / 1.11 for the drop.
+
+Release 1.2 has release 1.1's LLR_SCALE register (Interface, LLR scale).
+Software written for release 1.0 leaves S at its reset value of 0, so the
+LLRs leave unscaled and equal to release 1.0's. ID reads version 0x02 in
+releases 1.1 and 1.2 alike, so software cannot tell the grade from release
+1.1 by ID.
+
+In the functional mode, ``scan_out`` is the last scan register of each
+chain on the netlist of every release, not the constant that the RTL drives.
+Several chains end on data registers that no reset clears, so the
+four-state reset run on the grade's final netlist sees ``scan_out`` unknown
+in 321 of its 439 checks (run 27). The reset runs of releases 1.0 and 1.1
+are on the RTL alone. Leave ``scan_out`` unconnected in functional
+operation, or gate it with your own test mode, and never take a functional
+decision from it. Every other output of the grade is known after reset. Release 1.2 holds every SRAM's enables inactive while ``scan_en`` is
+high, as release 1.1 does, so scan shift no longer writes the SRAMs.

@@ -142,12 +142,12 @@ Offset       Name         Access  Fields
 ===========  ===========  ======  ===========================================
 0x000-0xFFF  WEIGHTS      RW      The weight store, byte, halfword or word
 0x1000       ID           RO      31:16 0x5444, 15:8 version (0x01 in release
-                                  1.0, 0x02 in release 1.1), 7:0 ``N_HIDDEN``
+                                  1.0, 0x02 in releases 1.1 and 1.2), 7:0 ``N_HIDDEN``
 0x1004       SELECT       RW      3:0 ZONE (0 to 11), 4 HEAD; reset 0
 0x1008       COMMAND      WO      0 COPY: write 1 to request a weight copy. Reads 0
 0x100C       STATUS       RO      See below
-0x1010       LLR_SCALE    RW      2:0 S, the LLR scale; reset 0. Release 1.1
-                                  only; release 1.0 answers ERROR here
+0x1010       LLR_SCALE    RW      2:0 S, the LLR scale; reset 0. Releases
+                                  1.1 and 1.2; release 1.0 answers ERROR here
 ===========  ===========  ======  ===========================================
 
 Unlisted fields read as zero and ignore writes.
@@ -179,8 +179,8 @@ Zone and head select
 SELECT chooses the set copied into the weight registers at the next copy:
 set ``2 * ZONE + HEAD``. A write changes nothing in a sector that is open.
 
-LLR scale (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~
+LLR scale (releases 1.1 and 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 LLR_SCALE holds the scale *S* that the specification applies to every
 output LLR: a magnitude *m* leaves as ``floor((m * (8 - S) + 4) / 8)``

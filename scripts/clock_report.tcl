@@ -1,6 +1,12 @@
 # Clock tree report
 
-source [file dirname [file normalize [info script]]]/../flow/config.tcl
+# Read the flow settings
+# FLOW_CONFIG names another release's settings, such as flow/1250/config.tcl.
+set flow_config [file dirname [file normalize [info script]]]/../flow/config.tcl
+if {[info exists env(FLOW_CONFIG)]} {
+  set flow_config [file normalize $env(FLOW_CONFIG)]
+}
+source $flow_config
 set results $env(RESULTS)
 set mode $env(CLOCK_MODE)
 set corner $env(CLOCK_CORNER)

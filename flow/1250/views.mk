@@ -105,3 +105,42 @@ GRADE_PIN_REFERENCE = views/release-1.1/$(DESIGN).lef
 	@rm -f $(GRADE_VIEWS_RELEASE)/*
 	cp $(addprefix $(GRADE_VIEWS_TEXT)/,$(GRADE_TEXT_NAMES)) $(GRADE_VIEWS_RELEASE)/
 	@git status --short $(GRADE_VIEWS_RELEASE)
+
+# Clock tree report at 800 ps
+# Insertion, skew at the port registers and clock pin slews of the grade's
+# final layout, read with its own constraints.
+.PHONY: 1250-clock-report 1250-handoff
+
+1250-clock-report: $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.spef
+	FLOW_CONFIG=$(GRADE_FLOW)/config.tcl TIMER="$(PNR_RUN)" PNR_SETUP=$(PNR_SETUP) \
+	  scripts/clock_report.sh $(GRADE_BUILD) $(GRADE_BUILD)/clocks
+
+# Hand-off folder of the grade
+# The checked views with the GDS, the loop report at 800 ps and the
+# integration notes, the port slacks of the hand-off constraints against
+# the grade's own, and a summary with the layout's hash and figures.
+GRADE_HANDOFF = $(GRADE_BUILD)/handoff
+
+1250-handoff: 1250-views $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds 1250-loop-report 1250-clock-report
+	@echo "hand-off: collecting the views of the 1.25 GHz grade in $(GRADE_HANDOFF)"
+	rm -rf $(GRADE_HANDOFF)
+	mkdir -p $(GRADE_HANDOFF)
+	cp $(GRADE_VIEWS_FILES) $(GRADE_HANDOFF)/
+	cp doc/loop_report_1.2.rst $(GRADE_HANDOFF)/loop_report.rst
+	cp doc/integration.rst $(GRADE_HANDOFF)/integration.rst
+	FLOW_CONFIG=$(GRADE_FLOW)/config.tcl PNR_SETUP=$(PNR_SETUP) python3 scripts/compare_port_slacks.py --timer "$(PNR_RUN)" \
+	  --results $(GRADE_BUILD) --handoff $(GRADE_HANDOFF) --work $(GRADE_VIEWS_SCRATCH)/ports \
+	  --output $(GRADE_HANDOFF)/port_slacks.txt 2>&1 | tee $(GRADE_VIEWS_SCRATCH)/port_slacks.log
+	python3 scripts/handoff_summary.py $(GRADE_HANDOFF) --results $(GRADE_BUILD) --top $(DESIGN) --target 1250-handoff \
+	  --layout-target 1250-route --gds-target 1250-gds --notes 2>&1 | tee $(GRADE_VIEWS_SCRATCH)/summary.log
+	python3 scripts/check_views.py $(GRADE_HANDOFF) --def $(GRADE_BUILD)/final.def --rtl $(ECO_SRC)/rtl/$(DESIGN).sv \
+	  --top $(DESIGN) --func-sdc $(notdir $(GRADE_SDC)) --handoff 2>&1 | tee $(GRADE_VIEWS_SCRATCH)/check_handoff.log
+
+# Hand-off checks on a damaged copy of the grade's folder
+# Every check of the folder and the port slack comparison must fail on it.
+.PHONY: 1250-handoff-faults
+
+1250-handoff-faults:
+	FLOW_CONFIG=$(GRADE_FLOW)/config.tcl PNR_SETUP=$(PNR_SETUP) python3 tests/handoff/bad_folder.py $(GRADE_HANDOFF) \
+	  --results $(GRADE_BUILD) --work $(GRADE_VIEWS_SCRATCH)/bad --timer "$(PNR_RUN)" --rtl $(ECO_SRC)/rtl/$(DESIGN).sv \
+	  --func-sdc $(notdir $(GRADE_SDC)) 2>&1 | tee $(GRADE_VIEWS_SCRATCH)/bad.log

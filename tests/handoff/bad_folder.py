@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--results", type=pathlib.Path, required=True)
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--timer", required=True, help="timer command line for the port slacks")
+    parser.add_argument("--rtl", default=f"rtl/{TOP}.sv", help="RTL file of the top module")
+    parser.add_argument("--func-sdc", help="the project's functional constraints, if not the default")
     args = parser.parse_args()
 
     bad = args.work / "handoff"
@@ -94,8 +96,11 @@ def main():
     expected = damage(args.handoff, bad)
 
     # Check the folder
-    result = subprocess.run([sys.executable, "scripts/check_views.py", str(bad), "--def", str(args.results / "final.def"),
-                             "--rtl", f"rtl/{TOP}.sv", "--top", TOP, "--handoff"], capture_output=True, text=True)
+    command = [sys.executable, "scripts/check_views.py", str(bad), "--def", str(args.results / "final.def"), "--rtl",
+               args.rtl, "--top", TOP, "--handoff"]
+    if args.func_sdc:
+        command += ["--func-sdc", args.func_sdc]
+    result = subprocess.run(command, capture_output=True, text=True)
     (args.work / "check_views.log").write_text(result.stdout + result.stderr)
     print(result.stdout, end="", flush=True)
     passed = 0
