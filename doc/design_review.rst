@@ -378,13 +378,16 @@ Findings
        copy run derives its phase repeat from both clock periods, every slot
        after a plan and a drain drives the stream idle, the reset bench reads
        ``+period_ns``, and the LLR scale cover reads negative LLRs by their
-       six-bit code. Every check is kept. The sign-off refuses a pending row
-       on the lock, so this checkout keeps the locked bench until the
-       corrected one is locked.
+       six-bit code. Every check is kept. The corrected bench of
+       ``24fbbd2`` is now the locked copy.
      - ``make bench-set``: every run at seeds 1 to 5 on both simulators, at
        0.8 and 0.9 ns on release 1.1's RTL and 0.9 ns on release 1.0's, and
        a planted late weight copy; the sign-off's bench, coverage, mutant,
        gate simulation and fault items of release 1.2 on the corrected bench.
      - Fixed in ``a6f4c16``: all 389 runs as expected, and release 1.2's
        bench, coverage, mutants, gate simulation and fault check pass at
-       0.8 ns (run 27). Open here until the lock is renewed
+       0.8 ns (run 27). Closed in run 28 on the renewed lock: the clean
+       build of ``343d03e`` gives release 1.2 SIGNOFF PASS (31 checks) and
+       its release bars pass (32 checks), with ``lock`` passing in every
+       configuration and ``make bench-set`` at 369 runs passing and the 20
+       planted-fault runs failing

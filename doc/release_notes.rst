@@ -1,14 +1,17 @@
 Tellurite-DET release notes
 ===========================
 
-Release 1.2, the 1.25 GHz grade (not signed off: the locked bench's two runs are open)
---------------------------------------------------------------------------------------
+Release 1.2, the 1.25 GHz grade
+-------------------------------
 
 Release 1.2 is release 1.1's function on a 1.25 GHz main clock (800 ps at
 SS), for drives that read at 2.5 Gb/s over both tracks. It is a new layout
 of release 1.1's patched copy, in release 1.0's die and with release 1.0's
 pins in the same shapes, places and order, so it drops into the place of
-either earlier release. It is built from commit ``610d41c``.
+either earlier release. It is built from commit ``343d03e``, and its layout
+is the final DEF with sha256 ``523e2bbbaddeb5d4``. A clean checkout of that
+commit gives SIGNOFF PASS with ``make signoff``, and the same build passes
+the sign-off's release bars (run 28).
 
 Changes
 ~~~~~~~
@@ -17,43 +20,48 @@ Changes
   AHB-Lite budgets outside the block are unchanged, and the scan outputs
   keep half the period (400 ps) in the functional mode.
 * The RTL, registers, function and cycle behaviour are release 1.1's: one
-  joint symbol a cycle and 840 cycles from acceptance to LLR. ID reads 0x02.
+  joint symbol a cycle and 840 cycles from acceptance to LLR. ID reads 0x02,
+  and LLR_SCALE is at 0x1010.
 * The layout is new: synthesis at 800 ps, the reorder banks over the
   ``out_*`` pins facing each other, the survivor banks against the north
   edge, and its own clock tree, timing repair and threshold mix.
 * The Liberty models, netlist, SPEF and GDS are new; the LEF's pins and
   outline equal release 1.0's.
 
-Status
-~~~~~~
+Sign-off
+~~~~~~~~
 
-A clean checkout of ``b2318c9``, built with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, gives SIGNOFF PASS for release 1.0, SIGNOFF OPEN
-for release 1.1 on its listed tool row, and SIGNOFF OPEN for release 1.2,
-with 25 checks passed and only the listed items of the locked bench open
-(run 26). ``610d41c`` differs from it only in CI's step list, the grade's
-DRC draw targets, the loop report's matching of sign-off reports, the record
-and documents. On the same layout, ``signoff run --release`` from a
-checkout of ``610d41c`` passes 27 checks, ``lock``, ``frozen`` and
-``record`` among them, and fails only on those open items, which the release
-bars do not admit. CI passes on a fresh clone
-of ``610d41c`` in 21 min 3 s.
+A clean checkout of ``343d03e`` beside the locked limits and testbench,
+built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 61 min 44 s,
+gave (run 28):
 
-Release 1.2's open items are faults of the locked testbench at 0.8 ns. Its
-copy run places commands from clock-phase constants that hold for 0.9 ns
-alone, and its gaps run leaves a junk offer on ``in_valid`` at the end of its
-plan of sectors, which the device takes once ``in_ready`` rises. Coverage and
-mutants need every run to pass and stop on the copy run. These items and the
-gate simulations of the two runs are listed in ``signoff/pending``; the copy
-run passes at 0.9 ns on both of the grade's netlists (``make
-1250-gate-bench``).
+.. code-block:: text
 
-The bench corrected in ``a6f4c16`` (bench files of ``24fbbd2``) passes every
-bench run at 0.8 ns on release 1.2, with 99.8% of lines and 98.9% of
-branches covered, 28 of 30 mutants and 18 of 20 in control logic caught,
-and the gate simulation of both netlists (run 27). It awaits the lock's
-renewal; until then the lock fails with it, and this release's sign-off is
-run again once it is locked.
+   SIGNOFF PASS tellurite_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN tellurite_det_eco11 (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+   SIGNOFF PASS tellurite_det_1250: 31 passed; not applicable: antenna, levels, record
+
+The recorded figures did not move. On the same build, ``signoff run
+signoff/tellurite_det_1250.toml --release`` passed 32 checks, ``lock``,
+``frozen``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``faults``
+and ``record`` (17 of 17 figures) among them, and gave SIGNOFF PASS.
+CI passes on a fresh clone of ``e04dccb`` beside the lock, 16 of 16 steps
+in 22 min 40 s; ``343d03e`` adds the grade's hand-off target to it.
+
+How it got here
+~~~~~~~~~~~~~~~
+
+The floorplan was designed again for 800 ps (runs 21 to 25). On release
+1.0's floorplan the grade met setup by only 17.1 ps, on a half-cycle path
+into a weight bank's falling-edge clock gate. The reorder banks now stand
+over the ``out_*`` pins and the survivor banks against the north edge, so
+that the ACS settles compact south of them; setup rose to +59.1 ps and SLVT
+fell to 15.4%. The layout was first signed off in run 26 from ``610d41c``
+with every layout check passing, but the testbench locked at the time could
+not run its copy test at 0.8 ns and left a junk offer standing in its gaps
+test, so the bench, coverage, mutant and gate simulation items stayed open.
+The bench was corrected with every check kept (run 27), the corrected bench
+was locked, and run 28 signed the unchanged layout off on it.
 
 ==============================  ==============  ==============  ==============
 Figure                          Release 1.0     Release 1.1     Release 1.2
@@ -62,6 +70,8 @@ Main clock at SS                900 ps          900 ps          800 ps
 Setup, func, SS                 +75.6 ps        +75.6 ps        +59.1 ps
 Hold, both modes, FF            +9.8 ps         +9.9 ps         +9.3 ps
 Loop setup at SS, loop report   +140.9 ps       \-              +84.1 ps
+Coverage, lines and branches    99.8%, 98.8%    99.8%, 98.9%    99.8%, 98.9%
+Mutants, all and control        28/30, 18/20    28/30, 18/20    28/30, 18/20
 Workload power, TT (estimate)   57.90 mW        57.99 mW        66.27 mW
 Static drop, VDD (estimate)     0.47%           0.47%           0.53%
 SLVT share                      8.6%            9.3%            15.4%
@@ -69,14 +79,38 @@ Starting utilization            62.15%          \-              63.01%
 Cells placed                    41,449          42,008          43,088
 ==============================  ==============  ==============  ==============
 
+The figures are those of the clean build of run 28, which equal runs 18,
+20 and 26 on the same layouts.
+
 Hand-off
 ~~~~~~~~
 
-``views/release-1.2`` holds the text views: ``tellurite_det.lef``, Liberty
-at SS and FF, the plain constraints of both modes at both corners and the
-pin order table. The sign-off's ``rebuilt`` check finds them equal to those
+``make 1250-handoff`` writes ``build/tellurite_det_1250/handoff/`` from the
+final layout and checks it as release 1.0's hand-off is checked:
+
+========================  ====================================================
+Item                      Files
+========================  ====================================================
+Layout and abstract       ``tellurite_det.gds``, ``tellurite_det.lef``
+Timing models             ``tellurite_det_SS.lib``, ``tellurite_det_FF.lib``
+Netlist                   ``tellurite_det.v``, with the scan chains
+Parasitics                ``tellurite_det_SS.spef``, ``tellurite_det_FF.spef``
+Constraints               Functional mode with ``clk`` at 800 ps and shift
+                          mode, at SS and FF, four files that source nothing
+Pins and scan             ``tellurite_det_pins.txt``, ``scan_chains.txt``
+Reports                   ``loop_report.rst`` (at 800 ps), ``port_slacks.txt``,
+                          ``summary.rst``
+Documents                 ``integration.rst``, whose section on the grade
+                          gives what differs for the SoC
+========================  ====================================================
+
+``summary.rst`` gives each file's hash, the final DEF's hash, and the
+targets that rebuild them: ``make 1250-route`` for the final DEF and
+``make 1250-gds`` for the GDS. ``views/release-1.2`` in the checkout holds
+the text views (LEF, Liberty at SS and FF, the four constraint files and the
+pin order table), which the sign-off's ``rebuilt`` check finds equal to those
 that ``make 1250-views`` builds. The GDS, netlist and SPEF are not
-committed. Those of the clean build of run 26 have these sha256:
+committed. Those of the clean build of run 28 have these sha256:
 
 ============================  ==================================================================
 File                          sha256
@@ -85,31 +119,41 @@ File                          sha256
 ``tellurite_det.v``           ``b88d29e69c0c5e72c59f9aa788e84ab55d38be8cc22baf1449d918613d7bc3da``
 ``tellurite_det_SS.spef``     ``ca004ef5b1b6784cd05d0cb22f658f56b1b56336a0fe2dba85c64afcd512e8c1``
 ``tellurite_det_FF.spef``     ``5b7c03e8d121f2f9bba345fe0c5db3a1344d206117feff99e0bc9ee94b2d61a7``
-``tellurite_det.gds``         ``486793010255943951ee3ce969683e36940e1d528a167141f6c2bc7e2460d365``
+``tellurite_det.gds``         ``5ad10d242bbfa5a65693c540a86e562e5b840f891ae1427ae130f56362099205``
 ============================  ==================================================================
 
 The GDS records its write time, so its hash differs from one build to the
-next.
+next. The DEF, netlist and SPEF equal those of run 26.
 
 Building
 ~~~~~~~~
 
 ``make 1250-route`` synthesizes the patched copy at 800 ps and builds the
-layout into ``build/tellurite_det_1250/``, ``make 1250-views`` writes and
-checks the views, and ``make 1250-signoff`` runs the own checks, the views
-and the whole sign-off. ``make signoff`` does all three releases.
+layout into ``build/tellurite_det_1250/``, ``make 1250-handoff`` writes and
+checks the hand-off folder, and ``make 1250-signoff`` runs the own checks,
+the views, the hand-off and the whole sign-off. ``make signoff`` does all
+three releases. Add ``SIGNOFF_FLAGS=--release`` for the release bars, or
+run ``signoff run signoff/tellurite_det_1250.toml --release`` on the build.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 Those of release 1.1 but its scan-shift and ``equiv`` items, and:
 
-* The locked bench's copy and gaps runs fail at 0.8 ns, as above, so the
-  grade's coverage and mutants are not measured at its own clock.
+* In the functional mode, ``scan_out`` is the last scan register of each
+  chain, and the four-state reset run on the final netlist finds it unknown
+  after reset in 321 of 439 checks; every other output is known (listed as
+  ``reset_x_netlist_scan_out``). Leave ``scan_out`` unused outside scan.
+* The ``rtl`` check leaves 1,435 of 22,229 compare points, the sums of both
+  network layers, to its random cycles (``rtl_full_proof``); ``make
+  1250-equiv`` proves both netlists equal to the RTL in full.
 * The control unit's state registers and state clock gate sit beside the
   register crossing, 30 um west of the ``in_*`` pins, as in release 1.0.
+  The stream paths into its gate enables keep +126.3 ps (run 25).
 * The DRC deck has run on 117 of the die's 160 windows over nine draws; 43,
   14 of them with logic cells, were never drawn (run 26).
+* The two simulators evaluate a call's arguments in opposite orders, so the
+  gaps and ahb runs get different stimulus on each (run 27).
 
 Release 1.1 (not signed off, one check open)
 --------------------------------------------
