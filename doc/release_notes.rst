@@ -45,8 +45,9 @@ The recorded figures did not move. On the same build, ``signoff run
 signoff/tellurite_det_1250.toml --release`` passed 32 checks, ``lock``,
 ``frozen``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``faults``
 and ``record`` (17 of 17 figures) among them, and gave SIGNOFF PASS.
-CI passes on a fresh clone of ``e04dccb`` beside the lock, 16 of 16 steps
-in 22 min 40 s; ``343d03e`` adds the grade's hand-off target to it.
+CI passes on a fresh clone of ``a4d7fd6``, which adds only documents,
+records and a tools note to ``343d03e``, beside the lock: 16 of 16 steps in
+23 min 7 s.
 
 How it got here
 ~~~~~~~~~~~~~~~

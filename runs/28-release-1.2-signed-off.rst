@@ -164,7 +164,9 @@ CI
 
 CI (``.ci/run``, empty ``HOME``) on a fresh clone of ``e04dccb`` beside the
 lock passed 16 of 16 steps in 22 min 40 s, while the clean build ran on the
-same machine.
+same machine. On a fresh clone of ``a4d7fd6``, which adds to ``343d03e``
+only documents, this record and a row of the tools' notes, CI passed 16 of
+16 steps in 23 min 7 s, alone on the machine.
 
 Tool rows tried again
 ---------------------

@@ -80,7 +80,7 @@ Closed:
 - CI: the function checks, release 1.2's flow to the routed layout with its
   sign-off and own checks, and the check that releases 1.0 and 1.1 keep
   their released inputs. CI passes on a fresh clone beside the locked
-  limits and testbench, 16 of 16 steps in 22 min 40 s on `e04dccb` (run 28).
+  limits and testbench, 16 of 16 steps in 23 min 7 s on `a4d7fd6` (run 28).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
