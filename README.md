@@ -41,7 +41,7 @@ west edge. Release 1.0's routed layout is in
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 18) | Release 1.2 (run 28) |
+| Target | Limit | Release 1.0 (run 18, built from `9d1ae00`) | Release 1.2 (run 28, clean build of `343d03e`) |
 |---|---|---|---|
 | Main clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 900 ps; 800 ps for the grade | +75.6 ps | +59.1 ps |
 | Hold at FF, both modes, 8 ps uncertainty | met | +9.8 ps | +9.3 ps |
@@ -116,6 +116,9 @@ Known weaknesses:
   gaps and ahb runs get different stimulus on each (run 27). The bench
   runner does not judge Verilator's warnings.
 - The loop report's slack comes from OpenROAD's timer, not the sign-off's.
+- Not run in the clean build of run 28: `make 1250-handoff-faults` (run on
+  the same layout in a working tree, 15 of 15 faults seen), `make
+  handoff-faults`, and further DRC draws beyond the sign-off's own.
 
 How each release got here is in the [release notes](doc/release_notes.rst)
 and the [run records](runs/table.rst).
