@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 # Design description of the 1.25 GHz grade
 
+import argparse
 import json
 import sys
 from pathlib import Path
 
-if len(sys.argv) != 3:
-    sys.exit("usage: scripts/grade_design.py PATCHED_DESIGN_JSON OUTPUT")
-source = Path(sys.argv[1])
-output = Path(sys.argv[2])
+parser = argparse.ArgumentParser()
+parser.add_argument("source", type=Path, help="design description of the patched copy")
+parser.add_argument("output", type=Path)
+parser.add_argument("--config", default="flow/1250/config.tcl", help="flow settings of the release")
+args = parser.parse_args()
+source = args.source
+output = args.output
 design = json.loads(source.read_text())
 
 # Clock the main clock at 800 ps
@@ -22,7 +26,7 @@ clocks[0]["target_ns"] = 0.8
 
 # Point the flow entries at the grade's settings
 # The bench section is the locked one and is left as the copy has it.
-design["flow"] = {"config": "flow/1250/config.tcl", "sdc": ["constraints/tellurite_det_1250.sdc"]}
+design["flow"] = {"config": args.config, "sdc": ["constraints/tellurite_det_1250.sdc"]}
 
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text(json.dumps(design, indent=2) + "\n")
