@@ -227,7 +227,8 @@ schedule:
 # Whole sign-off from a clean checkout
 # Builds every stage of release 1.0 to GDS, runs the project's own checks,
 # writes and checks the hand-off folder, runs the sign-off command on every
-# check, and then does the same for release 1.1's ECO and release 1.2.
+# check, and then does the same for release 1.1's ECO, release 1.2 and
+# release 1.3.
 # Give SIGNOFF_FLAGS=--record after a change that moves the figures, or
 # SIGNOFF_FLAGS=--release for the release bars.
 SIGNOFF_FLAGS ?=
@@ -242,6 +243,7 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 	$(MAKE) --no-print-directory loop-report || status=1; \
 	$(MAKE) --no-print-directory eco11-signoff || status=1; \
 	$(MAKE) --no-print-directory 1250-signoff || status=1; \
+	$(MAKE) --no-print-directory 1250lp-signoff || status=1; \
 	[ $$status -eq 0 ] || echo "make signoff: a release's sign-off or check failed, see above"; \
 	exit $$status
 
@@ -493,9 +495,10 @@ include flow/1250/views.mk
 include flow/1250/checks.mk
 
 # Frozen releases
-# CI builds release 1.2 alone and holds the inputs of releases 1.0 and 1.1
-# to the content of release 1.1's commit, from which make signoff rebuilds
-# their layouts. The list is written from that commit by the same script.
+# CI builds release 1.3 alone and holds the layout inputs of releases 1.0,
+# 1.1 and 1.2 to the content of release 1.2's commit, from which make
+# signoff rebuilds their layouts. The list is written from that commit by
+# the same script.
 .PHONY: frozen-inputs
 
 frozen-inputs:
@@ -515,3 +518,6 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory 1250-loop-report || status=1; \
 	exit $$status
+
+# Release 1.3, the grade at reduced power
+include flow/1250lp/stages.mk

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# Frozen inputs of releases 1.0 and 1.1
+# Frozen inputs of releases 1.0, 1.1 and 1.2
 
 import argparse
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -32,6 +33,13 @@ RELEASE_11 = [
     "tools/eco11_update.tcl",
 ]
 
+# Release 1.2's layout follows from release 1.1's patch, its own constraints
+# and the stage scripts of flow/1250, of which most are links to release
+# 1.0's. A link is held to the path that it names.
+RELEASE_12 = ["constraints/tellurite_det_1250.sdc"] + [f"flow/1250/{stage}.tcl" for stage in (
+    "config", "open", "open_corners", "floorplan", "macros", "pins", "pin_order", "pdn", "scan",
+    "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
+
 
 def rtl_files(root):
     return sorted(str(path.relative_to(root)) for path in (root / "rtl").glob("*.sv"))
@@ -39,6 +47,13 @@ def rtl_files(root):
 
 def digest(data):
     return hashlib.sha256(data).hexdigest()
+
+
+# Content of a file, or the target of a link
+def content(path):
+    if path.is_symlink():
+        return os.readlink(path).encode()
+    return path.read_bytes()
 
 
 parser = argparse.ArgumentParser()
@@ -49,7 +64,8 @@ root = Path(args.root)
 
 # Write the list from a release commit
 if args.write:
-    names = [("1.0", name) for name in rtl_files(root) + RELEASE_10] + [("1.1", name) for name in RELEASE_11]
+    names = ([("1.0", name) for name in rtl_files(root) + RELEASE_10] + [("1.1", name) for name in RELEASE_11]
+             + [("1.2", name) for name in RELEASE_12])
     lines = ["# Written by scripts/frozen_inputs.py --write " + args.write + "; do not edit."]
     for release, name in names:
         data = subprocess.run(["git", "-C", str(root), "show", f"{args.write}:{name}"],
@@ -73,9 +89,9 @@ for number, line in enumerate(LIST.read_text().splitlines(), 1):
     expected, release, name = fields
     path = root / name
     checked += 1
-    if not path.is_file():
+    if not path.is_file() and not path.is_symlink():
         changed.append(f"release {release} input {name} is missing")
-    elif digest(path.read_bytes()) != expected:
+    elif digest(content(path)) != expected:
         changed.append(f"release {release} input {name} differs from the release")
 listed = {line.split()[2] for line in LIST.read_text().splitlines() if not line.startswith("#")}
 for name in rtl_files(root):
@@ -86,4 +102,4 @@ for message in changed:
 if changed or checked == 0:
     print(f"frozen inputs: FAIL, {len(changed)} differences over {checked} listed inputs")
     sys.exit(1)
-print(f"frozen inputs: PASS, {checked} inputs of releases 1.0 and 1.1 as released")
+print(f"frozen inputs: PASS, {checked} inputs of releases 1.0, 1.1 and 1.2 as released")

@@ -1,0 +1,119 @@
+# Macro clock and path report
+
+# Read the flow settings
+set flow_config [file normalize $env(FLOW_CONFIG)]
+source $flow_config
+set results $env(RESULTS)
+set stage $env(MACRO_STAGE)
+set corner $env(MACRO_CORNER)
+set report_file $env(MACRO_OUT)
+
+# Read one corner in the functional mode
+foreach lib [concat $cell_libs($corner) $macro_libs] {
+  read_liberty $lib
+}
+read_db $results/$stage.odb
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/$func_sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+if {$stage eq "final"} {
+  read_spef $results/final.spef
+} else {
+  estimate_parasitics -placement
+}
+set ::plain_timing 1
+if {[info exists env(PNR_SETUP)] && $env(PNR_SETUP) ne ""} {
+  source $env(PNR_SETUP)
+}
+puts "macro timing: $stage.odb at $corner, [expr {$stage eq "final" ? "extracted wires" : "placement wires"}]"
+
+set report [open $report_file w]
+set failures {}
+
+# Latency of a clock pin
+# The arrival of the active edge, midway between early and late.
+proc latency {pin edge edge_time} {
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  expr {($late + $early) / 2.0 - $edge_time}
+}
+
+# Worst slack of the paths through a set of pins
+proc worst_slack {kind args} {
+  set ends [find_timing_paths {*}$args -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return [list "" ""]
+  }
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  list [get_property $worst slack] [get_full_name [get_property $worst endpoint]]
+}
+
+# Mean arrival at the registers of clk
+set clock [get_clocks clk]
+set half [expr {[get_property $clock period] / 2.0}]
+set arrivals {}
+foreach {edge edge_time} [list rise 0.0 fall $half] {
+  foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    lappend arrivals [latency $pin $edge $edge_time]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts $report [format "%-6s %-3s clk registers %d, mean clock arrival %6.1f ps" $stage $corner [llength $arrivals] $mean]
+
+# Report each macro
+set kind [expr {$corner eq "SS" ? "max" : "min"}]
+set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [get_pins "$name/clk"]
+  set arrival [latency $clock_pin rise 0.0]
+  lassign [worst_slack $kind -from [get_pins "$name/rd_out*"]] read_slack read_end
+  set inputs [get_pins -quiet "$name/addr_in* $name/we_in $name/wd_in* $name/ce_in"]
+  lassign [worst_slack $kind -to $inputs] input_slack input_end
+  set gate_slack ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [worst_slack $kind -to [get_pins "[[$iterm getInst] getName]/ENA"]] gate_slack gate_end
+    }
+  }
+  foreach {label value} [list "read path" $read_slack "input path" $input_slack] {
+    if {$value eq ""} {
+      lappend failures "$name has no timed $label at $corner"
+    } elseif {$value < 0} {
+      lappend failures [format "%s %s %s slack %.1f ps" $name $label $check $value]
+    }
+  }
+  if {$gate_slack ne "" && $gate_slack < 0} {
+    lappend failures [format "%s gate enable %s slack %.1f ps" $name $check $gate_slack]
+  }
+  puts $report [format "%-6s %-3s %-34s clock %6.1f ps (%+6.1f from the mean)  %s: read %6.1f ps, input %6.1f ps, gate enable %s" \
+    $stage $corner $name $arrival [expr {$arrival - $mean}] $check $read_slack $input_slack \
+    [expr {$gate_slack eq "" ? "none" : [format "%.1f ps" $gate_slack]}]]
+}
+close $report
+
+# Print the summary
+set report [open $report_file]
+foreach line [split [string trimright [read $report] "\n"] "\n"] {
+  puts "macro timing: $line"
+}
+close $report
+foreach failure $failures {
+  puts "macro timing: FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "macro timing: $stage $corner PASS"
