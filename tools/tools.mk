@@ -24,6 +24,11 @@ SCAN_SIM_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-threads 2 -
 EQUIV_SCRIPT = tools/equiv.sh
 EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
 
+# Macro clock check on a netlist
+# The watch module is a second top beside the locked bench, which reaches
+# the macros by hierarchical names.
+MACRO_CLOCKS_SIM_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-threads 2 --top tellurite_det_tb --top macro_clock_watch -f
+
 # Four-state reset simulation
 RESET_X_OPTIONS = sim --threads 2 --top reset_x_tb -f
 
