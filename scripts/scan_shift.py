@@ -465,7 +465,7 @@ def verilog_string(text):
 # Write the watch module that the testbench instantiates
 # Each macro is reached by a hierarchical reference to its model's pins, and
 # the escaped name needs the space before the pin select.
-def write_watch(path, macros):
+def write_watch(path, macros, count_pulses=False):
     lines = [
         "// SRAM watch for the scan shift test",
         "",
@@ -498,6 +498,23 @@ def write_watch(path, macros):
             f"    cycle_{index}++;",
             "  end",
         ]
+        if count_pulses:
+            lines += [
+                "",
+                f"  int pulses_{index} = 0;",
+                "",
+                f"  always @(posedge {scope}.clk)",
+                "    if (scan_shift_tb.scan_en === 1'b1)",
+                f"      pulses_{index}++;",
+            ]
+
+    # Report the clock pulses after the testbench's own report
+    if count_pulses:
+        lines += ["", "  final begin"]
+        for index, (instance, _) in enumerate(macros):
+            lines.append(f'    $display("scan macro watch: %s clock pulses in shift %0d", '
+                         f'"{verilog_string(instance)}", pulses_{index});')
+        lines.append("  end")
     lines += ["", "endmodule", ""]
     path.write_text("\n".join(lines))
 
@@ -505,6 +522,7 @@ def write_watch(path, macros):
 # Simulator run
 
 ERROR_LINE = re.compile(r"\b(error|fatal)\b|\bassert(ion)?\b", re.I)
+PULSE_LINE = re.compile(r"^scan macro watch: (\S+) clock pulses in shift (\d+)$")
 ACCESS_LINE = re.compile(r"scan shift tb: macro (\S+) \((\w+)\) accessed in shift at cycle (\d+): "
                          r"ce_in=(\S) we_in=(\S) addr_in=(\S+)")
 SHOWN_ERRORS = 10
@@ -513,7 +531,8 @@ SHOWN_ERRORS = 10
 def simulate(command, file_list, vectors, work, log_path, timeout):
     line = shlex.split(command) + [str(file_list), f"+vectors={vectors}"]
     say(f"running {' '.join(line)}")
-    run = {"chains": {}, "failed": None, "watched": None, "reported": None, "errors": [], "accesses": []}
+    run = {"chains": {}, "failed": None, "watched": None, "reported": None, "errors": [], "accesses": [],
+           "pulses": []}
     try:
         process = subprocess.Popen(line, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     except OSError as error:
@@ -544,6 +563,9 @@ def simulate(command, file_list, vectors, work, log_path, timeout):
                 match = re.search(r"scan shift tb: (\d+) macro accesses in shift", text)
                 if match:
                     run["reported"] = int(match.group(1))
+                match = PULSE_LINE.match(text)
+                if match:
+                    run["pulses"].append((match.group(1), int(match.group(2))))
                 match = ACCESS_LINE.search(text)
                 if match:
                     run["accesses"].append({
@@ -555,7 +577,7 @@ def simulate(command, file_list, vectors, work, log_path, timeout):
                     shown = len(run["errors"]) <= SHOWN_ERRORS
                     if len(run["errors"]) == SHOWN_ERRORS + 1:
                         say("  further error lines only in the log")
-                elif "scan shift tb:" in text:
+                elif "scan shift tb:" in text or text.startswith("scan macro watch:"):
                     shown = True
                 if shown:
                     print("  " + text, flush=True)
@@ -631,6 +653,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=1800, help="seconds the simulation may take")
     parser.add_argument("--structure-only", action="store_true", help="check the netlist and skip the simulation")
+    parser.add_argument("--macro-clocks", action="store_true",
+                        help="also count rising edges of each macro's clk while scan_en is high, and fail on any")
     arguments = parser.parse_args()
 
     root = Path(__file__).resolve().parent.parent
@@ -717,7 +741,7 @@ def main():
             cycles = write_vectors(vectors, results, arguments.seed)
             say(f"{cycles} shift cycles with seed {arguments.seed} in {vectors}")
             watch = work / "scan_macro_watch.sv"
-            write_watch(watch, macros)
+            write_watch(watch, macros, arguments.macro_clocks)
             say(f"macro watch in {watch}")
             file_list = work / "scan_shift.f"
             netlist_file = netlist_path.resolve()
@@ -727,11 +751,23 @@ def main():
             run = simulate(arguments.sim, file_list, vectors, work, log_path, arguments.timeout)
             if run["watched"] != len(macros):
                 raise RunError(f"the testbench watched {run['watched']} macros, the netlist has {len(macros)}")
+            if arguments.macro_clocks:
+                reported = sorted(instance for instance, _ in run["pulses"])
+                if reported != sorted(instance for instance, _ in macros):
+                    raise RunError(f"the watch reports the clock pulses of {len(reported)} macros, "
+                                   f"the netlist has {len(macros)} (log {log_path})")
+                run["pulses"] = dict(run["pulses"])
 
             # Sum up the macro accesses
             if run["accesses"]:
                 say("SRAM accesses while scan_en is high, per macro:")
                 report_accesses(run["accesses"], macros)
+
+            # List the macro clock pulses
+            if arguments.macro_clocks:
+                say("macro clock pulses while scan_en is high, per macro:")
+                for instance, cell in macros:
+                    say(f"  {instance} ({cell}): {run['pulses'][instance]}")
     except RunError as error:
         say(f"error: {error}")
         say(f"0 chains passed, {CHAINS} failed")
@@ -771,6 +807,13 @@ def main():
                       f"macros ({count_kinds(run['accesses'])})")
     else:
         say(f"no SRAM access while scan_en is high on any of the {len(macros)} macros")
+    if arguments.macro_clocks:
+        pulsed = [instance for instance, _ in macros if run["pulses"][instance]]
+        if pulsed:
+            faults.append(f"{sum(run['pulses'].values())} macro clock pulses while scan_en is high on "
+                          f"{len(pulsed)} of {len(macros)} macros")
+        else:
+            say(f"no macro clock pulse while scan_en is high on any of the {len(macros)} macros")
     if run["errors"]:
         faults.append(f"{len(run['errors'])} error lines in the simulation log {log_path}")
     if run["status"] != 0:

@@ -43,16 +43,19 @@ LOOP_REGISTERS = u_acs.pm_q*
 # Scan shift through every chain
 # The SRAM models are the patched copy's. Release 1.3 has no listed miss, so
 # any failure stops make, and the run also counts the macro clock pulses
-# while scan_en is high, which must be none. The planted ungated write
-# enable must then make the same check fail on this netlist.
+# while scan_en is high, which must be none. A write enable that shift
+# leaves ungated can no longer reach a macro whose clock is stopped, so the
+# planted fault here takes one macro's chip enable past scan_en, into both
+# the macro and its clock gate, and the same check must then fail.
 LP_SCAN_WORK = build/scan/$(LP)
 
 1250lp-scan-shift: $(LP_BUILD)/final.v $(LP_BUILD)/scan_chains.txt 1250lp-src
 	@mkdir -p $(LP_SCAN_WORK)
 	python3 scripts/scan_shift.py $(LP_BUILD) --netlist $(LP_BUILD)/final.v --models $(LP_SRC)/tb/models \
-	  --work $(LP_SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 | tee $(LP_SCAN_WORK)/scan_shift.log
-	python3 tests/faults/ungated_write_enable.py --netlist $(LP_BUILD)/final.v --models $(LP_SRC)/tb/models \
-	  --work build/faults/$(LP)/ungated_write_enable 2>&1 | tee $(LP_SCAN_WORK)/ungated_write_enable.log
+	  --work $(LP_SCAN_WORK) --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" --macro-clocks 2>&1 | tee $(LP_SCAN_WORK)/scan_shift.log
+	python3 tests/faults/ungated_chip_enable.py --netlist $(LP_BUILD)/final.v --models $(LP_SRC)/tb/models \
+	  --work build/faults/$(LP)/ungated_chip_enable --sim "$(SIM_TOOL) $(SCAN_SIM_OPTIONS)" 2>&1 \
+	  | tee $(LP_SCAN_WORK)/ungated_chip_enable.log
 
 # Four-state reset runs at 800 ps
 # The patched RTL and the final netlist run the reset bench with clk at
@@ -101,7 +104,7 @@ LP_RESET_X_RUN = "--seed 1 +period_ns=0.8"
 	  --work $(LP_BUILD)/port_slacks 2>&1 | tee $(LP_LOGS)/port_slacks.log
 
 1250lp-checks: 1250lp-check-place 1250lp-gate-share 1250lp-vt-share 1250lp-utilization 1250lp-scan-shift 1250lp-reset-x 1250lp-equiv \
-  1250lp-loop-report 1250lp-port-slacks 1250lp-macro-timing
+  1250lp-loop-report 1250lp-port-slacks 1250lp-macro-timing 1250lp-macro-clocks
 
 # DRC draws on release 1.3's layout
 # Each seed draws another sample of the die's windows; the coverage script
@@ -142,3 +145,22 @@ LP_MACRO_TIMING = $(LP_BUILD)/macro_timing
 	  done; \
 	done; \
 	[ $$status -eq 0 ] && echo "macro timing: PASS" || { echo "macro timing: FAIL"; exit 1; }
+
+# Macro clock pulses against requests
+# The workload run on the final netlist, with a watch beside the locked
+# bench that counts each macro's clock pulses against its masked requests.
+# The same check must then fail on a copy with one weight bank's gate
+# enable tied high, which no port and no bench run can see.
+LP_MACRO_CLOCKS = build/macro_clocks/$(LP)
+LP_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: 1250lp-macro-clocks
+
+1250lp-macro-clocks: $(LP_BUILD)/final.v 1250lp-src
+	@mkdir -p $(LP_MACRO_CLOCKS)
+	python3 scripts/macro_clocks.py --netlist $(LP_BUILD)/final.v --models $(LP_SRC)/tb/models \
+	  --bench $(LP_SRC)/tb/tellurite_det_tb.sv --cells $(LP_CELL_MODELS) --work $(LP_MACRO_CLOCKS)/final \
+	  --sim "$(SIM_TOOL) $(MACRO_CLOCKS_SIM_OPTIONS)" 2>&1 | tee $(LP_MACRO_CLOCKS)/macro_clocks.log
+	python3 tests/faults/macro_gate_stuck_open.py --netlist $(LP_BUILD)/final.v --models $(LP_SRC)/tb/models \
+	  --bench $(LP_SRC)/tb/tellurite_det_tb.sv --cells $(LP_CELL_MODELS) --work build/faults/$(LP)/macro_gate_stuck_open \
+	  --sim "$(SIM_TOOL) $(MACRO_CLOCKS_SIM_OPTIONS)" 2>&1 | tee $(LP_MACRO_CLOCKS)/macro_gate_stuck_open.log
