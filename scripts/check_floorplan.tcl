@@ -377,7 +377,7 @@ proc loads_behind_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       } else {
         lappend loads $iterm
