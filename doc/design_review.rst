@@ -6,7 +6,8 @@ requirements, and a second reading added four cases. A reading of the
 signed-off layout, its constraints and its records added six more (14 to 19).
 The plan of release 1.1 was read in the same way, and gave 20 to 25, and
 the plan of release 1.2, the 1.25 GHz grade, gave 26 to 30. Finding 31 came
-from the grade's first whole sign-off.
+from the grade's first whole sign-off. The plan of release 1.3, the grade
+with gated macro clocks, gave 32 and 33, and 34 was found while building it.
 Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
@@ -391,3 +392,52 @@ Findings
        its release bars pass (32 checks), with ``lock`` passing in every
        configuration and ``make bench-set`` at 369 runs passing and the 20
        planted-fault runs failing
+   * - 32
+     - Release 1.3. A macro gate whose enable is stuck at 1 (a bug or a
+       mutant) still leaves the macro's own chip enable to block every idle
+       cycle, so every port behaves as in release 1.2 and the locked bench
+       passes. One weight bank clocked in every cycle adds about 3.4 mW and
+       stays under the 57.9 mW goal. The planted late-enable fault tests only
+       the other direction.
+     - Medium
+     - ``scripts/macro_clocks.py`` runs the workload on the final netlist
+       beside a watch that counts each macro's clock pulses against its
+       masked requests. It fails on a pulse without a request, a request
+       without a pulse or an unknown control at a pulse, and prints each
+       bank's busy share against the schedule's.
+     - ``make 1250lp-macro-clocks``, in CI and ``make signoff``, with the
+       planted stuck-open gate of ``tests/faults/macro_gate_stuck_open.py``.
+     - Passed: 65,938 pulses on the eight macros, each answering a request;
+       the weight bank with its enable tied high fails with 38,062 pulses
+       without a request (run 29)
+   * - 33
+     - Release 1.3. The falling-edge request register is a scan flip-flop,
+       so with the request alone as the gate's enable, a 1 shifted into it
+       opens the gate and the macro clock pulses in shift. The macro stays
+       idle only because release 1.1's mask holds its chip enable low.
+     - Low
+     - The gate's enable is the masked chip enable that the macro sees (the
+       request and not ``scan_en``), so the macro clocks stop in shift. Its
+       test enable is tied low.
+     - ``make 1250lp-scan-shift``: all 32 chains shifted on the final
+       netlist, counting macro clock pulses while ``scan_en`` is high, and a
+       copy with one macro's chip enable taken past ``scan_en``
+       (``tests/faults/ungated_chip_enable.py``), which must fail.
+     - Passed: 32 chains, no macro clock pulse and no SRAM access in shift;
+       the planted copy fails with 263 pulses and 263 accesses on its macro
+       alone, and release 1.2's ungated clocks give 4,184 pulses (run 29)
+   * - 34
+     - Release 1.3. The SRAM models flag an unknown control only after a
+       clock edge on which ``ce_in`` was low. A gated macro clock never gives
+       one, so on release 1.3 that check of the locked models never arms.
+       Release 1.1's planted ungated write enable also no longer fails the
+       scan shift check, because the stopped macro clock makes it harmless.
+     - Low
+     - The macro clock check counts a pulse at which ``ce_in``, ``we_in`` or
+       ``addr_in`` is unknown as a failure, in place of the models' own
+       check. The scan shift check of release 1.3 plants an ungated chip
+       enable instead of an ungated write enable.
+     - ``make 1250lp-macro-clocks`` and ``make 1250lp-scan-shift``.
+     - Passed: no unknown control at any of the 65,938 pulses (run 29). The
+       models' own check stays unarmed on release 1.3, since the locked
+       bench is not changed

@@ -354,3 +354,66 @@ are on the RTL alone. Leave ``scan_out`` unconnected in functional
 operation, or gate it with your own test mode, and never take a functional
 decision from it. Every other output of the grade is known after reset. Release 1.2 holds every SRAM's enables inactive while ``scan_en`` is
 high, as release 1.1 does, so scan shift no longer writes the SRAMs.
+
+The grade at reduced power
+--------------------------
+
+Release 1.3 is the 1.25 GHz grade with each SRAM macro clocked through a
+gate of its own, for an SoC that budgets 57.9 mW to the detector. You place
+it where any earlier release goes: the die, the pins and their order, the
+supply straps and the LEF footprint are release 1.0's, and ``make
+1250lp-lef-pins`` compares its LEF pin by pin with release 1.1's. The
+function, registers, cycle behaviour and ID (version 0x02) are release
+1.2's, so software cannot tell release 1.3 from 1.1 or 1.2 by ID and needs
+no change.
+
+``make 1250lp-handoff`` writes the hand-off folder into
+``build/tellurite_det_1250lp/handoff/`` with the same contents and checks as
+release 1.2's (GDS, final netlist, LEF, Liberty and SPEF at SS and FF, plain
+constraints of both modes at each corner with ``clk`` at 800 ps, pin order,
+scan chains, loop report, these notes, port slacks and ``summary.rst`` with
+the hashes and the targets that rebuild each file). ``views/release-1.3``
+holds its text views.
+
+What differs for you:
+
+=========================  ============================  ============================
+Item                       Release 1.2                   Release 1.3
+=========================  ============================  ============================
+SRAM macro clocks          Every cycle                   Only in a cycle that reads or
+                                                         writes the macro; stopped in
+                                                         scan shift
+Liberty and SPEF           Of the grade's layout         Of release 1.3's own layout
+``clk`` insertion, mean    207.3 ps at SS, 120.3 ps at   218.0 ps at SS, 130.9 ps at
+                           FF (run 28)                   FF (run 30)
+``clk`` register skew      31.7 ps at SS, 17.0 ps at FF  20.5 ps at SS, 15.7 ps at FF
+                                                         (run 30)
+SRAM clock pins after the  +12.7 to +51.7 ps at SS       +26.2 to +37.5 ps at SS
+register mean              (run 28)                      (run 30)
+Workload power, TT         66.27 mW (estimate, run 28)   44.81 mW (estimate, run 30)
+Static drop, block share   0.53% VDD, 0.46% VSS          0.35% VDD, 0.30% VSS
+                                                         (estimate, run 30)
+Your share of the drop     At most 1.47% and 1.54%       At most 1.65% and 1.70%
+=========================  ============================  ============================
+
+The ports, their budgets and the clocks' periods are release 1.2's, so your
+side of every interface is unchanged. Your ``clk`` tree follows release
+1.3's insertion from its Liberty model, about 11 ps later at SS than release
+1.2's.
+
+The power figure rests on the SRAMs' typical-only timing models, which
+charge 1.345 pJ on every clock edge whatever the chip enable. With the
+macro clocks gated, the models' own power falls from 28.0 to 7.6 mW on the
+workload, and the fixed macro powers of the specification (19.16 mW) do not
+change. A compiled SRAM with its chip enable low draws much less than an
+access, so on silicon the gates save less than these figures show, and you
+should budget from the standard cells (18.0 mW on the workload) and your
+SRAM vendor's idle and access figures. The release notes give the power by
+part.
+
+In scan shift the macro clocks stop, since each gate's enable is the
+macro's chip enable masked by ``scan_en``. Scan shift therefore neither
+reads nor writes the SRAMs, as in releases 1.1 and 1.2, and a capture cycle
+with ``scan_en`` low can still access them. ``scan_out`` in the functional
+mode is unknown after reset on the netlist, as in release 1.2, so leave it
+unused outside scan.

@@ -42,7 +42,7 @@ Port               Dir  Width  Clock   Meaning
 ``ahb_hresp``      out  1      hclk    ERROR response when high
 ``ahb_hrdata``     out  32     hclk    Read data
 ``test_mode``      in   1      static  Test mode: bypasses the reset synchronizers
-``scan_en``        in   1      static  Scan shift enable: opens every clock gate
+``scan_en``        in   1      static  Scan shift enable: opens every clock gate but the macro gates of release 1.3
 ``scan_in``        in   32     clk     Scan chain inputs (chain 31 is on ``hclk``)
 ``scan_out``       out  32     clk     Scan chain outputs
 =================  ===  =====  ======  ==============================================
@@ -307,3 +307,8 @@ enable and write enable inactive while ``scan_en`` is high, so shift leaves
 the SRAMs alone. Capture cycles (``scan_en`` low) can still access them, so
 in both releases you reload the weight store and reset both domains after
 scan before functional use.
+
+In release 1.3 each macro's clock is gated by its masked chip enable, and
+that gate is the one that ``scan_en`` does not open. The macro clocks
+therefore stop while ``scan_en`` is high, and a macro gets a clock edge only
+in a cycle that reads or writes it.

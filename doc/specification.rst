@@ -413,3 +413,30 @@ The budgets of the 1.25 GHz grade are derived as follows.
   period without clock latency, 800 ps.
 * The SRAMs' powers are given at 1.11 GHz and scale with the clock, so the
   static drop is judged with them scaled by 1.25 / 1.11.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Release 1.3 is the 1.25 GHz grade at lower power. Its function, registers,
+cycle behaviour and ID are release 1.2's. Each SRAM wrapper clocks its macro
+through a clock gate of its own, whose enable is the chip enable that the
+macro sees: the request, registered on the falling edge and masked by
+``scan_en`` as in release 1.1. The request of cycle *n* is captured at the
+falling edge in cycle *n*. The gate's latch is open in the second half of
+that cycle and holds the masked request when the next rising edge comes, so
+the macro gets that edge exactly when it is read or written, and its clock
+pin stays low in every other cycle.
+
+The macro gates are the only clock gates whose test enable is tied low.
+Every other gate is opened by ``scan_en`` so that its registers shift. A
+macro is on no chain and must stay idle in shift, where its masked enable
+is low, so the macro clocks stop while ``scan_en`` is high.
+
+By the schedule a survivor bank is read or written in about 3 of every 8
+cycles, a reorder bank in about half of its cycles, and a weight bank only
+during a copy (ten cycles a sector) and an AHB access. The macros' timing
+models charge 1.345 pJ on every clock edge, whatever the chip enable, so
+the power that the gates save is figured from models that cost an idle edge
+like an access. A compiled SRAM with its chip enable low draws much less
+than an access, so the saving on silicon is smaller than the models give,
+and every power figure of release 1.3 is an estimate.

@@ -29,6 +29,21 @@ tellurite_det_1250,setup_slack_ns,0.059081
 tellurite_det_1250,synth_cells,39030
 tellurite_det_1250,timed_endpoints,30256
 tellurite_det_1250,wire_length_um,222492
+tellurite_det_1250lp,bench_latency_cycles,840
+tellurite_det_1250lp,bench_symbols_per_cycle,1
+tellurite_det_1250lp,cell_area_um2,6824.33
+tellurite_det_1250lp,core_area_um2,14864.6
+tellurite_det_1250lp,die_area_um2,15968
+tellurite_det_1250lp,excepted_endpoints,354
+tellurite_det_1250lp,exceptions,27
+tellurite_det_1250lp,hold_slack_ns,0.009057
+tellurite_det_1250lp,max_delays_ns,13.3
+tellurite_det_1250lp,period_ns,0.8
+tellurite_det_1250lp,power_mw,44.8099
+tellurite_det_1250lp,setup_slack_ns,0.071741
+tellurite_det_1250lp,synth_cells,39531
+tellurite_det_1250lp,timed_endpoints,29316
+tellurite_det_1250lp,wire_length_um,217213
 tellurite_det_eco11,bench_latency_cycles,840
 tellurite_det_eco11,bench_symbols_per_cycle,1
 tellurite_det_eco11,cell_area_um2,6654.02

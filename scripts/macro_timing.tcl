@@ -70,6 +70,7 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts $report [format "%-6s %-3s clk registers %d, mean clock arrival %6.1f ps" $stage $corner [llength $arrivals] $mean]
 
 # Report each macro
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set kind [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -83,10 +84,41 @@ foreach inst [[ord::get_db_block] getInsts] {
   set inputs [get_pins -quiet "$name/addr_in* $name/we_in $name/wd_in* $name/ce_in"]
   lassign [worst_slack $kind -to $inputs] input_slack input_end
   set gate_slack ""
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+  set gate_place ""
+  set macro_net [[$inst findITerm clk] getNet]
+  foreach iterm [$macro_net getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [worst_slack $kind -to [get_pins "[[$iterm getInst] getName]/ENA"]] gate_slack gate_end
+      set gate [$iterm getInst]
+      lassign [worst_slack $kind -to [get_pins "[$gate getName]/ENA"]] gate_slack gate_end
+
+      # Place the gate against the macro
+      # The gate must stand outside the halo, drive the macro pin alone, and
+      # hang on the input net of a register leaf buffer.
+      set box [$inst getBBox]
+      set gate_box [$gate getBBox]
+      set gap [expr {max([$box xMin] - [$gate_box xMax], [$gate_box xMin] - [$box xMax], \
+        [$box yMin] - [$gate_box yMax], [$gate_box yMin] - [$box yMax]) / double($dbu)}]
+      set leaf_loads 0
+      foreach load [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+          incr leaf_loads
+        }
+      }
+      set gate_place [format "%s %s, %.2f um off the macro, %d sink, %d leaf buffers beside it" \
+        [$gate getName] [[$gate getMaster] getName] $gap [expr {[llength [$macro_net getITerms]] - 1}] $leaf_loads]
+      if {$gap < $macro_halo} {
+        lappend failures [format "%s stands %.2f um off %s, inside the %.1f um halo" [$gate getName] $gap $name $macro_halo]
+      }
+      if {[llength [$macro_net getITerms]] != 2} {
+        lappend failures "[$gate getName] drives more than the clock pin of $name"
+      }
+      if {!$leaf_loads} {
+        lappend failures "[$gate getName] is not on the input net of a leaf buffer"
+      }
     }
+  }
+  if {$gate_place ne ""} {
+    puts $report [format "%-6s %-3s %-34s gate %s" $stage $corner $name $gate_place]
   }
   foreach {label value} [list "read path" $read_slack "input path" $input_slack] {
     if {$value eq ""} {
