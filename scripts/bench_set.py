@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SEEDS = (1, 2, 3, 4, 5)
 FAULT_PATCH = "tests/faults/copy_one_edge_late.patch"
+LOW_POWER_PATCHES = ["eco/1250lp/04-macro-clock-gates.patch"]
 VERILATOR_BUILD = [
     "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
     "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",
@@ -64,7 +65,7 @@ parser.add_argument("--reset-sim", required=True,
 parser.add_argument("--jobs", type=int, default=4, help="runs at a time")
 parser.add_argument("--build-jobs", type=int, default=4, help="compile jobs of each Verilator build")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for one run")
-parser.add_argument("--sets", nargs="+", default=["1.0", "1.1", "fault"])
+parser.add_argument("--sets", nargs="+", default=["1.0", "1.1", "1.3", "fault"])
 parser.add_argument("--simulators", nargs="+", default=["verilator", "sim"])
 parser.add_argument("--clocks", nargs="+", help="main clock periods in ns, default those of each set")
 parser.add_argument("--tests", nargs="+", help="runs by test name, default every run of design.json")
@@ -91,8 +92,9 @@ def run_command(line, cwd, log, timeout):
 
 # Source sets
 # Release 1.0 runs the RTL and bench as they stand. Release 1.1 is a copy
-# with the patches of eco/ applied in order, and the planted fault is that
-# copy with the fault patch on top.
+# with the patches of eco/ applied in order, release 1.3 adds its macro
+# clock gates, and the planted fault is release 1.1's copy with the fault
+# patch on top.
 def patched_copy(name, extra):
     folder = work / "src" / name
     shutil.rmtree(folder, ignore_errors=True)
@@ -124,6 +126,8 @@ for name in args.sets:
         source = SourceSet("1.0", root, [0.9], "PASS")
     elif name == "1.1":
         source = SourceSet("1.1", None, [0.8, 0.9], "PASS")
+    elif name == "1.3":
+        source = SourceSet("1.3", None, [0.8], "PASS")
     elif name == "fault":
         source = SourceSet("fault", None, [0.8, 0.9], "FAIL", tests=["copy"])
     else:
@@ -133,6 +137,8 @@ for name in args.sets:
     try:
         if name == "1.1":
             source.folder = patched_copy("1.1", [])
+        elif name == "1.3":
+            source.folder = patched_copy("1.3", LOW_POWER_PATCHES)
         elif name == "fault":
             source.folder = patched_copy("fault", [FAULT_PATCH])
         source.files = bench_files(source.folder)
