@@ -409,7 +409,7 @@ Findings
        planted stuck-open gate of ``tests/faults/macro_gate_stuck_open.py``.
      - Passed: 65,938 pulses on the eight macros, each answering a request;
        the weight bank with its enable tied high fails with 38,062 pulses
-       without a request (run 29)
+       without a request (run 29), and again in the clean build of run 30
    * - 33
      - Release 1.3. The falling-edge request register is a scan flip-flop,
        so with the request alone as the gate's enable, a 1 shifted into it
@@ -425,7 +425,8 @@ Findings
        (``tests/faults/ungated_chip_enable.py``), which must fail.
      - Passed: 32 chains, no macro clock pulse and no SRAM access in shift;
        the planted copy fails with 263 pulses and 263 accesses on its macro
-       alone, and release 1.2's ungated clocks give 4,184 pulses (run 29)
+       alone, and release 1.2's ungated clocks give 4,184 pulses (run 29);
+       the same in the clean build of run 30
    * - 34
      - Release 1.3. The SRAM models flag an unknown control only after a
        clock edge on which ``ce_in`` was low. A gated macro clock never gives

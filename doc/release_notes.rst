@@ -1,6 +1,165 @@
 Tellurite-DET release notes
 ===========================
 
+Release 1.3, the 1.25 GHz grade at reduced power
+------------------------------------------------
+
+Release 1.3 is release 1.2 with every SRAM macro clocked only when it is
+read or written, which brings the grade's workload power under the
+57.9 mW that the SoC budgets for the detector. It keeps release 1.2's
+function, registers, cycle behaviour and ID, release 1.0's die and pins,
+and every target of the 1.25 GHz grade. It is a new layout from synthesis
+at 800 ps. It is built from commit ``5b64409``, and its layout is the
+final DEF with sha256 ``e666aee81899424d``. A clean checkout of that
+commit gives SIGNOFF PASS with ``make signoff``, and the same build passes
+the sign-off's release bars (run 30).
+
+Changes
+~~~~~~~
+
+* Each SRAM wrapper clocks its macro through a ``det_clock_gate`` enabled
+  by the macro's masked chip enable (``eco/1250lp``). A macro gets a clock
+  edge only in a cycle that reads or writes it, and none in scan shift.
+  The gate's test enable is tied low, the one gate that ``scan_en`` does not
+  open.
+* In the clock tree each macro gate stands where release 1.2 put a twin of
+  the nearest register leaf buffer: on that buffer's input net, outside the
+  macro halo off the pin edge, driving the macro pin alone.
+* The Liberty models, netlist, SPEF and GDS are new; the LEF's pins and
+  outline equal release 1.0's.
+
+Power
+~~~~~
+
+The workload power at TT falls from 66.27 mW (release 1.2, run 28) to
+44.81 mW (run 30), by part:
+
+==========================================  ===========  ===========
+Part (mW, TT, estimate)                     Release 1.2  Release 1.3
+==========================================  ===========  ===========
+Macros, fixed per bank (limits)             19.16        19.16
+Macro models, clock and access energy       26.97        6.59
+Macro models, leakage                       1.03         1.03
+Standard cells, clock tree                  3.16         3.09
+Standard cells, sequential                  8.04         7.72
+Standard cells, combinational               7.91         7.22
+Of the standard cells, leakage              0.16         0.14
+Total (``power_mw``)                        66.27        44.81
+==========================================  ===========  ===========
+
+``scripts/power_breakdown.py`` gives this table from a sign-off's power
+run. The macro models charge an idle clock edge like an access, so the
+macro saving rests on typical-only models and is an estimate; a compiled
+SRAM with its chip enable low draws much less than an access. No
+standard-cell change was made, because the workload's pin activity showed
+every large register clocked only while its stage holds a symbol (run 29),
+so the standard cells differ by the new layout alone.
+
+Sign-off
+~~~~~~~~
+
+A clean checkout of ``5b64409`` beside the locked limits and testbench,
+built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 97 min 6 s,
+gave (run 30):
+
+.. code-block:: text
+
+   SIGNOFF PASS tellurite_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN tellurite_det_eco11 (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+   SIGNOFF PASS tellurite_det_1250: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS tellurite_det_1250lp: 31 passed; not applicable: antenna, levels, record
+
+Releases 1.0, 1.1 and 1.2 came out with their released final DEFs, and the
+recorded figures did not move. On the same build, ``signoff run
+signoff/tellurite_det_1250lp.toml --release`` passed 32 checks in 12 min
+53 s, ``lock``, ``frozen``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``faults`` (the macro gate that opens a cycle late fails the
+workload run) and ``record`` (17 of 17 figures) among them, and gave
+SIGNOFF PASS. CI passes on a fresh clone of ``35f1a04``, which adds only
+a tools note and release 1.3's set of ``make bench-set`` to ``5b64409``,
+beside the lock: 16 of 16 steps in 19 min 53 s.
+
+==============================  ==============  ==============
+Figure                          Release 1.2     Release 1.3
+==============================  ==============  ==============
+Main clock at SS                800 ps          800 ps
+Setup, func, SS                 +59.1 ps        +71.7 ps
+Hold, both modes, FF            +9.3 ps         +9.1 ps
+Loop setup at SS, loop report   +84.1 ps        +88.2 ps
+Loop hold at FF, loop report    +51.1 ps        +56.0 ps
+Macro clock pins after the      +12.7 to        +26.2 to
+register mean, SS               +51.7 ps        +37.5 ps
+Coverage, lines and branches    99.8%, 98.9%    99.8%, 98.9%
+Mutants, all and control        28/30, 18/20    28/30, 18/20
+Workload power, TT (estimate)   66.27 mW        44.81 mW
+Static drop, VDD (estimate)     0.53%           0.35%
+SLVT share                      15.4%           13.9%
+Starting utilization            63.01%          63.37%
+Cells synthesized, placed       39,030, 43,088  39,531, 42,991
+==============================  ==============  ==============
+
+The project's own checks of release 1.3 pass: every macro clock pulse of
+the workload on the final netlist answers a masked request and every
+request gets its pulse (``make 1250lp-macro-clocks``), scan shift moves all
+32 chains with no macro clock pulse or SRAM access while ``scan_en`` is
+high (``make 1250lp-scan-shift``), and the macro read, input and gate
+enable paths keep +107.7 ps or more at SS and +176.0 ps or more of hold at
+FF (``make 1250lp-macro-timing``). A copy with one gate's enable tied high,
+and one with a chip enable taken past ``scan_en``, each fail those checks.
+
+Hand-off
+~~~~~~~~
+
+``make 1250lp-handoff`` writes ``build/tellurite_det_1250lp/handoff/`` with
+the same files and checks as release 1.2's hand-off: GDS, LEF, Liberty and
+SPEF at SS and FF, the final netlist with its scan chains, the plain
+constraints of both modes at both corners with ``clk`` at 800 ps, the pin
+order table, the loop report at 800 ps, the integration notes (whose
+section on the grade at reduced power gives what differs for the SoC), the
+port slacks and ``summary.rst``. ``views/release-1.3`` holds the text views.
+The files of the clean build of run 30 have these sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``e666aee81899424db5181645cd92987279b2ffab3ec79b61a1cbb7248f05c40d``
+``tellurite_det.v``           ``757180d906774f7f77a15bb66e050fcbc1906867e506dc6e72cebd4262cfaa74``
+``tellurite_det_SS.spef``     ``60ab5961064bfc84a3b4d740ca493b30a360518199c297230cc66c04675d5d0f``
+``tellurite_det_FF.spef``     ``d5bddde6aba9aa39630fae83d724dd245b9abfded9c8e32faa3e218cfc798d10``
+``tellurite_det.gds``         ``9aa2a554e374aca12b26c5d98839224a047eced1e66a9ea64236f2d0467ec585``
+============================  ==================================================================
+
+The GDS records its write time, so its hash differs from one build to the
+next. ``make 1250lp-handoff-faults`` saw each of its 15 faults fail the
+hand-off checks on a damaged copy of that folder.
+
+Building
+~~~~~~~~
+
+``make 1250lp-route`` builds the patched copy and the layout into
+``build/tellurite_det_1250lp/``, ``make 1250lp-handoff`` writes and checks
+the hand-off folder, and ``make 1250lp-signoff`` runs the own checks, the
+views, the hand-off and the whole sign-off. ``make signoff`` does all four
+releases.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.2, and:
+
+* Every power figure is an estimate on the SRAMs' typical-only models,
+  which charge an idle clock edge like an access.
+* The SRAM models' own check for unknown controls arms only after a clock
+  edge with ``ce_in`` low, which a gated macro clock never gives. The macro
+  clock check counts unknown controls at every pulse in its place.
+* The four-state reset run on the final netlist finds ``scan_out`` unknown
+  after reset in 321 of 439 checks, as on release 1.2; every other output is
+  known.
+* The ``rtl`` check leaves 1,437 of 22,237 compare points to its random
+  cycles; ``make 1250lp-equiv`` proves both netlists in full.
+* The DRC deck has run on 79 of the die's 160 windows over three draws
+  (runs 29 and 30).
+
 Release 1.2, the 1.25 GHz grade
 -------------------------------
 

@@ -11,8 +11,8 @@ runs 14 and 15 read the layout of run 09. Run 19's figures are the ECO
 flow's own timer, not the sign-off's. Runs 19 and 20 are release 1.1's ECO
 on release 1.0's layout. Runs 21 to 28 are release 1.2, the 1.25 GHz grade,
 at 800 ps; runs 21 to 25 ran the sign-off's slack group on their layouts,
-and their overflow is the global router's after repair. Run 29 is release
-1.3, the grade with gated macro clocks.
+and their overflow is the global router's after repair. Runs 29 and 30 are
+release 1.3, the grade with gated macro clocks.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -47,4 +47,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 27    Bench at 0.8 ns, clean    Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
 28    1.2 signed off, clean     Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
 29    1.3 first layout          Sign-off     +71.7      0         +9.1      2         0     14,865      42,991
+30    1.3 signed off, clean     Sign-off     +71.7      0         +9.1      2         0     14,865      42,991
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
