@@ -19,6 +19,10 @@ Conventions
   enable. This covers registers that hold their value, counters and pointers
   that step on a condition, and data stages, which load only with the valid
   of the stage that feeds them.
+* In release 1.3 each SRAM wrapper also clocks its macro through a
+  ``det_clock_gate`` whose enable is the macro's masked chip enable and
+  whose test enable is tied low, so the macro is clocked only in a cycle
+  that reads or writes it and never in scan shift.
 * A register that shows at a port or reads zero between answers (the output
   stream, ``ahb_hrdata``, ``reg_rdata``) has a gate that opens in every
   cycle in which its value changes, so it keeps the values of an ungated
