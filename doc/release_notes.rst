@@ -157,8 +157,9 @@ Those of release 1.2, and:
   known.
 * The ``rtl`` check leaves 1,437 of 22,237 compare points to its random
   cycles; ``make 1250lp-equiv`` proves both netlists in full.
-* The DRC deck has run on 79 of the die's 160 windows over three draws
-  (runs 29 and 30).
+* The DRC deck has run on 101 of the die's 160 windows over five draws,
+  with no violation; 59 were never drawn, 30 of them with logic cells
+  (run 30).
 
 Release 1.2, the 1.25 GHz grade
 -------------------------------

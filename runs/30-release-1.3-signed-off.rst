@@ -109,9 +109,11 @@ took 185 s, the routed sign-off checks 277 s, and the macro clock count
 Not run
 -------
 
-The DRC deck ran on 36 windows in each sign-off. Two more draws (seeds 1
-and 2) on the same layout in a working tree brought release 1.3 to 79 of
-the die's 160 windows, with no violation; the other 81 were not drawn.
+The DRC deck ran on 36 windows in each sign-off. Four more draws (seeds 1
+to 4) on the same layout in a working tree brought release 1.3 to 101 of
+the die's 160 windows, with no violation; the other 59, 30 of them with
+logic cells, were not drawn.
+
 ``make handoff-faults`` and ``make 1250-handoff-faults`` of the earlier
 releases, and ``make bench-set``, were not run in this build; release 1.3's
 123 bench-set runs passed in a working tree on both simulators. The SRAM

@@ -58,7 +58,7 @@ pin. The layouts of [release 1.2](doc/images/release12.png) and [release
 | Outline | 1.6:1, long side south | 159.840 x 99.900 um (15,968 um2) | release 1.0's die and pins (`frozen`) | release 1.0's die and pins (`frozen`) |
 | Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS (estimate) | 0.53% VDD, 0.46% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) |
 | Routing layers | signals on M1 to M7 | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation |
-| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 117 of 160 windows | none on 79 of 160 windows |
+| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 117 of 160 windows | none on 101 of 160 windows |
 | Scan | at most 32 chains, clock gating throughout | 32 chains; 98.5% of flip-flops gated | 32 chains, no SRAM access in shift | 32 chains, no SRAM access and no macro clock pulse in shift |
 | Coverage, lines and branches | 90% | 99.8%, 98.8% | 99.8%, 98.9% | 99.8%, 98.9% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
@@ -124,7 +124,7 @@ Known weaknesses:
   with `ce_in` low, which release 1.3's gated macro clocks never give. The
   macro clock check counts unknown controls at every pulse in its place.
 - The DRC deck has drawn 106, 122 and 117 of the die's 160 windows on
-  releases 1.0, 1.1 and 1.2, and 79 on release 1.3; the rest have not
+  releases 1.0, 1.1 and 1.2, and 101 on release 1.3; the rest have not
   been checked.
 - The static drop is fed over every M9 pin shape, since the SoC's bump plan
   is not known.
@@ -135,8 +135,8 @@ Known weaknesses:
   runner does not judge Verilator's warnings.
 - The loop report's slack comes from OpenROAD's timer, not the sign-off's.
 - Not run in the clean build of run 30: DRC draws beyond the sign-off's own
-  (release 1.3's 79 windows come from two more draws on the same layout in
-  a working tree), `make handoff-faults` and `make 1250-handoff-faults` of
+  (release 1.3's 101 windows come from four more draws on the same layout
+  in a working tree), `make handoff-faults` and `make 1250-handoff-faults` of
   the earlier releases, and `make bench-set` (release 1.3's 123 runs passed
   in a working tree).
 
