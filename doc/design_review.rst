@@ -407,7 +407,7 @@ Findings
        bank's busy share against the schedule's.
      - ``make 1250lp-macro-clocks``, in CI and ``make signoff``, with the
        planted stuck-open gate of ``tests/faults/macro_gate_stuck_open.py``.
-     - Passed: 65,938 pulses on the eight macros, each answering a request;
+     - Passed: 74,568 pulses on the eight macros, each answering a request;
        the weight bank with its enable tied high fails with 38,062 pulses
        without a request (run 29), and again in the clean build of run 30
    * - 33
@@ -439,6 +439,6 @@ Findings
        check. The scan shift check of release 1.3 plants an ungated chip
        enable instead of an ungated write enable.
      - ``make 1250lp-macro-clocks`` and ``make 1250lp-scan-shift``.
-     - Passed: no unknown control at any of the 65,938 pulses (run 29). The
+     - Passed: no unknown control at any of the 74,568 pulses (run 29). The
        models' own check stays unarmed on release 1.3, since the locked
        bench is not changed
