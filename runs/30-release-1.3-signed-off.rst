@@ -104,7 +104,8 @@ A fresh clone of ``35f1a04`` (``5b64409`` with a tools note and release
 and an empty ``HOME``, ran ``bash .ci/run`` alone on the machine: 16 of 16
 steps passed in 19 min 53 s (1,193 s). The function checks of release 1.3
 took 185 s, the routed sign-off checks 277 s, and the macro clock count
-24 s.
+24 s. A fresh clone of ``9c4a3e2``, which adds only documents and records,
+passed the same 16 steps in 17 min 23 s (1,043 s), also alone.
 
 Not run
 -------

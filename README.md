@@ -90,7 +90,7 @@ Closed:
   to the routed layout with its sign-off and own checks, and the check that
   releases 1.0, 1.1 and 1.2 keep their released inputs. CI passes on a
   fresh clone beside the locked limits and testbench, 16 of 16 steps in
-  19 min 53 s on `35f1a04` (run 30).
+  19 min 53 s on `35f1a04` and in 17 min 23 s on `9c4a3e2` (run 30).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
