@@ -8,8 +8,9 @@ template=$project/tools/equiv_job.yaml
 scan_outputs=(scan_out)
 
 usage() {
-  echo "usage: tools/equiv.sh [-n N_HIDDEN] [-j THREADS] [-b SECONDS] [-o FOLDER] BUILD_FOLDER [NETLIST ...]" >&2
+  echo "usage: tools/equiv.sh [-k] [-n N_HIDDEN] [-j THREADS] [-b SECONDS] [-o FOLDER] BUILD_FOLDER [NETLIST ...]" >&2
   echo "  NETLIST is a file of BUILD_FOLDER or a path (dplace.v if none is given)" >&2
+  echo "  -k keeps scan_out in the comparison, for a netlist that holds it low with scan_en" >&2
   exit 2
 }
 
@@ -18,8 +19,9 @@ n_hidden=""
 threads=3
 budget=1800
 out_root=$project/build/equiv
-while getopts "n:j:b:o:h" option; do
+while getopts "kn:j:b:o:h" option; do
   case $option in
+    k) scan_outputs=() ;;
     n) n_hidden=$OPTARG ;;
     j) threads=$OPTARG ;;
     b) budget=$OPTARG ;;
@@ -128,7 +130,7 @@ prove() {
   # Copy the netlist without the scan outputs
   # Each port is taken off the module header and its declaration becomes a
   # wire, so the chain's last buffers stay but are read by nothing.
-  echo "equiv: $name: copying $netlist without ${scan_outputs[*]}"
+  echo "equiv: $name: copying $netlist without ${scan_outputs[*]:-any port}"
   local unconnected
   if ! unconnected=$(python3 - "$netlist" "$work/in/net.v" "${scan_outputs[@]}" <<'EOF'
 import re
@@ -147,7 +149,7 @@ for port in ports:
     if in_header != 1 or declared != 1:
         sys.exit(f"port {port} found {in_header} times in the header and {declared} times as an output")
 open(target, "w").write(header + body)
-print(len(re.findall(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;", body, flags=re.M)))
+print(len(re.findall(r"^\s*(?!TIE)\w+\s+\S+\s*\(\s*\)\s*;", body, flags=re.M)))
 EOF
   ); then
     echo "equiv: $name: the netlist could not be copied"
@@ -175,7 +177,8 @@ EOF
   # Judge the result
   # Only exit 0 with a report that says so is a proof. The instances that
   # the checker dropped have to be exactly the cells without connections
-  # (taps and fill), or logic went unchecked.
+  # (taps and fill), or logic went unchecked. A spare tie cell whose output
+  # is open has no connection either, but the checker keeps it as a constant.
   local verdict
   verdict=$(python3 - "$work/report.json" "$unconnected" <<'EOF' || true
 import json

@@ -23,6 +23,7 @@ SCAN_SIM_OPTIONS = sim -nospecify --error-exit 1 --threads 2 --build-threads 2 -
 # Equivalence with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
 EQUIV_RUN = $(EQUIV_SCRIPT) -j $(THREADS)
+EQUIV_SCAN_OUT = -k
 
 # Macro clock check on a netlist
 # The watch module is a second top beside the locked bench, which reaches
