@@ -399,6 +399,93 @@ proc next_scan_register {net} {
   return "NULL"
 }
 
+# Trace an enable input back to its port
+# Returns the port or the cell where the trace stops, and the number of
+# inverters passed.
+proc enable_source {net} {
+  set inversions 0
+  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [list "port [$bterm getName]" $inversions]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "undriven net [$net getName]" $inversions]
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $name]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "[$inst getName] ($name)" $inversions]
+    }
+  }
+  return [list "no driver" $inversions]
+}
+
+# Pass the scan_en gate at a chain's end
+# Release 1.5 takes each chain's last register through a spare AND2, or a
+# NAND2 and the inverter behind it, whose other input is scan_en. That input
+# must come from the port through buffers, where repair may have put
+# inverter pairs, and not inverted. Returns the gate, or what is wrong with
+# the cell between the chain's end and its port.
+proc end_gate {loads port} {
+  set candidates {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {$port in [lindex [loads_behind_buffers [$output getNet]] 1]} {
+        dict set candidates [$inst getName] [list $inst $iterm $output]
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    return [list "" ""]
+  }
+  if {[dict size $candidates] > 1} {
+    return [list "" "reaches $port through [join [dict keys $candidates] { and }]"]
+  }
+  lassign [lindex [dict values $candidates] 0] inst chain_input output
+  set name "[$inst getName] ([[$inst getMaster] getName])"
+  if {![regexp {^(N?AND2)x} [[$inst getMaster] getName]]} {
+    return [list "" "reaches $port through $name, which is no AND2 or NAND2"]
+  }
+
+  # Find the inverter behind a NAND2
+  if {[string match NAND2* [[$inst getMaster] getName]]} {
+    set readers [lmap iterm [[$output getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $readers] != 1 || [[$readers getMTerm] getName] ne "A" \
+      || ![regexp {^(INV|CKINV)} [[[$readers getInst] getMaster] getName]]} {
+      return [list "" "reaches $port through $name, a NAND2 whose output feeds no single inverter"]
+    }
+  }
+
+  # Trace the other input to scan_en
+  set inputs [lmap iterm [$inst getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {[lsort [lmap iterm $inputs {[$iterm getMTerm] getName}]] ne {A B}} {
+    return [list "" "reaches $port through $name, which has inputs other than A and B"]
+  }
+  set enable [lindex [lsearch -all -inline -not -exact $inputs $chain_input] 0]
+  set enable_pin [[$enable getMTerm] getName]
+  lassign [enable_source [$enable getNet]] source inversions
+  if {$source ne "port scan_en" || $inversions % 2} {
+    set inverted [expr {$inversions % 2 ? " inverted" : ""}]
+    return [list "" "reaches $port through $name, whose $enable_pin comes from $source$inverted, not from scan_en"]
+  }
+  return [list $name ""]
+}
+
 # Trace the scan chains
 set misses {}
 set chains 0
@@ -440,17 +527,46 @@ foreach bterm [$block getBTerms] {
   }
   lassign [loads_behind_buffers [[$last findITerm QN] getNet]] loads ports
   set reaches [expr {"scan_out\[$chain\]" in $ports}]
+  set through ""
   if {!$reaches} {
-    lappend misses "chain $chain does not reach scan_out\[$chain\]"
+    lassign [end_gate $loads "scan_out\[$chain\]"] gate problem
+    if {$problem ne ""} {
+      lappend misses "chain $chain $problem"
+    } elseif {$gate ne ""} {
+      set through ", through $gate with scan_en"
+    } else {
+      lappend misses "chain $chain does not reach scan_out\[$chain\]"
+    }
   }
-  puts "check: chain $chain holds $length registers on [join $domains { and }]"
+  puts "check: chain $chain holds $length registers on [join $domains { and }]$through"
+}
+# Count the scan flip-flops in no chain
+# Spare flip-flops with their clock on a tie net are left out.
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] && [$master isSequential] && [$inst findITerm CLK] ne "NULL"
+    && [tie_net [[$inst findITerm CLK] getNet]]} {
+    incr spares
+    continue
+  }
+  if {[string match SDF* [$master getName]] && ![dict exists $chained [$inst getName]]} {
     incr unchained
   }
 }
+puts "check: $spares spare flip-flops with CLK on a tie net left out of the chain count"
 if {$unchained} {
   lappend misses "$unchained scan flip-flops in no chain"
 }

@@ -84,19 +84,44 @@ proc clock_source {net} {
   return [list "" $gates]
 }
 
+# Find a net that a tie cell drives
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Count flip-flops by clock and gating
 # An ungated flip-flop counts towards its group, the instance name without
-# escapes, cell suffix and bit indices.
+# escapes, cell suffix and bit indices. A spare flip-flop whose clock is
+# tied off is left out. One on a live clock is counted as usual and fails
+# the check, because a spare must not load the clock tree.
 set totals [dict create]
 set gated [dict create]
 set ungated_groups [dict create]
 set lost {}
+set spares_left_out 0
+set live_spares {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  lassign [clock_source [[$inst findITerm CLK] getNet]] port gates
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]]} {
+    if {[tie_net $clock_net]} {
+      incr spares_left_out
+      continue
+    }
+    lappend live_spares [list [$inst getName] [expr {$clock_net eq "NULL" ? "no net" : [$clock_net getName]}]]
+  }
+  lassign [clock_source $clock_net] port gates
   if {$port eq ""} {
     lappend lost [$inst getName]
     continue
@@ -110,6 +135,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr ungated_groups $group
   }
 }
+puts "gates: $spares_left_out spare flip-flops with CLK on a tie net left out"
 if {[llength $lost]} {
   puts "gates: FAIL [llength $lost] flip-flops reach no clock port: [join [lrange $lost 0 4] {, }]"
   exit 1
@@ -157,10 +183,17 @@ foreach entry $allowed {
   }
 }
 
+# Fail spare flip-flops on a live clock
+foreach spare $live_spares {
+  lassign $spare name net
+  puts "gates: FAIL spare flip-flop $name has CLK on $net, not on a tie net"
+}
+
 # Give the verdict
 set share [format "%d of %d flip-flops (%.1f%%) are behind clock gates" $all_gated $all [expr {100.0 * $all_gated / $all}]]
-if {$unlisted || $unmatched} {
-  puts "gates: FAIL $share, with $unlisted ungated groups not in the list and $unmatched listed groups that match nothing"
+if {$unlisted || $unmatched || [llength $live_spares]} {
+  set spare_note [expr {[llength $live_spares] ? ", and [llength $live_spares] spare flip-flops on a live clock" : ""}]
+  puts "gates: FAIL $share, with $unlisted ungated groups not in the list and $unmatched listed groups that match nothing$spare_note"
   exit 1
 }
 puts "gates: PASS $share, and every ungated group is in the list"

@@ -254,8 +254,9 @@ class Design:
     # Follow a net back through buffers and inverters
     # Returns what drives it (a port, a flip-flop's QN or anything else) and
     # the number of inversions on the way. Clock gates are passed only for
-    # clock nets.
-    def trace(self, net, through_gates=False):
+    # clock nets. A list given as path gets the cells passed, the last one
+    # nearest to the source.
+    def trace(self, net, through_gates=False, path=None):
         inversions = 0
         for _ in range(MAX_TRACE):
             if net is None:
@@ -283,7 +284,18 @@ class Design:
                 return ("flop", instance, inversions)
             else:
                 return ("cell", instance, inversions)
+            if path is not None:
+                path.append(instance)
         return ("loop", net, inversions)
+
+    # Tell whether a tie cell drives a net
+    def tied(self, net):
+        for _ in range(MAX_TRACE):
+            if net not in self.netlist.aliases:
+                break
+            net = self.netlist.aliases[net]
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and re.match(r"TIE(LO|HI)", self.netlist.cells[drivers[0][0]]) is not None
 
 
 def describe(source):
@@ -324,6 +336,42 @@ def shift_latency(edges):
         if time % 2 != (edge == "fall"):
             time += 1
     return (time + 1) // 2
+
+
+# Pass the scan_en gate at a chain's end
+# Release 1.5 takes each chain's last register through a spare AND2, or a
+# NAND2 and the inverter behind it, whose other input is scan_en. That input
+# must come from the port through buffers, where repair may have put
+# inverter pairs, and not inverted. Returns the inversions through the gate,
+# or what is wrong with it.
+END_GATES = {"AND2": 0, "NAND2": 1}
+
+
+def end_gate(design, gate, path, previous):
+    netlist = design.netlist
+    cell = netlist.cells[gate]
+    name = f"{gate} ({cell})"
+    match = re.match(r"(N?AND2)x", cell)
+    if match is None:
+        return None, f"{name}, which is no AND2 or NAND2"
+    if match.group(1) == "NAND2" and (not path or design.kind(path[-1]) != "inverter"):
+        return None, f"{name}, a NAND2 with no inverter behind it"
+    inputs = sorted(pin for pin in netlist.pins[gate] if pin != "Y")
+    if inputs != ["A", "B"]:
+        return None, f"{name}, whose pins are {', '.join(sorted(netlist.pins[gate]))}"
+
+    # Find the chain input and the scan_en input
+    sources = {pin: design.trace(design.net(gate, pin)) for pin in inputs}
+    chain_pins = [pin for pin in inputs if sources[pin][:2] == previous]
+    if len(chain_pins) != 1:
+        return None, (f"{name}, {'both' if chain_pins else 'neither'} of whose inputs come from "
+                      f"{describe(previous + (0,))}")
+    enable_pin = "B" if chain_pins[0] == "A" else "A"
+    enable = sources[enable_pin]
+    if enable[:2] != ("port", "scan_en") or enable[2] % 2:
+        return None, (f"{name}, whose {enable_pin} comes from {describe(enable)}"
+                      f"{' inverted' if enable[2] % 2 else ''}, not from scan_en")
+    return sources[chain_pins[0]][2] + END_GATES[match.group(1)], None
 
 
 def analyse_chain(design, chain, entries):
@@ -367,11 +415,21 @@ def analyse_chain(design, chain, entries):
         inversions += source[2] + 1
         previous = ("flop", name)
 
-    source = design.trace(f"scan_out[{chain}]")
-    if source[:2] != previous:
+    path = []
+    source = design.trace(f"scan_out[{chain}]", path=path)
+    gate = None
+    if source[0] == "cell" and previous[0] == "flop":
+        through, problem = end_gate(design, source[1], path, previous)
+        if problem:
+            problems.append(f"scan_out[{chain}] comes from {problem}")
+        else:
+            gate = source[1]
+            inversions += through
+    elif source[:2] != previous:
         problems.append(f"scan_out[{chain}] comes from {describe(source)}, not from {describe(previous + (0,))}")
     inversions += source[2]
     return {
+        "gate": gate,
         "length": len(entries),
         "falling": edges.count("fall"),
         "latency": shift_latency(edges),
@@ -699,6 +757,7 @@ def main():
         # Check every register is in one chain
         listed = {}
         problems_outside = []
+        spares = 0
         for chain, entries in chains.items():
             for name, _ in entries:
                 if name in listed:
@@ -706,6 +765,10 @@ def main():
                 listed[name] = chain
         for instance, cell in netlist.cells.items():
             kind = cell_kind(cell)
+            if kind in ("rise", "fall", "register") and instance.startswith("spare_") \
+                    and design.tied(design.net(instance, "CLK")):
+                spares += 1
+                continue
             if kind in ("rise", "fall") and instance not in listed:
                 problems_outside.append(f"scan flip-flop {instance} is in no chain")
             elif kind == "register":
@@ -713,6 +776,7 @@ def main():
         for chain in chains:
             if not 0 <= chain < CHAINS:
                 problems_outside.append(f"chain {chain} has no scan port")
+        say(f"{spares} spare flip-flops with CLK on a tie net left out")
         for problem in problems_outside[:20]:
             say(problem)
         if len(problems_outside) > 20:
@@ -726,8 +790,9 @@ def main():
                 continue
             result = analyse_chain(design, chain, chains[chain])
             results[chain] = result
+            gate = f", through {result['gate']} with scan_en" if result["gate"] else ""
             say(f"chain {chain}: {result['length']} flip-flops ({result['falling']} falling-edge), "
-                f"{result['latency']} shift cycles, {'inverting' if result['inverting'] else 'not inverting'}, "
+                f"{result['latency']} shift cycles, {'inverting' if result['inverting'] else 'not inverting'}{gate}, "
                 f"structure {'ok' if not result['problems'] else 'BAD'}")
             for problem in result["problems"][:5]:
                 say(f"  {problem}")
