@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Frozen inputs of releases 1.0, 1.1 and 1.2
+# Frozen inputs of releases 1.0 to 1.3
 
 import argparse
 import hashlib
@@ -41,6 +41,13 @@ RELEASE_12 = ["constraints/tellurite_det_1250.sdc"] + [f"flow/1250/{stage}.tcl" 
     "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
 
 
+# Release 1.3's layout follows from its macro clock gate patch and the stage
+# scripts of flow/1250lp, of which most are links to release 1.2's.
+RELEASE_13 = ["eco/1250lp/04-macro-clock-gates.patch"] + [f"flow/1250lp/{stage}.tcl" for stage in (
+    "config", "open", "open_corners", "floorplan", "macros", "pins", "pin_order", "pdn", "scan",
+    "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
+
+
 def rtl_files(root):
     return sorted(str(path.relative_to(root)) for path in (root / "rtl").glob("*.sv"))
 
@@ -65,7 +72,7 @@ root = Path(args.root)
 # Write the list from a release commit
 if args.write:
     names = ([("1.0", name) for name in rtl_files(root) + RELEASE_10] + [("1.1", name) for name in RELEASE_11]
-             + [("1.2", name) for name in RELEASE_12])
+             + [("1.2", name) for name in RELEASE_12] + [("1.3", name) for name in RELEASE_13])
     lines = ["# Written by scripts/frozen_inputs.py --write " + args.write + "; do not edit."]
     for release, name in names:
         data = subprocess.run(["git", "-C", str(root), "show", f"{args.write}:{name}"],
@@ -102,4 +109,4 @@ for message in changed:
 if changed or checked == 0:
     print(f"frozen inputs: FAIL, {len(changed)} differences over {checked} listed inputs")
     sys.exit(1)
-print(f"frozen inputs: PASS, {checked} inputs of releases 1.0, 1.1 and 1.2 as released")
+print(f"frozen inputs: PASS, {checked} inputs of releases 1.0 to 1.3 as released")
