@@ -244,6 +244,7 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 	$(MAKE) --no-print-directory eco11-signoff || status=1; \
 	$(MAKE) --no-print-directory 1250-signoff || status=1; \
 	$(MAKE) --no-print-directory 1250lp-signoff || status=1; \
+	$(MAKE) --no-print-directory spare14-signoff || status=1; \
 	[ $$status -eq 0 ] || echo "make signoff: a release's sign-off or check failed, see above"; \
 	exit $$status
 
@@ -495,10 +496,10 @@ include flow/1250/views.mk
 include flow/1250/checks.mk
 
 # Frozen releases
-# CI builds release 1.3 alone and holds the layout inputs of releases 1.0,
-# 1.1 and 1.2 to the content of release 1.2's commit, from which make
-# signoff rebuilds their layouts. The list is written from that commit by
-# the same script.
+# CI builds releases 1.4 and 1.5 alone and holds the layout inputs of
+# releases 1.0 to 1.3 to the content of release 1.3's commit, from which
+# make signoff rebuilds their layouts. The list is written from that commit
+# by the same script.
 .PHONY: frozen-inputs
 
 frozen-inputs:
@@ -521,3 +522,4 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 
 # Release 1.3, the grade at reduced power
 include flow/1250lp/stages.mk
+include flow/spare14/stages.mk

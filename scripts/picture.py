@@ -34,6 +34,8 @@ MACRO = ("SRAM macros", "#000000")
 ADDED = ("added cells", "#d62728")
 KEPT = ("start layout's cells", "#c8c8c8")
 PIN = ("pins", "#000000")
+SPARE = ("spare cells", "#ff00ff")
+SPARE_USED = ("spare cells in use", "#000000")
 
 # Nets with more pins than this are left out when logic is matched to units
 WIDE_NET = 32
@@ -174,12 +176,14 @@ def match_logic(components, nets):
     return unit
 
 
-def classify(name, master, unit):
+def classify(name, master, unit, used_spares):
     """Return the legend entry of a placed instance, or None to leave it out."""
     if master.startswith(("FILLER", "TAPCELL")):
         return None
     if master.startswith("fakeram"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare_used" if name in used_spares else "spare"
     if unit_of_name(name) is not None:
         return unit_of_name(name)
     if name.startswith(("clkbuf", "clkload", "macro_clock")) or master.startswith("ICG"):
@@ -208,6 +212,13 @@ def main():
     if not components or not pins:
         fail("the DEF has no placed instances or no pins")
     unit = match_logic(components, nets)
+
+    # Find the spares in use
+    # A spare is in use once it shares a net with a cell that is no spare.
+    used_spares = set()
+    for net in nets:
+        if any(not instance.startswith("spare_") for instance, _ in net):
+            used_spares.update(instance for instance, _ in net if instance.startswith("spare_"))
     start = None
     if args.since:
         if not args.since.is_file():
@@ -221,14 +232,15 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
-    entries = list(range(len(UNITS))) + ["clock", "other", "macro", "pin", "outline", "kept", "added"]
+    entries = list(range(len(UNITS))) + ["clock", "other", "macro", "pin", "outline", "kept", "added", "spare",
+                                         "spare_used"]
     layers = {entry: layout.layer(index + 1, 0) for index, entry in enumerate(entries)}
 
     # Draw the instances
     counts = collections.Counter()
     missing = set()
     for name, (master, x, y, orient) in components.items():
-        entry = classify(name, master, unit)
+        entry = classify(name, master, unit, used_spares)
         if entry is None:
             continue
         if start is not None and entry != "macro":
@@ -262,7 +274,9 @@ def main():
     size = round(2.0 * units)
     if start is None:
         legend = [(index, UNITS[index][1], UNITS[index][2]) for index in range(len(UNITS))]
-        legend += [("clock", *CLOCK), ("other", *OTHER), ("macro", *MACRO), ("pin", *PIN)]
+        legend += [("clock", *CLOCK), ("other", *OTHER)]
+        legend += [(entry, *label) for entry, label in (("spare", SPARE), ("spare_used", SPARE_USED)) if counts[entry]]
+        legend += [("macro", *MACRO), ("pin", *PIN)]
     else:
         legend = [("added", *ADDED), ("kept", *KEPT), ("macro", *MACRO), ("pin", *PIN)]
     text_layer = layout.layer(100, 0)
@@ -291,7 +305,7 @@ def main():
     view.clear_layers()
     colours = {index: UNITS[index][2] for index in range(len(UNITS))}
     colours.update({"clock": CLOCK[1], "other": OTHER[1], "macro": MACRO[1], "pin": PIN[1], "outline": "#000000",
-                    "added": ADDED[1], "kept": KEPT[1]})
+                    "added": ADDED[1], "kept": KEPT[1], "spare": SPARE[1], "spare_used": SPARE_USED[1]})
     for entry in entries:
         node = lay.LayerPropertiesNode()
         node.source = f"{entries.index(entry) + 1}/0"
