@@ -245,6 +245,7 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 	$(MAKE) --no-print-directory 1250-signoff || status=1; \
 	$(MAKE) --no-print-directory 1250lp-signoff || status=1; \
 	$(MAKE) --no-print-directory spare14-signoff || status=1; \
+	$(MAKE) --no-print-directory metal15-signoff || status=1; \
 	[ $$status -eq 0 ] || echo "make signoff: a release's sign-off or check failed, see above"; \
 	exit $$status
 
@@ -523,3 +524,4 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 # Release 1.3, the grade at reduced power
 include flow/1250lp/stages.mk
 include flow/spare14/stages.mk
+include flow/metal15/stages.mk

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# Ungated scan output fault
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def say(text):
+    print(f"scan_out ungated: {text}", flush=True)
+
+
+def fail(text):
+    say(f"FAIL, {text}")
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file", type=Path, help="release 1.5's final DEF, changed in place")
+parser.add_argument("--chain", type=int, default=0)
+args = parser.parse_args()
+buffer = f"scan_out_buffer_{args.chain}"
+
+# Split the nets section into statements
+text = args.def_file.read_text()
+start = text.find("\nNETS ")
+end = text.find("\nEND NETS", start)
+if start < 0 or end < 0:
+    fail(f"{args.def_file} has no NETS section")
+body_start = text.index("\n", start + 1) + 1
+statements = re.split(r"(?<=;)\n", text[body_start:end])
+nets = {}
+for index, statement in enumerate(statements):
+    match = re.match(r"\s*- (\S+)", statement)
+    if not match:
+        if statement.strip():
+            fail(f"unparsed net statement: {statement.strip()[:80]}")
+        continue
+    nets[match.group(1)] = index
+say(f"{len(nets)} nets read from {args.def_file}")
+
+
+def pins(index):
+    head = statements[index].split("+")[0]
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+
+def net_of(instance, pin):
+    found = [name for name, index in nets.items() if (instance, pin) in pins(index)]
+    if len(found) != 1:
+        fail(f"{instance}/{pin} is on {len(found)} nets")
+    return found[0]
+
+
+# Find the spare gate in front of the port buffer
+# An AND2 drives the buffer, or an inverter behind a NAND2.
+gated = net_of(buffer, "A")
+drivers = [(instance, pin) for instance, pin in pins(nets[gated]) if pin == "Y"]
+if len(drivers) != 1 or not drivers[0][0].startswith("spare_"):
+    fail(f"{buffer}/A is driven by {drivers}, not by a spare gate")
+gate = drivers[0][0]
+if gate.endswith("_inv_0") or gate.endswith("_inv_1"):
+    inverted = net_of(gate, "A")
+    gate = [instance for instance, pin in pins(nets[inverted]) if pin == "Y"][0]
+chain_end = net_of(gate, "A")
+say(f"chain {args.chain}: {buffer} behind {gate}, whose input A is on {chain_end}")
+
+# Move the port buffer's input back onto the chain's end
+index = nets[gated]
+statements[index] = re.sub(rf"\(\s*{re.escape(buffer)}\s+A\s*\)\s*", "", statements[index], count=1)
+index = nets[chain_end]
+statements[index] = re.sub(rf"(- {re.escape(chain_end)})", rf"\1 ( {buffer} A )", statements[index], count=1)
+text = text[:body_start] + "\n".join(statements) + text[end:]
+args.def_file.write_text(text)
+say(f"{buffer}/A moved onto {chain_end} in {args.def_file}, so scan_out[{args.chain}] follows the chain")
