@@ -8,6 +8,9 @@ The plan of release 1.1 was read in the same way, and gave 20 to 25, and
 the plan of release 1.2, the 1.25 GHz grade, gave 26 to 30. Finding 31 came
 from the grade's first whole sign-off. The plan of release 1.3, the grade
 with gated macro clocks, gave 32 and 33, and 34 was found while building it.
+The plan of releases 1.4 and 1.5, spare cells in the grade's base and a
+metal-only fix of ``scan_out``, gave 35 to 38, and 39 and 40 were found
+while building them.
 Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
@@ -442,3 +445,109 @@ Findings
      - Passed: no unknown control at any of the 74,568 pulses (run 29). The
        models' own check stays unarmed on release 1.3, since the locked
        bench is not changed
+   * - 35
+     - Release 1.5. The chain walkers (the scan shift run, the floorplan and
+       scan check, the views' chain listing) follow buffers and inverters
+       alone, so on release 1.5 they stop at the spare gate and fail all 32
+       chains: "comes from cell spare_...", "does not reach scan_out" and
+       "0 loads". The views stage then stops and release 1.5 has no
+       hand-off.
+     - High
+     - Each walker passes one two-input gate at a chain's end (an AND2, or a
+       NAND2 with its inverter) whose other input comes from ``scan_en``
+       through buffers and inverter pairs without inversion, and fails on
+       any other gate. The views stage of earlier releases is a released
+       input, so release 1.5 has its own copy (``flow/metal15/views.tcl``).
+     - Every walker on release 1.5's final layout, and
+       ``tests/faults/spare_tied_enable.py`` (``make
+       metal15-walkers-fault``): one spare gate's second input back on its
+       tie cell must fail all three walkers and the shift simulation.
+     - Passed: 32 chains on each walker; the copy with chain 1's AND2 on its
+       tie cell fails all three on that chain (run 32)
+   * - 36
+     - Release 1.4. Its final layout has 49 spare flip-flops with their
+       clock on a tie cell. The clock gating share finds no clock port
+       behind them and fails "49 flip-flops reach no clock port", and the
+       scan shift run lists each as a register in no chain and fails every
+       chain.
+     - High
+     - The spare flip-flop is a non-scan type. Every register check leaves
+       out a ``spare_*`` register whose clock pin is on a tie net and prints
+       how many it left out. A spare flip-flop on a live clock net still
+       fails the gating check.
+     - ``make spare14-gate-share`` with ``tests/faults/spare_on_clock.py``,
+       ``make spare14-scan-shift``, ``make spare14-check-place``.
+     - Passed: 49 spare flip-flops left out and counted by each check; the
+       copy with one spare flip-flop's clock on a live leaf net fails the
+       gating check (run 31)
+   * - 37
+     - Release 1.4. The port buffers are made in the clock tree stage, so a
+       spare stage before it would find only the scan output buffers and
+       leave the 132 south pins without a pin cluster, and release 1.3's
+       clock tree script, which reads the detailed placement database,
+       would drop the spares without an error.
+     - High
+     - The spare stage runs after the clock tree stage and before global
+       routing, on a copy of release 1.3's clock tree database. It places
+       the pin clusters beside the port buffers of each run of sixteen pins,
+       locks every other cell while it legalizes the spares and fails if one
+       moved. Release 1.4 owns its global routing script, which reads the
+       spare stage's database.
+     - The spare stage's log and ``spares.txt``, ``make spare14-spares`` on
+       the final DEF, and the port slacks of releases 1.3 and 1.4 by
+       endpoint (``scripts/port_slack_delta.py``).
+     - Passed: 36 grid and 13 pin clusters, 686 spares, 0 of 45,234 cells
+       moved; every one of the 72 port endpoints meets both budgets (run 31)
+   * - 38
+     - Release 1.5. The constraints hold ``scan_en`` constant in both modes,
+       so the new path from ``scan_en`` through its tree and the spare gate
+       to ``scan_out`` is timed in neither. After capture the first unload
+       bit reaches the pin only once ``scan_en`` has risen.
+     - Low
+     - The sign-off does not time this path. ``scripts/scan_enable_timing.tcl``
+       times it in the shift mode without the case analysis, with 2 ns input
+       delay on ``scan_en`` and the 2 ns output budget, setup at SS and hold
+       at FF. The integration notes say that ``scan_out`` is valid only
+       while ``scan_en`` is high.
+     - ``make metal15-enable-timing``, which must also fail on release
+       1.4's layout, where no ``scan_out`` bit depends on ``scan_en``.
+     - Passed: all 32 bits, setup and hold met with several ns and about
+       100 ps to spare; release 1.4 fails with 0 of 32 bits timed (run 32)
+   * - 39
+     - Release 1.5, found while building it. Seventeen of the 32 chains end
+       on registers deep in the core whose nets reach the port buffers on
+       M5 to M7. Every net on such a chain's way to its port runs above M4,
+       so cutting it takes wires off M5 to M7, and a fix held to M1 to M4
+       cannot be made on this base. A detailed route held to M4 would also
+       route anew all 4,488 nets with wires above it.
+     - Medium
+     - The fix cuts each chain on the net nearest the port that stays on M1
+       to M4 where there is one (15 chains), and otherwise on the port
+       buffer's input. Global routing keeps the touched nets to M2 to M4,
+       and the detailed router takes the flow's whole range so that no
+       other net is routed again. The [frozen] table holds M8, M9, V7 and V8
+       and the base layers, and the record lists the changed layers. A
+       later base that ends its chains beside the scan ports would keep such
+       a fix on the lower metals.
+     - The sign-off's frozen check on release 1.5 against release 1.4's
+       final DEF.
+     - Passed with the layers above: no cell added, removed, moved or
+       resized, 117 nets routed again, M1 to M7 and V1 to V6 changed
+       (run 32)
+   * - 40
+     - Release 1.5, found while building it. The cell that drives each
+       ``scan_out`` pin is the port buffer of the clock tree stage
+       (``output*``), with a hold buffer on chain 31, and 14 of the 32
+       ``scan_out_buffer_N`` cells of the stitch stage were taken out by
+       repair. The scan_en tree holds inverter pairs from repair. A fix
+       that looks for ``scan_out_buffer_N`` or for buffers alone finds
+       neither.
+     - Low
+     - The fix follows each chain back from the cell that drives its port
+       through buffers and inverters, and cuts only where the rest of the
+       way does not invert. The scan_en tree is followed through inverter
+       pairs, and only leaves of even parity are taken.
+     - ``make metal15-route``, the scan shift run and the four-state reset
+       run on release 1.5's final netlist.
+     - Passed: 32 chains shift, every output known after reset (run 32)
+

@@ -417,3 +417,54 @@ reads nor writes the SRAMs, as in releases 1.1 and 1.2, and a capture cycle
 with ``scan_en`` low can still access them. ``scan_out`` in the functional
 mode is unknown after reset on the netlist, as in release 1.2, so leave it
 unused outside scan.
+
+Spare cells and the scan output fix
+-----------------------------------
+
+Release 1.4 is release 1.3 with spare cells in its layout, and is the
+grade's base for later fixes in metal. Release 1.5 is such a fix: it holds
+every ``scan_out`` bit low outside scan shift, using spares, with the base
+layers of release 1.4 unchanged. Both place where any earlier release
+goes: the die, the pins and their order, the supply straps and the LEF
+footprint are release 1.0's. Their function, registers, cycle behaviour and
+ID (version 0x02) are release 1.3's, so software cannot tell release 1.5
+from 1.4, or either from 1.3.
+
+The 686 spares stand in 49 clusters of fourteen cells (the specification's
+Spare cells section lists them): 36 on a 16 um grid over the standard-cell
+area and 13 beside the port buffers, one for every sixteen pins of each
+edge and port prefix (5 by the AHB pins, 2 by the ``in_*`` pins, 1 by the
+``out_*`` pins, 4 by the scan pins and 1 by the clock and reset pins). They
+are RVT, tied off and never switch, so they add leakage alone. Release 1.5
+uses 48 of them: 16 AND2 and 16 NAND2 with their inverters.
+
+``make spare14-handoff`` and ``make metal15-handoff`` write the hand-off
+folders into ``build/tellurite_det_spare14/handoff/`` and
+``build/tellurite_det_metal15/handoff/``, with the same files and checks as
+release 1.3's. ``views/release-1.4`` and ``views/release-1.5`` hold their
+text views.
+
+What differs for you:
+
+==========================  =====================  ======================  ======================
+Item                        Release 1.3            Release 1.4             Release 1.5
+==========================  =====================  ======================  ======================
+``scan_out``, functional    Last register of each  As release 1.3          Low from the first
+mode                        chain, unknown after                           cycle, reset or not
+                            reset
+``scan_out``, shift mode    Chain output           Chain output            Chain output, valid
+                                                                           once ``scan_en`` has
+                                                                           risen
+Spare cells                 None                   686 in 49 clusters      638 left, 48 in use
+Budget on ``scan_out``,     450 ps outside         450 ps outside          None: the output is
+functional mode                                                            constant
+Liberty, SPEF, netlist      Release 1.3's layout   Release 1.4's layout    Release 1.5's layout
+==========================  =====================  ======================  ======================
+
+In release 1.5 ``scan_out`` is valid only while ``scan_en`` is high. After
+a capture cycle, the first bit of the unload reaches the pin once
+``scan_en`` has risen through its buffer tree and the spare gate, at most
+1.5 ns after the ``scan_en`` edge at SS (``make metal15-enable-timing``),
+so a tester that raises ``scan_en`` one shift period before it samples the
+first bit sees no change. You may now leave ``scan_out`` connected in the
+functional mode, where it stays low.

@@ -312,3 +312,13 @@ In release 1.3 each macro's clock is gated by its masked chip enable, and
 that gate is the one that ``scan_en`` does not open. The macro clocks
 therefore stop while ``scan_en`` is high, and a macro gets a clock edge only
 in a cycle that reads or writes it.
+
+In releases 1.0 to 1.4 each ``scan_out`` bit is the last register of its
+chain in every mode, so in the functional mode it follows that register and
+can be unknown after reset. In release 1.5 each bit is that register ANDed
+with ``scan_en``: low while ``scan_en`` is low, from the first cycle and
+with or without reset, and the chain's output while ``scan_en`` is high.
+After a capture cycle the first bit of the unload is at the pin once
+``scan_en`` has risen through its buffer tree and the gate (at most 1.5 ns
+at SS after the ``scan_en`` edge, shift mode report of release 1.5), well
+within the 10 ns shift period, so the tester's timing is unchanged.

@@ -440,3 +440,48 @@ the power that the gates save is figured from models that cost an idle edge
 like an access. A compiled SRAM with its chip enable low draws much less
 than an access, so the saving on silicon is smaller than the models give,
 and every power figure of release 1.3 is an estimate.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with spare cells placed into its layout, so that
+a later fix can be made in metal alone. Its function, registers, cycle
+behaviour and ID (version 0x02) are release 1.3's. Each cluster holds
+fourteen RVT cells, named ``spare_<cluster>_<kind>``:
+
+============================  =======  ==========================================
+Kind                          Count    Serves
+============================  =======  ==========================================
+``inv_0``, ``inv_1``          2        Inversion, and with a NAND2 an AND2
+``nand2_0``, ``nand2_1``      2        Any two-input function with the others
+``nor2_0``, ``nor2_1``        2
+``and2``, ``or2``, ``xor2``   3
+``aoi22``                     1        A 2:1 mux with an inverter
+``buf`` (BUFx4)               1        A strong driver for a long wire
+``dff`` (DFFHQNx1)            1        One flip-flop, not a scan type
+``tiehi``, ``tielo``          2        Constants for a fix
+============================  =======  ==========================================
+
+Every spare input, the flip-flop's clock and data among them, is tied to
+the cluster's ``tielo`` cell, and every output is left open. No spare
+switches, and the flip-flop is on no clock tree and no chain. A grid
+cluster stands at each cell of a 16 um grid over the core whose centre
+lies outside the macros and their halos (36), and a pin cluster beside the
+port buffers of every run of about sixteen pins that share an edge and a
+port prefix (13), 49 clusters and 686 cells in all. Spares stay 4 um clear
+of every pin.
+
+Scan outputs in the functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL ties ``scan_out`` low. In the layouts of releases 1.0 to 1.4 each
+``scan_out`` bit is the last register of a chain, so it follows that
+register in the functional mode, and several of those registers are
+cleared by no reset. Release 1.5 gates each chain's end with ``scan_en``
+through a spare AND2, or a spare NAND2 and inverter, in front of the cell
+that drives the port. With ``scan_en`` low every ``scan_out`` bit is low
+from the first cycle, reset or not, and with ``scan_en`` high the chain
+shifts out as before. The first bit after a capture cycle reaches the pin
+only once ``scan_en`` has risen through its buffer tree and the gate, so
+``scan_out`` is valid only while ``scan_en`` is high. Software cannot tell
+release 1.5 from release 1.4.
