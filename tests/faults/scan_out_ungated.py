@@ -53,14 +53,32 @@ def net_of(instance, pin):
     return found[0]
 
 
-# Find the spare gate in front of the port buffer
-# An AND2 drives the buffer, or an inverter behind a NAND2.
-gated = net_of(buffer, "A")
-drivers = [(instance, pin) for instance, pin in pins(nets[gated]) if pin == "Y"]
-if len(drivers) != 1 or not drivers[0][0].startswith("spare_"):
-    fail(f"{buffer}/A is driven by {drivers}, not by a spare gate")
-gate = drivers[0][0]
-if gate.endswith("_inv_0") or gate.endswith("_inv_1"):
+# Find the spare gate on the chain's way to its port
+# From the cell that drives the port, the way is followed back through the
+# cells' A inputs until a spare drives one of them. That cell is the one
+# that the spare feeds. An AND2 is the spare gate itself, an inverter has
+# the NAND2 of the pair behind it.
+port = f"scan_out[{args.chain}]"
+port_nets = [name for name, index in nets.items() if re.search(rf"\(\s*PIN\s+{re.escape(port)}\s*\)", statements[index])]
+if len(port_nets) != 1:
+    fail(f"{port} is on {len(port_nets)} nets")
+drivers = [instance for instance, pin in pins(nets[port_nets[0]]) if pin == "Y"]
+if len(drivers) != 1:
+    fail(f"{port} has {len(drivers)} drivers")
+buffer = drivers[0]
+gate = None
+for step in range(20):
+    gated = net_of(buffer, "A")
+    drivers = [instance for instance, pin in pins(nets[gated]) if pin in ("Y", "QN")]
+    if len(drivers) != 1:
+        fail(f"{buffer}/A has {len(drivers)} drivers")
+    if drivers[0].startswith("spare_"):
+        gate = drivers[0]
+        break
+    buffer = drivers[0]
+if gate is None:
+    fail(f"no spare gate on the way to {port}")
+if re.search(r"_inv_\d$", gate):
     inverted = net_of(gate, "A")
     gate = [instance for instance, pin in pins(nets[inverted]) if pin == "Y"][0]
 chain_end = net_of(gate, "A")
