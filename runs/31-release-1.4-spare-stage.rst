@@ -83,7 +83,88 @@ around the spares:
 
 The largest hold loss is on ``in_sos`` into ``u_ctrl.ready_q`` (57.9 to
 44.5 ps) and the smallest hold left is ``in_sample1[0]`` (17.3 ps); every
-endpoint meets both budgets. The release notes list the groups.
+endpoint meets both budgets. By endpoint, setup at SS and hold at FF on
+the final layouts with extracted wires (ps):
+
+.. code-block:: text
+
+   =============  =============================================  =========  =========  ======  ========  ========  ======
+   Port           Endpoint                                       Setup 1.3  Setup 1.4  Change  Hold 1.3  Hold 1.4  Change
+   =============  =============================================  =========  =========  ======  ========  ========  ======
+   in_eos         u_ctrl.drain_pending$_DFFE_PP_/D               150.4      123.4      -27.0   56.3      67.7      +11.4 
+   in_eos         u_ctrl.ready_q$_DFF_P_/D                       147.4      178.0      +30.6   58.7      46.9      -11.8 
+   in_eos         u_ctrl.sector_open$_DFFE_PP_/D                 155.7      137.9      -17.8   55.7      61.8      +6.1  
+   in_eos         u_ctrl.state_gate.icg/ENA (clock gate)         107.3      123.9      +16.6   82.4      72.9      -9.5  
+   in_eos         u_ctrl.sym_eos$_SDFF_PP0_/D                    185.4      181.6      -3.8    40.6      40.7      +0.1  
+   in_prior0[0]   u_ctrl.sym_prior0[0]$_DFF_P_/D                 197.7      199.3      +1.6    33.1      31.6      -1.5  
+   in_prior0[1]   u_ctrl.sym_prior0[1]$_DFF_P_/D                 199.9      200.2      +0.3    32.4      31.3      -1.1  
+   in_prior0[2]   u_ctrl.sym_prior0[2]$_DFF_P_/D                 196.0      200.8      +4.8    34.1      31.2      -2.9  
+   in_prior0[3]   u_ctrl.sym_prior0[3]$_DFF_P_/D                 196.4      198.1      +1.7    33.9      32.4      -1.5  
+   in_prior0[4]   u_ctrl.sym_prior0[4]$_DFF_P_/D                 203.1      203.2      +0.1    31.3      30.3      -1.0  
+   in_prior0[5]   u_ctrl.sym_prior0[5]$_DFF_P_/D                 209.7      208.8      -0.9    28.2      27.7      -0.5  
+   in_prior1[0]   u_ctrl.sym_prior1[0]$_DFF_P_/D                 199.0      214.5      +15.5   32.6      24.9      -7.7  
+   in_prior1[1]   u_ctrl.sym_prior1[1]$_DFF_P_/D                 200.4      213.3      +12.9   32.0      25.4      -6.6  
+   in_prior1[2]   u_ctrl.sym_prior1[2]$_DFF_P_/D                 199.6      213.7      +14.1   32.3      25.2      -7.1  
+   in_prior1[3]   u_ctrl.sym_prior1[3]$_DFF_P_/D                 209.9      198.9      -11.0   27.7      31.7      +4.0  
+   in_prior1[4]   u_ctrl.sym_prior1[4]$_DFF_P_/D                 210.4      209.4      -1.0    27.7      27.2      -0.5  
+   in_prior1[5]   u_ctrl.sym_prior1[5]$_DFF_P_/D                 198.8      198.6      -0.2    32.7      31.8      -0.9  
+   in_ready       in_ready                                       133.1      129.3      -3.8    62.5      57.8      -4.7  
+   in_sample0[0]  u_ctrl.sym_sample0[0]$_DFF_P_/D                195.3      180.9      -14.4   31.9      36.1      +4.2  
+   in_sample0[1]  u_ctrl.sym_sample0[1]$_DFF_P_/D                203.0      202.4      -0.6    28.7      28.0      -0.7  
+   in_sample0[2]  u_ctrl.sym_sample0[2]$_DFF_P_/D                200.1      199.8      -0.3    29.7      28.9      -0.8  
+   in_sample0[3]  u_ctrl.sym_sample0[3]$_DFF_P_/D                201.2      200.4      -0.8    29.2      28.5      -0.7  
+   in_sample0[4]  u_ctrl.sym_sample0[4]$_DFF_P_/D                201.3      200.7      -0.6    29.2      28.5      -0.7  
+   in_sample0[5]  u_ctrl.sym_sample0[5]$_DFF_P_/D                202.7      202.1      -0.6    28.7      27.9      -0.8  
+   in_sample1[0]  u_ctrl.sym_sample1[0]$_DFF_P_/D                201.9      232.1      +30.2   30.2      17.3      -12.9 
+   in_sample1[1]  u_ctrl.sym_sample1[1]$_DFF_P_/D                201.8      200.9      -0.9    29.9      29.3      -0.6  
+   in_sample1[2]  u_ctrl.sym_sample1[2]$_DFF_P_/D                198.4      198.2      -0.2    31.0      30.2      -0.8  
+   in_sample1[3]  u_ctrl.sym_sample1[3]$_DFF_P_/D                203.6      202.5      -1.1    29.1      28.6      -0.5  
+   in_sample1[4]  u_ctrl.sym_sample1[4]$_DFF_P_/D                200.8      201.1      +0.3    29.8      28.7      -1.1  
+   in_sample1[5]  u_ctrl.sym_sample1[5]$_DFF_P_/D                201.8      201.1      -0.7    29.5      28.8      -0.7  
+   in_sos         u_ctrl.boot_pending$_DFFE_PP_/D                109.1      110.9      +1.8    55.0      53.5      -1.5  
+   in_sos         u_ctrl.cmd_pending$_DFF_P_/D                   98.0       100.0      +2.0    51.1      49.4      -1.7  
+   in_sos         u_ctrl.copy_start$_DFF_P_/D                    142.2      143.2      +1.0    52.6      51.2      -1.4  
+   in_sos         u_ctrl.copying$_DFFE_PP_/D                     100.7      102.7      +2.0    45.9      44.4      -1.5  
+   in_sos         u_ctrl.drain_pending$_DFFE_PP_/D               70.3       72.0       +1.7    67.9      66.4      -1.5  
+   in_sos         u_ctrl.ready_q$_DFF_P_/D                       94.8       96.3       +1.5    57.9      44.5      -13.4 
+   in_sos         u_ctrl.sector_open$_DFFE_PP_/D                 123.0      106.2      -16.8   40.9      39.4      -1.5  
+   in_sos         u_ctrl.sector_scale_gate.icg/ENA (clock gate)  146.8      147.3      +0.5    51.1      50.0      -1.1  
+   in_sos         u_ctrl.state_gate.icg/ENA (clock gate)         78.1       95.7       +17.6   98.4      88.5      -9.9  
+   in_sos         u_ctrl.sym_eos$_SDFF_PP0_/D                    152.6      149.9      -2.7    56.4      56.0      -0.4  
+   in_sos         u_ctrl.sym_sos$_SDFF_PP0_/D                    142.9      141.8      -1.1    44.8      45.2      +0.4  
+   in_sos         u_ctrl.sym_valid$_SDFF_PP0_/D                  202.1      202.5      +0.4    40.2      39.0      -1.2  
+   in_valid       u_ctrl.boot_pending$_DFFE_PP_/D                110.6      112.5      +1.9    77.7      75.7      -2.0  
+   in_valid       u_ctrl.cmd_pending$_DFF_P_/D                   99.4       101.6      +2.2    73.8      71.7      -2.1  
+   in_valid       u_ctrl.copy_start$_DFF_P_/D                    143.7      144.8      +1.1    70.1      68.3      -1.8  
+   in_valid       u_ctrl.copying$_DFFE_PP_/D                     102.2      104.3      +2.1    63.4      61.5      -1.9  
+   in_valid       u_ctrl.drain_pending$_DFFE_PP_/D               71.8       73.6       +1.8    74.0      84.9      +10.9 
+   in_valid       u_ctrl.ready_q$_DFF_P_/D                       96.3       97.9       +1.6    72.5      60.3      -12.2 
+   in_valid       u_ctrl.sector_open$_DFFE_PP_/D                 124.5      107.7      -16.8   63.6      61.7      -1.9  
+   in_valid       u_ctrl.sector_scale_gate.icg/ENA (clock gate)  148.3      148.9      +0.6    68.6      67.1      -1.5  
+   in_valid       u_ctrl.state_gate.icg/ENA (clock gate)         73.2       90.9       +17.7   96.2      86.2      -10.0 
+   in_valid       u_ctrl.sym_eos$_SDFF_PP0_/D                    154.1      151.5      -2.6    58.3      57.9      -0.4  
+   in_valid       u_ctrl.sym_gate.icg/ENA (clock gate)           196.0      199.2      +3.2    35.0      32.8      -2.2  
+   in_valid       u_ctrl.sym_sos$_SDFF_PP0_/D                    138.1      137.1      -1.0    63.8      63.7      -0.1  
+   in_valid       u_ctrl.sym_valid$_SDFF_PP0_/D                  197.2      197.8      +0.6    41.0      39.7      -1.3  
+   out_bit0       out_bit0                                       201.4      201.0      -0.4    54.0      57.0      +3.0  
+   out_bit1       out_bit1                                       222.4      221.1      -1.3    46.6      49.9      +3.3  
+   out_eos        out_eos                                        207.6      200.8      -6.8    52.0      57.3      +5.3  
+   out_llr0[0]    out_llr0[0]                                    224.3      222.7      -1.6    45.6      49.0      +3.4  
+   out_llr0[1]    out_llr0[1]                                    212.1      210.5      -1.6    48.8      52.3      +3.5  
+   out_llr0[2]    out_llr0[2]                                    210.0      207.9      -2.1    49.5      53.1      +3.6  
+   out_llr0[3]    out_llr0[3]                                    209.0      200.0      -9.0    51.3      55.9      +4.6  
+   out_llr0[4]    out_llr0[4]                                    200.3      198.7      -1.6    53.0      56.4      +3.4  
+   out_llr0[5]    out_llr0[5]                                    196.8      192.9      -3.9    54.2      58.4      +4.2  
+   out_llr1[0]    out_llr1[0]                                    202.4      200.8      -1.6    54.2      57.6      +3.4  
+   out_llr1[1]    out_llr1[1]                                    222.6      220.8      -1.8    46.6      50.1      +3.5  
+   out_llr1[2]    out_llr1[2]                                    224.5      223.0      -1.5    45.6      49.0      +3.4  
+   out_llr1[3]    out_llr1[3]                                    217.5      215.9      -1.6    47.2      50.6      +3.4  
+   out_llr1[4]    out_llr1[4]                                    214.8      213.4      -1.4    48.2      51.5      +3.3  
+   out_llr1[5]    out_llr1[5]                                    213.4      211.8      -1.6    48.7      52.1      +3.4  
+   out_sos        out_sos                                        188.3      190.2      +1.9    59.3      61.4      +2.1  
+   out_valid      out_valid                                      183.0      186.5      +3.5    60.2      62.0      +1.8  
+   =============  =============================================  =========  =========  ======  ========  ========  ======
+
 
 Register checks
 ---------------
