@@ -456,7 +456,7 @@ mode                        chain, unknown after                           cycle
                                                                            once ``scan_en`` has
                                                                            risen
 Spare cells                 None                   686 in 49 clusters      638 left, 48 in use
-Budget on ``scan_out``,     450 ps outside         450 ps outside          None: the output is
+Budget on ``scan_out``,     400 ps outside         400 ps outside          None: the output is
 functional mode                                                            constant
 Liberty, SPEF, netlist      Release 1.3's layout   Release 1.4's layout    Release 1.5's layout
 ==========================  =====================  ======================  ======================
