@@ -59,3 +59,33 @@ tellurite_det_eco11,setup_slack_ns,0.075646
 tellurite_det_eco11,synth_cells,38340
 tellurite_det_eco11,timed_endpoints,30256
 tellurite_det_eco11,wire_length_um,220101
+tellurite_det_metal15,bench_latency_cycles,840
+tellurite_det_metal15,bench_symbols_per_cycle,1
+tellurite_det_metal15,cell_area_um2,6849.07
+tellurite_det_metal15,core_area_um2,14864.6
+tellurite_det_metal15,die_area_um2,15968
+tellurite_det_metal15,excepted_endpoints,354
+tellurite_det_metal15,exceptions,27
+tellurite_det_metal15,hold_slack_ns,0.010035
+tellurite_det_metal15,max_delays_ns,13.3
+tellurite_det_metal15,period_ns,0.8
+tellurite_det_metal15,power_mw,44.5386
+tellurite_det_metal15,setup_slack_ns,0.076343
+tellurite_det_metal15,synth_cells,39531
+tellurite_det_metal15,timed_endpoints,29284
+tellurite_det_metal15,wire_length_um,217633
+tellurite_det_spare14,bench_latency_cycles,840
+tellurite_det_spare14,bench_symbols_per_cycle,1
+tellurite_det_spare14,cell_area_um2,6849.07
+tellurite_det_spare14,core_area_um2,14864.6
+tellurite_det_spare14,die_area_um2,15968
+tellurite_det_spare14,excepted_endpoints,354
+tellurite_det_spare14,exceptions,27
+tellurite_det_spare14,hold_slack_ns,0.010035
+tellurite_det_spare14,max_delays_ns,13.3
+tellurite_det_spare14,period_ns,0.8
+tellurite_det_spare14,power_mw,44.5524
+tellurite_det_spare14,setup_slack_ns,0.076894
+tellurite_det_spare14,synth_cells,39531
+tellurite_det_spare14,timed_endpoints,29316
+tellurite_det_spare14,wire_length_um,217421

@@ -12,7 +12,9 @@ flow's own timer, not the sign-off's. Runs 19 and 20 are release 1.1's ECO
 on release 1.0's layout. Runs 21 to 28 are release 1.2, the 1.25 GHz grade,
 at 800 ps; runs 21 to 25 ran the sign-off's slack group on their layouts,
 and their overflow is the global router's after repair. Runs 29 and 30 are
-release 1.3, the grade with gated macro clocks.
+release 1.3, the grade with gated macro clocks. Runs 31 to 33 are release
+1.4, with spare cells, and release 1.5, its metal-only fix, whose global
+routing covers the fixed nets alone; their cells include the 686 spares.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -48,4 +50,8 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 28    1.2 signed off, clean     Sign-off     +59.1      0         +9.3      2         0     14,865      43,088
 29    1.3 first layout          Sign-off     +71.7      0         +9.1      2         0     14,865      42,991
 30    1.3 signed off, clean     Sign-off     +71.7      0         +9.1      2         0     14,865      42,991
+31    1.4 spares, first layout  Sign-off     +76.9      0         +10.0     3         0     14,865      43,684
+32    1.5 metal fix, first      Sign-off     +76.3      0         +10.0     \-        0     14,865      43,684
+33    1.4 signed off, clean     Sign-off     +76.9      0         +10.0     3         0     14,865      43,684
+33    1.5 signed off, clean     Sign-off     +76.3      0         +10.0     \-        0     14,865      43,684
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
