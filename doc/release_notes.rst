@@ -1,6 +1,227 @@
 Tellurite-DET release notes
 ===========================
 
+Release 1.5, the scan output fix in metal
+-----------------------------------------
+
+Release 1.5 is a metal-only fix of release 1.4. Each ``scan_out`` bit now
+passes a spare AND2, or a spare NAND2 and inverter, whose other input is
+``scan_en``, so it is low in the functional mode from the first cycle,
+reset or not, and shifts as before while ``scan_en`` is high. No cell is
+added, moved, resized or removed against release 1.4's final layout, and
+the function, registers, cycle behaviour and ID are release 1.4's, so
+software cannot tell the two apart. It is built from commit ``1190f05``, and
+its layout is the final DEF with sha256 ``475e3342226aa93a``. A clean
+checkout of that commit gives SIGNOFF PASS with ``make signoff``, and the
+same build passes the sign-off's release bars (run 33).
+
+Changes
+~~~~~~~
+
+* 48 of release 1.4's spares are wired in: 16 AND2 and 16 NAND2 with their
+  inverters, one gate for each chain in front of the cell that drives its
+  port, with the other input on the nearest leaf of the ``scan_en`` tree
+  (``flow/metal15/fix.tcl``, run 32).
+* 117 nets are routed anew, and the metal and via layers M1 to M7 and V1
+  to V6 change. M8, M9, V7, V8 and the base layers are as in release 1.4.
+  Seventeen chains end on registers whose nets reach the port buffers on
+  M5 to M7, so their cut takes wires off those layers.
+* The functional budget on ``scan_out`` is dropped, since the output is a
+  constant there. The equivalence compares ``scan_out`` with the RTL's
+  constant low (``[[inserted]]`` names ``scan_in`` alone).
+* The chain walkers pass the spare gate at a chain's end when its other
+  input comes from ``scan_en`` without inversion, and fail on any other
+  gate; the views stage has release 1.5's own copy.
+
+Sign-off
+~~~~~~~~
+
+The clean build of ``1190f05`` (run 33) that signed off release 1.4 gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellurite_det_metal15: 31 passed; not applicable: antenna, levels, record
+
+On the same build, ``signoff run signoff/tellurite_det_metal15.toml
+--release`` passed 32 checks in 12 min 20 s, ``lock``, ``frozen`` (release
+1.4's base layers, clock tree, pins, pin order, outline and M8, M9, V7,
+V8: no cell added, removed, moved or resized, 117 nets rerouted),
+``equiv`` with ``scan_out`` compared, ``faults`` (3 of 3) and ``record``
+among them, and gave SIGNOFF PASS.
+
+==============================  ==================  ==================
+Figure                          Release 1.4         Release 1.5
+==============================  ==================  ==================
+Setup, func, SS                 +76.9 ps            +76.3 ps
+Hold, both modes, FF            +10.0 ps            +10.0 ps
+Loop setup at SS, hold at FF    +92.8 ps, +56.1 ps  +92.8 ps, +56.1 ps
+Four-state reset run, final     321 of 439 checks   every output known
+netlist                         unknown
+``scan_en`` to ``scan_out``,    no path             +4,746.5 ps
+shift, setup at SS
+``scan_en`` to ``scan_out``,    no path             +79.7 ps
+shift, hold at FF
+Workload power, TT (estimate)   44.55 mW            44.54 mW
+Static drop (estimate)          0.35% VDD, 0.30%    0.35% VDD, 0.30%
+                                VSS                 VSS
+==============================  ==================  ==================
+
+The sign-off's planted faults of release 1.5 each fail the equivalence:
+a copy whose chain 0 port buffer is back on the chain's end, and release
+1.4's layout in place of release 1.5's. ``make metal15-equiv`` proves the
+final netlist equal to the RTL with ``scan_out`` compared and sees release
+1.4's final netlist fail at ``scan_out[0]``. ``make metal15-walkers-fault``
+puts chain 1's AND2 input back on its tie cell and sees the scan shift
+run, the floorplan and scan check and the views stage each fail on that
+chain. ``make metal15-enable-timing`` times ``scan_en`` to every
+``scan_out`` bit without the case analysis and fails on release 1.4's
+layout.
+
+Hand-off
+~~~~~~~~
+
+``make metal15-handoff`` writes ``build/tellurite_det_metal15/handoff/``
+with the same files and checks as release 1.3's. ``views/release-1.5``
+holds the text views. The files of the clean build of run 33 have these
+sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``475e3342226aa93a728aa068abffdfd267e104f21e922d9fe7bdd67b185dab57``
+``tellurite_det.v``           ``6262e10b9baeddaf62690539945c5070d1ce256f62aecd166bcd34ad0e6dcc25``
+``tellurite_det_SS.spef``     ``920f26a350e1359b65d377b48dae7d1198e7638f3dcccb22215e3470c9303aa3``
+``tellurite_det_FF.spef``     ``6c3a6b3f36f31d4278d7a291f5311efc51f0969db035f9695d2eaa49277cde20``
+``tellurite_det.gds``         ``dcea3c2678d52094ef34a851f23d2b439988a58758e9c1f1ddda96373b203efc``
+============================  ==================================================================
+
+``make metal15-handoff-faults`` saw each of its 15 faults fail the
+hand-off checks on a damaged copy of the folder in a working tree.
+
+Building
+~~~~~~~~
+
+``make metal15-route`` builds release 1.4 and the fix into
+``build/tellurite_det_metal15/``, and ``make metal15-signoff`` runs the own
+checks, the views, the hand-off and the whole sign-off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.4, but for ``scan_out`` after reset, and:
+
+* The fix changes seven metal and six via layers, where the plan counted on
+  the lower four metals. A base that ends its chains beside the scan ports
+  would keep a fix of this kind on M1 to M4.
+* ``scan_out`` is valid only once ``scan_en`` has risen through its tree and
+  the spare gate, at most 1.5 ns at SS after the ``scan_en`` edge.
+
+Release 1.4, spare cells in the grade's base
+--------------------------------------------
+
+Release 1.4 is release 1.3 with 686 spare cells in 49 clusters placed into
+its layout after the clock tree, so that later fixes can be made in metal.
+It keeps release 1.3's netlist, function, registers, cycle behaviour and
+ID, release 1.0's die and pins, and every target of release 1.3. It is
+built from commit ``1190f05``, and its layout is the final DEF with sha256
+``9f94bdccf447c217``. A clean checkout of that commit gives SIGNOFF PASS
+with ``make signoff``, and the same build passes the sign-off's release
+bars (run 33).
+
+Changes
+~~~~~~~
+
+* A spare stage after the clock tree places 36 clusters on a 16 um grid and
+  13 beside the port buffers, fourteen RVT cells each, inputs on the
+  cluster's tie-low cell and outputs open, and moves no other cell
+  (``flow/spare14/spares.tcl``, run 31).
+* Routing, threshold recovery and fill run again with release 1.3's
+  settings, so the Liberty models, netlist, SPEF and GDS are new; the LEF's
+  pins and outline equal release 1.0's.
+* The register checks leave the 49 tied-off spare flip-flops out and count
+  them; a spare flip-flop on a live clock still fails the gating check.
+
+Sign-off
+~~~~~~~~
+
+A clean checkout of ``1190f05`` beside the locked limits and testbench,
+built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 125 min
+10 s, gave SIGNOFF PASS for releases 1.0, 1.2, 1.3, 1.4 and 1.5 and OPEN
+for release 1.1 on its ``equiv`` tool row alone, with the four earlier
+releases' final DEFs as released (run 33):
+
+.. code-block:: text
+
+   SIGNOFF PASS tellurite_det_spare14: 31 passed; not applicable: antenna, levels, record
+
+On the same build, ``signoff run signoff/tellurite_det_spare14.toml
+--release`` passed 32 checks in 13 min 56 s, ``lock``, ``frozen`` (release
+1.0's die, pins and pin order), ``faults`` and ``record`` among them, and
+gave SIGNOFF PASS.
+
+==============================  ==================  ==================
+Figure                          Release 1.3         Release 1.4
+==============================  ==================  ==================
+Setup, func, SS                 +71.7 ps            +76.9 ps
+Hold, both modes, FF            +9.1 ps             +10.0 ps
+Loop setup at SS, hold at FF    +88.2 ps, +56.0 ps  +92.8 ps, +56.1 ps
+Port slacks, worst setup and    72 endpoints met    72 endpoints met,
+hold at the ports                                   setup -27.0 to
+                                                    +30.6 ps, hold -13.4
+                                                    to +11.4 ps against
+                                                    release 1.3
+SLVT share                      13.9%               16.1%
+Utilization, start and routed   63.37%, 70.3%       63.37%, 70.4%
+Cells placed                    42,991              43,684, 686 spares
+Workload power, TT (estimate)   44.81 mW            44.55 mW
+Static drop (estimate)          0.35% VDD, 0.30%    0.35% VDD, 0.30%
+                                VSS                 VSS
+==============================  ==================  ==================
+
+The SLVT share rose because threshold recovery stopped a step earlier on
+the new routing (run 31); it stays far under 32%.
+
+Hand-off
+~~~~~~~~
+
+``make spare14-handoff`` writes ``build/tellurite_det_spare14/handoff/``
+with the same files and checks as release 1.3's. ``views/release-1.4``
+holds the text views. The files of the clean build of run 33 have these
+sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``9f94bdccf447c217bdb35431bd253bb55f93e790eec06e781b785b96adef8049``
+``tellurite_det.v``           ``a03cd6831340b52fd6df28e437ea62639c51826971b76528de45292be793d321``
+``tellurite_det_SS.spef``     ``97c5aa65026d0281601399f51e2a90c6058c361c862c09a6677087d98cc41e19``
+``tellurite_det_FF.spef``     ``1edf33c249983af8996fcdba8ad237cc28e0feaa4122542a463d523e2c0c51ac``
+``tellurite_det.gds``         ``aed2e07b3243628199f79efc5e698f8d200d6ae64d5a0a9ca6e3b6938f371fbe``
+============================  ==================================================================
+
+The GDS records its write time, so its hash differs from one build to the
+next. ``make spare14-handoff-faults`` saw each of its 15 faults fail the
+hand-off checks on a damaged copy of the folder in a working tree.
+
+Building
+~~~~~~~~
+
+``make spare14-route`` builds release 1.3 through the clock tree and
+release 1.4 from the spare stage on into ``build/tellurite_det_spare14/``,
+and ``make spare14-signoff`` runs the own checks, the views, the hand-off
+and the whole sign-off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.3, and:
+
+* The spares are placed where the clock tree database leaves room, so a
+  cluster spreads up to 3.6 um beside the AHB pins, where the port buffers
+  fill the rows.
+* The DRC deck has run on 100 of the die's 160 windows over five draws,
+  with no violation (run 33).
+
 Release 1.3, the 1.25 GHz grade at reduced power
 ------------------------------------------------
 
