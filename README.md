@@ -14,56 +14,62 @@ fabric clock loads 24 zone-and-head weight sets.
 
 | Release | What it is | Built from | Verdict | Release bars | Rebuild and sign off |
 |---|---|---|---|---|---|
-| 1.0 | 1.11 GHz (900 ps at SS), first hand-off | `9d1ae00`, final DEF `93d29b3a33a5889c` | SIGNOFF PASS, 29 checks (run 18; again in runs 28 and 30) | pass (runs 18 and 28) | `make signoff` (all four releases); alone, `make route handoff equiv scan-shift reset-x check-place`, then `signoff run signoff/tellurite_det.toml` |
-| 1.1 | LLR_SCALE register and SRAMs idle in scan shift, an ECO on release 1.0's layout | `1703d20`, final DEF `e902f9510b210868` | SIGNOFF OPEN, 30 checks pass, `equiv` open on a tool limit (runs 28 and 30; first in run 20) | fail on that item alone (run 28) | `make eco11-signoff` |
-| 1.2 | 1.25 GHz grade (800 ps at SS) of release 1.1, in release 1.0's die and pins | `343d03e`, final DEF `523e2bbbaddeb5d4` | SIGNOFF PASS, 31 checks (run 28; again in run 30 from `5b64409`) | pass, 32 checks (run 28) | `make 1250-signoff`, hand-off `make 1250-handoff` |
-| 1.3 | The 1.25 GHz grade with each SRAM macro clocked only when it is read or written, within the SoC's 57.9 mW | `5b64409`, final DEF `e666aee81899424d` | SIGNOFF PASS, 31 checks (run 30) | pass, 32 checks (run 30) | `make 1250lp-signoff`, hand-off `make 1250lp-handoff` |
+| 1.0 | 1.11 GHz (900 ps at SS), first hand-off | `9d1ae00`, final DEF `93d29b3a33a5889c` | SIGNOFF PASS, 29 checks (run 18; again in runs 28, 30 and 33) | pass (runs 18 and 28) | `make signoff` (all six releases); alone, `make route handoff equiv scan-shift reset-x check-place`, then `signoff run signoff/tellurite_det.toml` |
+| 1.1 | LLR_SCALE register and SRAMs idle in scan shift, an ECO on release 1.0's layout | `1703d20`, final DEF `e902f9510b210868` | SIGNOFF OPEN, 30 checks pass, `equiv` open on a tool limit (runs 28, 30 and 33; first in run 20) | fail on that item alone (run 28) | `make eco11-signoff` |
+| 1.2 | 1.25 GHz grade (800 ps at SS) of release 1.1, in release 1.0's die and pins | `343d03e`, final DEF `523e2bbbaddeb5d4` | SIGNOFF PASS, 31 checks (run 28; again in runs 30 and 33) | pass, 32 checks (run 28) | `make 1250-signoff`, hand-off `make 1250-handoff` |
+| 1.3 | The 1.25 GHz grade with each SRAM macro clocked only when it is read or written, within the SoC's 57.9 mW | `5b64409`, final DEF `e666aee81899424d` | SIGNOFF PASS, 31 checks (run 30; again in run 33) | pass, 32 checks (run 30) | `make 1250lp-signoff`, hand-off `make 1250lp-handoff` |
+| 1.4 | Release 1.3 with 686 spare cells in 49 clusters, the grade's base for fixes in metal | `1190f05`, final DEF `9f94bdccf447c217` | SIGNOFF PASS, 31 checks (run 33) | pass, 32 checks (run 33) | `make spare14-signoff`, hand-off `make spare14-handoff` |
+| 1.5 | A metal-only fix of release 1.4: every `scan_out` bit low outside scan shift, from 48 spares | `1190f05`, final DEF `475e3342226aa93a` | SIGNOFF PASS, 31 checks (run 33) | pass, 32 checks (run 33) | `make metal15-signoff`, hand-off `make metal15-handoff` |
 
-`make signoff THREADS=8` rebuilds all four from a clean checkout and signs
-each off; the verdicts of releases 1.0 to 1.2 come from that command on a
-clean checkout of `343d03e` (run 28), and all four again from a clean
-checkout of `5b64409` beside the locked limits and testbench (run 30),
-which gave each earlier release its released final DEF again. The DEF
-hashes are the first 16 digits of sha256. The hand-off of each release
-(GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain constraints, pin
-order, loop report) and its figures are described in the [release
-notes](doc/release_notes.rst) and the [integration
-notes](doc/integration.rst).
+`make signoff THREADS=8` rebuilds all six from a clean checkout and signs
+each off. The verdicts of releases 1.0 to 1.2 come from that command on a
+clean checkout of `343d03e` (run 28), those of release 1.3 from one of
+`5b64409` (run 30), and all six again from a clean checkout of `1190f05`
+beside the locked limits and testbench (run 33), which gave each earlier
+release its released final DEF again. The DEF hashes are the first 16
+digits of sha256. The hand-off of each release (GDS, LEF, Liberty at SS and
+FF, netlist, SPEF, plain constraints, pin order, loop report) and its
+figures are described in the [release notes](doc/release_notes.rst) and
+the [integration notes](doc/integration.rst).
 
-<img src="doc/images/release13.png" alt="Release 1.3 routed layout, cells coloured by unit" width="760">
+<img src="doc/images/release15.png" alt="Release 1.5 routed layout, cells coloured by unit, spare cells marked" width="760">
 
-Release 1.3's routed layout (`make 1250lp-picture`, the layout of runs 29
-and 30), every cell coloured by its unit. Data flows from the `in_*` pins
-in the south through the sample window and hidden layer (south-west), the
-output layer (north-west and centre) and the compact ACS (centre) to the
-four survivor banks against the north edge. The traceback sits between and
-east of the survivor columns, the soft output in the north-east, and the
-reorder banks over the `out_*` pins in the south-east. The weight banks
-stand on the west edge. Each macro's clock gate stands beside its clock
-pin. The layouts of [release 1.2](doc/images/release12.png) and [release
-1.0](doc/images/routed.png) are pictured too.
+Release 1.5's routed layout (`make metal15-picture`, the layout of runs 32
+and 33), every cell coloured by its unit, the spare cells in magenta and
+the 48 that the scan output fix uses in black. Data flows from the `in_*`
+pins in the south through the sample window and hidden layer
+(south-west), the output layer (north-west and centre) and the compact ACS
+(centre) to the four survivor banks against the north edge. The traceback
+sits between and east of the survivor columns, the soft output in the
+north-east, and the reorder banks over the `out_*` pins in the south-east.
+The weight banks stand on the west edge, with the scan pins beside them.
+The spare clusters stand on a 16 um grid and beside the port buffers. The
+layouts of [release 1.3](doc/images/release13.png), [release
+1.2](doc/images/release12.png) and [release 1.0](doc/images/routed.png) are
+pictured too.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (run 18, built from `9d1ae00`) | Release 1.2 (run 28, clean build of `343d03e`) | Release 1.3 (run 30, clean build of `5b64409`) |
-|---|---|---|---|---|
-| Main clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 900 ps; 800 ps for the grade | +75.6 ps | +59.1 ps | +71.7 ps |
-| Hold at FF, both modes, 8 ps uncertainty | met | +9.8 ps | +9.3 ps | +9.1 ps |
-| Scan shift at 100 MHz, setup at SS | 10 ns | +2,726.5 ps | +2,704.1 ps | +2,702.7 ps |
-| ACS loop, path metric to path metric | no exception, met at SS and FF | +140.9 ps at SS, no exception ([report](doc/loop_report.rst)) | +84.1 ps at SS, +51.1 ps hold at FF, no exception ([report](doc/loop_report_1.2.rst)) | +88.2 ps at SS, +56.0 ps hold at FF, no exception ([report](doc/loop_report_1.3.rst)) |
-| Throughput, latency | 1.0 symbol a cycle, at most 1,060 cycles | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 |
-| Standard cells | ceiling 76,000, twice the measured 37,528 | 37,805 synthesized | 39,030 synthesized | 39,531 synthesized |
-| SLVT share | at most 32% of cells | 8.6% | 15.4% | 13.9% |
-| Starting utilization | 62%, fixed at RTL freeze; the grade reports its own, placed at most 75% | 62.15% | 63.01% start, 70.7% routed | 63.37% start, 70.3% routed |
-| Outline | 1.6:1, long side south | 159.840 x 99.900 um (15,968 um2) | release 1.0's die and pins (`frozen`) | release 1.0's die and pins (`frozen`) |
-| Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS (estimate) | 0.53% VDD, 0.46% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) |
-| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation |
-| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 117 of 160 windows | none on 101 of 160 windows |
-| Scan | at most 32 chains, clock gating throughout | 32 chains; 98.5% of flip-flops gated | 32 chains, no SRAM access in shift | 32 chains, no SRAM access and no macro clock pulse in shift |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | 99.8%, 98.9% | 99.8%, 98.9% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Workload power, TT | at most 57.9 mW for release 1.3 | 57.90 mW (estimate) | 66.27 mW (estimate) | 44.81 mW (estimate) |
+| Target | Limit | Release 1.0 (run 18, built from `9d1ae00`) | Release 1.3 (run 30, clean build of `5b64409`) | Release 1.4 (run 33, clean build of `1190f05`) | Release 1.5 (run 33, clean build of `1190f05`) |
+|---|---|---|---|---|---|
+| Main clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 900 ps; 800 ps for the grade | +75.6 ps | +71.7 ps | +76.9 ps | +76.3 ps |
+| Hold at FF, both modes, 8 ps uncertainty | met | +9.8 ps | +9.1 ps | +10.0 ps | +10.0 ps |
+| Scan shift at 100 MHz, setup at SS | 10 ns | +2,726.5 ps | +2,702.7 ps | +2,709.1 ps | +2,709.2 ps |
+| ACS loop, path metric to path metric | no exception, met at SS and FF | +140.9 ps at SS, no exception ([report](doc/loop_report.rst)) | +88.2 ps at SS, +56.0 ps hold at FF, no exception ([report](doc/loop_report_1.3.rst)) | +92.8 ps at SS, +56.1 ps hold at FF, no exception ([report](doc/loop_report_1.4.rst)) | +92.8 ps at SS, +56.1 ps hold at FF, no exception ([report](doc/loop_report_1.5.rst)) |
+| Throughput, latency | 1.0 symbol a cycle, at most 1,060 cycles | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 |
+| Standard cells | ceiling 76,000, twice the measured 37,528 | 37,805 synthesized | 39,531 synthesized | 39,531 synthesized, 686 spares | 39,531 synthesized, 686 spares |
+| SLVT share | at most 32% of cells | 8.6% | 13.9% | 16.1% | 16.1% |
+| Starting utilization | 62%, fixed at RTL freeze; the grade reports its own, placed at most 75% | 62.15% | 63.37% start, 70.3% routed | 63.37% start, 70.4% routed | 63.37% start, 70.4% routed |
+| Outline | 1.6:1, long side south | 159.840 x 99.900 um (15,968 um2) | release 1.0's die and pins (`frozen`) | release 1.0's die and pins (`frozen`) | release 1.4's base layers, pins and outline (`frozen`) |
+| Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) |
+| Routing layers | signals on M1 to M7 | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation; the fix changes M1 to M7 and V1 to V6 |
+| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 101 of 160 windows | none on 100 of 160 windows | none on 100 of 160 windows |
+| Scan | at most 32 chains, clock gating throughout | 32 chains; 98.5% of flip-flops gated | 32 chains, no SRAM access and no macro clock pulse in shift | as release 1.3; 49 spare flip-flops tied off | as release 1.3; `scan_out` low in the functional mode |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | 99.8%, 98.9% | 99.8%, 98.9% | 99.8%, 98.9% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Workload power, TT | at most 57.9 mW from release 1.3 on | 57.90 mW (estimate) | 44.81 mW (estimate) | 44.55 mW (estimate) | 44.54 mW (estimate) |
 
+Release 1.2's figures are in the [release notes](doc/release_notes.rst).
 Release 1.1 keeps release 1.0's layout and its figures within 0.2 ps (run
 20). The first synthesis gave 24,154 to 37,536 cells over `N_HIDDEN` = 3 to
 7 with every unit at full function (run 01), so `N_HIDDEN` is 7 and the
@@ -81,16 +87,27 @@ Closed:
   57.9 mW goal (run 30), and its hand-off folder (`make 1250lp-handoff`).
   Every macro clock pulse answers a request, and no macro clock runs in
   scan shift (`make 1250lp-macro-clocks`, `make 1250lp-scan-shift`).
-- The function of releases 1.1, 1.2 and 1.3: bench, coverage, mutants, gate
-  simulation, the four-state reset run and the planted faults (runs 28 and
-  30), and every bench run at seeds 1 to 5 on two simulators (`make
-  bench-set`, run 28; release 1.3's 123 runs in a working tree, run 30).
-- Release 1.1's layout: every check but `equiv` (runs 28 and 30).
-- CI: the function checks of release 1.3's patched copy, release 1.3's flow
-  to the routed layout with its sign-off and own checks, and the check that
-  releases 1.0, 1.1 and 1.2 keep their released inputs. CI passes on a
-  fresh clone beside the locked limits and testbench, 16 of 16 steps in
-  19 min 53 s on `35f1a04` and in 17 min 23 s on `9c4a3e2` (run 30).
+- Release 1.4, signed off with its release bars (run 33), and its hand-off
+  folder (`make spare14-handoff`). 686 spare cells in 49 clusters, placed
+  after the clock tree with no other cell moved (run 31); every register
+  check leaves the tied-off spare flip-flops out and counts them.
+- Release 1.5, signed off with its release bars (run 33), and its hand-off
+  folder (`make metal15-handoff`). 48 spares hold every `scan_out` bit low
+  outside shift, with no cell added, moved, resized or removed against
+  release 1.4 (the sign-off's `frozen`). The four-state reset run on its
+  final netlist finds every output known, `scan_out` included, and the
+  equivalence compares `scan_out` with the RTL's constant low.
+- The function of releases 1.1 to 1.5: bench, coverage, mutants, gate
+  simulation, the four-state reset run and the planted faults (runs 28, 30
+  and 33), and every bench run at seeds 1 to 5 on two simulators (`make
+  bench-set`, run 28; release 1.3's 123 runs, whose RTL releases 1.4 and
+  1.5 keep, in a working tree, run 30).
+- Release 1.1's layout: every check but `equiv` (runs 28, 30 and 33).
+- CI: the function checks of the patched copy, release 1.4's flow to the
+  routed layout and release 1.5's fix with their sign-off subsets and own
+  checks, and the check that releases 1.0 to 1.3 keep their released
+  inputs. CI passes on a fresh clone beside the locked limits and
+  testbench, 19 of 19 steps in 22 min 52 s on `ad8d859` (run 33).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
@@ -100,21 +117,38 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   solver; `make eco11-equiv` proves the same comparison in two steps and
   stands in. The release bars fail on this item alone.
 - The `rtl` check passes but is not a full proof: 1,382 of 22,067 compare
-  points (1,435 of 22,229 on release 1.2, 1,437 of 22,237 on release 1.3),
+  points (1,435 of 22,229 on release 1.2, 1,437 of 22,237 on release 1.3,
+  1,439 of 22,237 on release 1.4 and 1,439 of 22,269 on release 1.5),
   the sums of both network layers, rest on its random cycles. `make equiv`,
-  `make eco11-equiv`, `make 1250-equiv` and `make 1250lp-equiv` prove the
-  netlists equal to the RTL in full.
+  `make eco11-equiv`, `make 1250-equiv`, `make 1250lp-equiv`, `make
+  spare14-equiv` and `make metal15-equiv` prove the netlists equal to the
+  RTL in full.
 - Release 1.0's scan-shift run sees 3,336 SRAM accesses while `scan_en` is
   high, because its macro enables come from scan registers. Releases 1.1
-  to 1.3 hold the enables inactive in shift, and release 1.3 also stops
-  the macro clocks there.
-- On the final netlists of releases 1.2 and 1.3, `scan_out` is unknown
-  after reset in 321 of 439 checks of the four-state run, since chains end
-  on registers that no reset clears. Every other output is known. The integration notes tell the
-  SoC to leave `scan_out` unused in the functional mode.
+  to 1.5 hold the enables inactive in shift, and releases 1.3 to 1.5 also
+  stop the macro clocks there.
+- On the final netlists of releases 1.2, 1.3 and 1.4, `scan_out` is
+  unknown after reset in 321 of 439 checks of the four-state run, since
+  chains end on registers that no reset clears. Every other output is
+  known. Release 1.5 removes this miss; for the earlier releases the
+  integration notes tell the SoC to leave `scan_out` unused in the
+  functional mode.
 
 Known weaknesses:
 
+- Release 1.5's fix changes M1 to M7 and V1 to V6, not the lower metals
+  alone that the plan expected: 17 of the 32 chains end on registers deep
+  in the core whose nets reach the port buffers on M5 to M7, so every cut
+  of those chains takes wires off the upper layers (run 32). Only M8, M9,
+  V7 and V8 and the base layers are held. A base whose chains end beside
+  the scan ports would keep such a fix lower.
+- Port slacks of release 1.4 moved by up to 30 ps against release 1.3's,
+  and its SLVT share rose from 13.9% to 16.1%, because routing and its
+  repairs ran again around the spares (run 31). Every budget is met.
+- The chain walkers pass one spare gate at a chain's end only; a later fix
+  that puts a second gate there needs them changed. The floorplan and scan
+  check does not follow the data's polarity, which the scan shift run
+  judges.
 - The SRAM macros have typical-only timing views and no layout, so every
   figure through them (paths, power, drop) is an estimate, and DRC and LVS
   treat them as black boxes. ASAP7 has no LVS device deck. Their models
@@ -124,8 +158,8 @@ Known weaknesses:
   with `ce_in` low, which release 1.3's gated macro clocks never give. The
   macro clock check counts unknown controls at every pulse in its place.
 - The DRC deck has drawn 106, 122 and 117 of the die's 160 windows on
-  releases 1.0, 1.1 and 1.2, and 101 on release 1.3; the rest have not
-  been checked.
+  releases 1.0, 1.1 and 1.2, 101 on release 1.3, and 100 on each of
+  releases 1.4 and 1.5; the rest have not been checked.
 - The static drop is fed over every M9 pin shape, since the SoC's bump plan
   is not known.
 - Four mutants survive; that none can be seen at the ports is reasoned from
@@ -134,11 +168,14 @@ Known weaknesses:
   gaps and ahb runs get different stimulus on each (run 27). The bench
   runner does not judge Verilator's warnings.
 - The loop report's slack comes from OpenROAD's timer, not the sign-off's.
-- Not run in the clean build of run 30: DRC draws beyond the sign-off's own
-  (release 1.3's 101 windows come from four more draws on the same layout
-  in a working tree), `make handoff-faults` and `make 1250-handoff-faults` of
-  the earlier releases, and `make bench-set` (release 1.3's 123 runs passed
-  in a working tree).
+- Not run in the clean build of run 33: DRC draws beyond the sign-off's
+  own (the 100 windows of releases 1.4 and 1.5 come from four more draws
+  on each of the same layouts in a working tree), the hand-off fault
+  checks of every release (those of releases 1.4 and 1.5 passed 15 of 15
+  in a working tree), and `make bench-set` (release 1.3's 123 runs passed
+  in a working tree, run 30, on the RTL that releases 1.4 and 1.5 keep).
+- Release 1.4's release run overlapped the clean build's whole sign-off of
+  release 1.5 for part of its time (run 33).
 
 How each release got here is in the [release notes](doc/release_notes.rst)
 and the [run records](runs/table.rst).
@@ -152,8 +189,8 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The test command: release 1.3's patched copy with its model test, bench, coverage and mutants at 0.8 ns, the check that releases 1.0, 1.1 and 1.2 keep their released inputs, then release 1.3's flow to the final layout with its early and routed sign-off checks, floorplan, clock-gate, SLVT, utilization, port and macro timing checks, loop report, LEF pin comparison, equivalence, scan shift, macro clock count and four-state reset run |
-| `make signoff` | All four releases: every stage to GDS, the ECO, the project's own checks, the views and hand-off, and the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
+| `bash .ci/run` | The test command: the patched copy's model test, bench, coverage and mutants at 0.8 ns, the check that releases 1.0 to 1.3 keep their released inputs, release 1.4's flow to the final layout with its early sign-off and own checks, then release 1.5's fix with its routed and frozen sign-off checks, floorplan, clock-gate, SLVT, utilization, spare, macro timing and scan enable checks, loop report, LEF pin comparison, equivalence with `scan_out` compared, scan shift, the walkers on a planted tied gate, macro clock count and four-state reset run |
+| `make signoff` | All six releases: every stage to GDS, the ECO, the project's own checks, the views and hand-off, and the whole sign-off of each (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make place`, `make route` | Synthesis and the layout through detailed placement, or to GDS |
 | `make handoff`, `make handoff-faults` | The hand-off folder and its checks; the checks on a damaged copy |
 | `make views` | The views alone: LEF, Liberty at SS and FF, netlist, SPEF, plain SDC, pin order, GDS |
@@ -170,12 +207,18 @@ behind each step are listed in [tools/README.rst](tools/README.rst).
 | `make 1250-place`, `make 1250-route`, `make 1250-picture` | Release 1.2's synthesis at 800 ps and layout to detailed placement, or to the final layout; its picture |
 | `make 1250-checks`, `make 1250-signoff` | Release 1.2's own checks; those, its views, hand-off and its whole sign-off |
 | `make 1250-handoff`, `make 1250-handoff-faults` | Release 1.2's hand-off folder and its checks, with its clock report; the checks on a damaged copy |
-| `make frozen-inputs` | The check that the layout inputs of releases 1.0, 1.1 and 1.2 keep their released content |
+| `make frozen-inputs` | The check that the layout inputs of releases 1.0 to 1.3 keep their released content |
 | `make 1250-gds`, `make 1250-views` | Release 1.2's GDS, and its views with their checks, the LEF pin comparison with `views/release-1.1` and the sha256 of the GDS, netlist and SPEF |
 | `make 1250-views-release`, `make 1250-lef-pins-fault` | Release 1.2's checked text views copied into `views/release-1.2`; the LEF pin comparison on a copy with one pin moved |
 | `make 1250lp-place`, `make 1250lp-route`, `make 1250lp-picture` | Release 1.3's patched copy, synthesis at 800 ps and layout to detailed placement, or to the final layout; its picture |
 | `make 1250lp-checks`, `make 1250lp-signoff` | Release 1.3's own checks, the macro clock and path report and the macro clock count among them; those, its views, hand-off and its whole sign-off |
 | `make 1250lp-handoff`, `make 1250lp-handoff-faults`, `make 1250lp-views-release` | Release 1.3's hand-off folder and its checks; the checks on a damaged copy; its text views copied into `views/release-1.3` |
+| `make spare14-route`, `make spare14-picture`, `make spare14-spares` | Release 1.4: release 1.3's flow to the clock tree, the spare stage and routing to the final layout; its picture; the spares by kind and cluster |
+| `make spare14-checks`, `make spare14-signoff` | Release 1.4's own checks, with the gating check on a planted spare flip-flop on a live clock; those, its views, hand-off and its whole sign-off |
+| `make spare14-handoff`, `make spare14-views-release` | Release 1.4's hand-off folder and its checks; its text views copied into `views/release-1.4` |
+| `make metal15-route`, `make metal15-picture`, `make metal15-spares` | Release 1.5: the scan output fix on release 1.4's final database and its final views; its picture; the spares used and left |
+| `make metal15-checks`, `make metal15-signoff` | Release 1.5's own checks, the scan enable report, the walkers on a planted tied gate and the equivalence with `scan_out` compared among them; those, its views, hand-off and its whole sign-off |
+| `make metal15-handoff`, `make metal15-views-release` | Release 1.5's hand-off folder and its checks; its text views copied into `views/release-1.5` |
 | `make model-test`, `make cases`, `make schedule` | Reference model test, test cases, schedule model |
 
 A fresh checkout builds everything into `build/`. Make `build/` a link to a
@@ -186,8 +229,8 @@ folder of your own outside the checkout if you want results to persist.
 - [Specification](doc/specification.rst): function, arithmetic, schedule
 - [Interface](doc/interface.rst): ports, registers, resets
 - [Integration notes](doc/integration.rst): views, outline, pins, supplies, clocks, budgets
-- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF, and those of [release 1.1](doc/loop_report_1.1.rst), [release 1.2](doc/loop_report_1.2.rst) and [release 1.3](doc/loop_report_1.3.rst)
-- [Release notes](doc/release_notes.rst): releases 1.0 to 1.3, with release 1.3's power by part
+- [Loop report](doc/loop_report.rst): the path metric loop at SS and FF, and those of [release 1.1](doc/loop_report_1.1.rst), [release 1.2](doc/loop_report_1.2.rst), [release 1.3](doc/loop_report_1.3.rst), [release 1.4](doc/loop_report_1.4.rst) and [release 1.5](doc/loop_report_1.5.rst)
+- [Release notes](doc/release_notes.rst): releases 1.0 to 1.5, with release 1.3's power by part
 - [Units](doc/units.rst): the RTL units and their signals
 - [Schedule results](doc/schedule_results.rst): the cycle model's sweep
 - [Design review](doc/design_review.rst): findings and the tests that cover them
