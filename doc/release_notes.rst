@@ -360,7 +360,7 @@ Building
 ``make 1250lp-route`` builds the patched copy and the layout into
 ``build/tellurite_det_1250lp/``, ``make 1250lp-handoff`` writes and checks
 the hand-off folder, and ``make 1250lp-signoff`` runs the own checks, the
-views, the hand-off and the whole sign-off. ``make signoff`` does all four
+views, the hand-off and the whole sign-off. ``make signoff`` does all six
 releases.
 
 Known limitations

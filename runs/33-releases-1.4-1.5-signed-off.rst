@@ -97,8 +97,8 @@ File                        sha256
 CI
 --
 
-A fresh clone of ``ad8d859`` (``1190f05`` and the commits that add the
-tools notes, records, release notes and the loop reports of this build)
+A fresh clone of ``ad8d859`` (``1190f05`` and commits that change only
+documents, records and the tools notes)
 beside the lock, with an empty ``HOME`` and alone on the machine, ran
 ``bash .ci/run``: 19 of 19 steps passed in 22 min 52 s (1,372 s). The
 longest steps were release 1.4's routing (550 s), the routed and frozen
