@@ -449,7 +449,7 @@ Findings
      - Release 1.5. The chain walkers (the scan shift run, the floorplan and
        scan check, the views' chain listing) follow buffers and inverters
        alone, so on release 1.5 they stop at the spare gate and fail all 32
-       chains: "comes from cell spare_...", "does not reach scan_out" and
+       chains: "comes from cell ``spare_...``", "does not reach scan_out" and
        "0 loads". The views stage then stops and release 1.5 has no
        hand-off.
      - High
