@@ -463,7 +463,8 @@ Findings
        metal15-walkers-fault``): one spare gate's second input back on its
        tie cell must fail all three walkers and the shift simulation.
      - Passed: 32 chains on each walker; the copy with chain 1's AND2 on its
-       tie cell fails all three on that chain (run 32)
+       tie cell fails all three on that chain (run 32), and again in the
+       clean build of run 33
    * - 36
      - Release 1.4. Its final layout has 49 spare flip-flops with their
        clock on a tie cell. The clock gating share finds no clock port
@@ -479,7 +480,7 @@ Findings
        ``make spare14-scan-shift``, ``make spare14-check-place``.
      - Passed: 49 spare flip-flops left out and counted by each check; the
        copy with one spare flip-flop's clock on a live leaf net fails the
-       gating check (run 31)
+       gating check (run 31), and again in the clean build of run 33
    * - 37
      - Release 1.4. The port buffers are made in the clock tree stage, so a
        spare stage before it would find only the scan output buffers and
@@ -497,7 +498,8 @@ Findings
        the final DEF, and the port slacks of releases 1.3 and 1.4 by
        endpoint (``scripts/port_slack_delta.py``).
      - Passed: 36 grid and 13 pin clusters, 686 spares, 0 of 45,234 cells
-       moved; every one of the 72 port endpoints meets both budgets (run 31)
+       moved; every one of the 72 port endpoints meets both budgets (run 31);
+       the clean build of run 33 gives the same layout
    * - 38
      - Release 1.5. The constraints hold ``scan_en`` constant in both modes,
        so the new path from ``scan_en`` through its tree and the spare gate
@@ -512,7 +514,8 @@ Findings
      - ``make metal15-enable-timing``, which must also fail on release
        1.4's layout, where no ``scan_out`` bit depends on ``scan_en``.
      - Passed: all 32 bits, setup and hold met with several ns and about
-       100 ps to spare; release 1.4 fails with 0 of 32 bits timed (run 32)
+       100 ps to spare; release 1.4 fails with 0 of 32 bits timed (run 32), and
+       again in the clean build of run 33
    * - 39
      - Release 1.5, found while building it. Seventeen of the 32 chains end
        on registers deep in the core whose nets reach the port buffers on
@@ -533,7 +536,7 @@ Findings
        final DEF.
      - Passed with the layers above: no cell added, removed, moved or
        resized, 117 nets routed again, M1 to M7 and V1 to V6 changed
-       (run 32)
+       (run 32), and the release run of run 33
    * - 40
      - Release 1.5, found while building it. The cell that drives each
        ``scan_out`` pin is the port buffer of the clock tree stage
@@ -549,5 +552,6 @@ Findings
        pairs, and only leaves of even parity are taken.
      - ``make metal15-route``, the scan shift run and the four-state reset
        run on release 1.5's final netlist.
-     - Passed: 32 chains shift, every output known after reset (run 32)
+     - Passed: 32 chains shift, every output known after reset (run 32),
+       and again in the clean build of run 33
 
