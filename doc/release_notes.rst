@@ -96,7 +96,7 @@ File                          sha256
 ============================  ==================================================================
 
 ``make metal15-handoff-faults`` saw each of its 15 faults fail the
-hand-off checks on a damaged copy of the folder in a working tree.
+hand-off checks on a damaged copy of that folder.
 
 Building
 ~~~~~~~~
@@ -201,7 +201,7 @@ File                          sha256
 
 The GDS records its write time, so its hash differs from one build to the
 next. ``make spare14-handoff-faults`` saw each of its 15 faults fail the
-hand-off checks on a damaged copy of the folder in a working tree.
+hand-off checks on a damaged copy of that folder.
 
 Building
 ~~~~~~~~

@@ -111,6 +111,6 @@ The DRC deck's default draw ran on 36 windows of each layout in this
 build; four more draws with seeds 1 to 4 on the same DEFs in a working
 tree bring releases 1.4 and 1.5 to 100 of 160 windows each, with no
 violation. ``make spare14-handoff-faults`` and ``make
-metal15-handoff-faults`` passed 15 of 15 each in the working tree, not in
-this build. ``make bench-set`` was not run for releases 1.4 and 1.5, whose
+metal15-handoff-faults`` ran in this build after the sign-off and passed
+15 of 15 each. ``make bench-set`` was not run for releases 1.4 and 1.5, whose
 RTL is release 1.3's (123 runs passed in run 30).
