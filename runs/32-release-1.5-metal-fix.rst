@@ -116,5 +116,8 @@ Chain walkers with one AND2 on its tie cell     n/a                   all three 
 ==============================================  ====================  ====================
 
 The slowest ``scan_en`` rise reaches ``scan_out[23]`` 1.42 ns after the
-``scan_en`` edge at SS. The sign-off's timing of the layout is the same as
+``scan_en`` edge at SS. No spare broke a slew, load or fan-out limit on its
+new wire (the sign-off's ``electrical`` check, 13 of 13 items), so none had
+to be swapped for a nearer or stronger one; the fix script itself does not
+make such a swap, and one that is needed would show in that check. The sign-off's timing of the layout is the same as
 release 1.4's within the fixed nets, and is given with the clean build.
