@@ -172,8 +172,9 @@ Known weaknesses:
   own (the 100 windows of releases 1.4 and 1.5 come from four more draws
   on each of the same layouts in a working tree), the hand-off fault
   checks of releases 1.0 to 1.3 (those of releases 1.4 and 1.5 passed 15
-  of 15 each in that build after the sign-off), and `make bench-set` (release 1.3's 123 runs passed
-  in a working tree, run 30, on the RTL that releases 1.4 and 1.5 keep).
+  of 15 each in that build after the sign-off), and `make bench-set`
+  (release 1.3's 123 runs passed in a working tree, run 30, on the RTL
+  that releases 1.4 and 1.5 keep).
 - Release 1.4's release run overlapped the clean build's whole sign-off of
   release 1.5 for part of its time (run 33).
 
