@@ -145,8 +145,10 @@ Known weaknesses:
 - Port slacks of release 1.4 moved by up to 30 ps against release 1.3's,
   and its SLVT share rose from 13.9% to 16.1%, because routing and its
   repairs ran again around the spares (run 31). Every budget is met.
-- The chain walkers pass one spare gate at a chain's end only; a later fix
-  that puts a second gate there needs them changed. The floorplan and scan
+- The chain walkers pass one spare gate at a chain's end only, and the
+  gating check fails any spare flip-flop on a live clock; a later fix that
+  puts a second gate at a chain's end or uses a spare flip-flop needs them
+  changed. The floorplan and scan
   check does not follow the data's polarity, which the scan shift run
   judges.
 - The SRAM macros have typical-only timing views and no layout, so every
