@@ -11,8 +11,13 @@ if {[info exists env(FLOW_CONFIG)]} {
 source $flow_dir/pin_order.tcl
 set results $env(RESULTS)
 set outline [expr {[info exists env(OUTLINE)] ? $env(OUTLINE) : "sized"}]
-if {$outline ni {sized frozen}} {
-  puts "check: OUTLINE is $outline, not sized or frozen"
+if {$outline ni {sized frozen slot}} {
+  puts "check: OUTLINE is $outline, not sized, frozen or slot"
+  exit 1
+}
+set require_gate [expr {[info exists env(REQUIRE_SCAN_OUT_GATE)] ? $env(REQUIRE_SCAN_OUT_GATE) : 0}]
+if {$require_gate ni {0 1}} {
+  puts "check: REQUIRE_SCAN_OUT_GATE is $require_gate, not 0 or 1"
   exit 1
 }
 set passed 0
@@ -43,11 +48,13 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts "check: [llength [$block getInsts]] instances in $env(DEF)"
 
-# Frozen outline
-# With OUTLINE=frozen the die must be frozen_die, with the core the margin
-# inside it, in the DEF and in the floorplan report. The starting
-# utilization is then the area cost of the netlist and is not bounded.
-if {$outline eq "frozen"} {
+# Frozen and slot outlines
+# With OUTLINE=frozen the die must be frozen_die, and with OUTLINE=slot the
+# largest die_aspect:1 rectangle on the site and row grid within
+# die_area_max. Either way the core is the margin inside the die, in the DEF
+# and in the floorplan report. The starting utilization is then the area
+# cost of the netlist and is not bounded.
+if {$outline in {frozen slot}} {
   set report_file $results/floorplan.txt
   if {[catch {open $report_file} channel]} {
     puts "check: $report_file could not be read: $channel"
@@ -71,8 +78,59 @@ if {$outline eq "frozen"} {
     }
   }
 
+  # Size the slot's die
+  # The die is taken from the DEF and must then be the one rectangle that
+  # the slot allows. Its lower-left corner is held to the origin below.
+  if {$outline eq "slot"} {
+    set site [expr {round($site_width * $dbu)}]
+    set row [expr {round($row_height * $dbu)}]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set rows [expr {[$die dy] / $row}]
+    set misses {}
+    if {[$die dx] <= [$die dy]} {
+      lappend misses "long side west"
+    }
+    if {abs([$die dx] - $die_aspect * [$die dy]) >= 1} {
+      lappend misses [format "width %.3f um is not %.1f times the height" $width $die_aspect]
+    }
+    if {[$die dx] % $site} {
+      lappend misses [format "width off the %.3f um site grid" $site_width]
+    }
+    if {[$die dy] % $row} {
+      lappend misses [format "height off the %.3f um row grid" $row_height]
+    }
+    if {$width * $height > $die_area_max + 1e-6} {
+      lappend misses "area over $die_area_max um2"
+    }
+
+    # Look for a larger die that fits
+    # Taller dies are tried until one is over the area. A row count whose
+    # width falls off the site grid is skipped, as the floorplan skips it.
+    set next [expr {$rows + 1}]
+    while {1} {
+      set next_height [expr {$next * $row_height}]
+      set next_width [expr {$die_aspect * $next_height}]
+      set next_area [expr {$next_width * $next_height}]
+      if {$next_area > $die_area_max + 1e-6} {
+        break
+      }
+      set sites [expr {$next_width / $site_width}]
+      if {abs($sites - round($sites)) < 1e-6} {
+        lappend misses [format "a die of %d rows, %.3f x %.3f um, also fits" $next $next_width $next_height]
+        break
+      }
+      incr next
+    }
+    set slot_detail [format "%.1f um2 of at most %.0f, %d rows of %d sites, aspect %.4f, long side %s, %d rows would take %.1f um2" \
+      [expr {$width * $height}] $die_area_max $rows [expr {[$die dx] / $site}] [expr {$width / $height}] \
+      [expr {[$die dx] > [$die dy] ? "south" : "west"}] $next $next_area]
+    set slot_misses $misses
+  } else {
+    lassign $frozen_die width height
+  }
+
   # Compare the die and the core
-  lassign $frozen_die width height
   set expected [list die [list 0 0 $width $height] \
     core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]]
   set misses {}
@@ -82,10 +140,10 @@ if {$outline eq "frozen"} {
     set corners [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {double($value) / $dbu}}]
     lassign $corners x0 y0 x1 y1
     lappend found [format "%s %.3f x %.3f um" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    foreach value $corners frozen $box {
-      if {abs($value - $frozen) > 0.0005} {
-        lappend misses [format "%s of the DEF at %.3f %.3f %.3f %.3f um, frozen at %.3f %.3f %.3f %.3f um" \
-          $name {*}$corners {*}$box]
+    foreach value $corners held $box {
+      if {abs($value - $held) > 0.0005} {
+        lappend misses [format "%s of the DEF at %.3f %.3f %.3f %.3f um, %s at %.3f %.3f %.3f %.3f um" \
+          $name {*}$corners [expr {$outline eq "frozen" ? "frozen" : "expected"}] {*}$box]
         break
       }
     }
@@ -95,8 +153,14 @@ if {$outline eq "frozen"} {
       lappend misses "${name}_um of the floorplan report is $report_width x $report_height um"
     }
   }
-  verdict frozen_outline [expr {![llength $misses]}] \
-    "[join $found {, }], frozen die $width x $height um with a $core_margin um margin [join $misses {, }]"
+  if {$outline eq "frozen"} {
+    verdict frozen_outline [expr {![llength $misses]}] \
+      "[join $found {, }], frozen die $width x $height um with a $core_margin um margin [join $misses {, }]"
+  } else {
+    set misses [concat $slot_misses $misses]
+    verdict slot_outline [expr {![llength $misses]}] \
+      "[join $found {, }], $slot_detail, a $core_margin um margin [join $misses {, }]"
+  }
 
   # Report the starting utilization
   lassign [dict get $report core_um] core_width core_height
@@ -157,6 +221,7 @@ verdict placed_utilization [expr {$placed <= $placed_max}] \
   [format "%.1f%% of the core in cells, taps and macros after placement (at most %.0f%%)" $placed $placed_max]
 
 # Macros inside the core and on the grid
+# A macro flush with a core edge may stand off the grid on that axis.
 lassign $macro_grid grid_x grid_y
 set misses {}
 foreach inst $macros {
@@ -165,7 +230,9 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend misses "[$inst getName] outside the core"
   }
-  if {[$box xMin] % round($grid_x * $dbu) || [$box yMin] % round($grid_y * $dbu)} {
+  set flush_x [expr {[$box xMin] == [$core xMin] || [$box xMax] == [$core xMax]}]
+  set flush_y [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}]
+  if {(!$flush_x && [$box xMin] % round($grid_x * $dbu)) || (!$flush_y && [$box yMin] % round($grid_y * $dbu))} {
     lappend misses "[$inst getName] off the macro grid"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -175,16 +242,83 @@ foreach inst $macros {
 verdict macro_places [expr {[llength $macros] == 8 && ![llength $misses]}] \
   "[llength $macros] macros (8 expected) [join $misses {, }]"
 
+# Find the edge that holds a macro's signal pins
+proc pin_side {inst} {
+  set pin_x 0.0
+  set pin_y 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr pins
+  }
+  set box [$inst getBBox]
+  set pin_x [expr {$pin_x / max($pins, 1)}]
+  set pin_y [expr {$pin_y / max($pins, 1)}]
+  set edges [list \
+    west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
+    south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
+  lindex [lsort -stride 2 -index 1 -real $edges] 0
+}
+
+# Read the halo list of the macro stage
+# Where macro_back_halo is set, the halo is macro_halo on the pin side only,
+# and halos.txt names that side for each macro. Names keep their escapes,
+# so the lines are split by pattern and not as Tcl lists.
+if {[info exists macro_back_halo]} {
+  set halo_file $results/halos.txt
+  if {[catch {open $halo_file} channel]} {
+    puts "check: $halo_file could not be read: $channel"
+    exit 1
+  }
+  set halo_list [dict create]
+  set number {(-?[0-9]+(?:\.[0-9]+)?)}
+  while {[gets $channel line] >= 0} {
+    if {![regexp "^(\\S+) (west|east|south|north) $number $number $number $number\$" $line -> name side x0 y0 x1 y1]} {
+      puts "check: $halo_file has a line that is not understood: $line"
+      exit 1
+    }
+    dict set halo_list $name [list $side {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  }
+  close $channel
+}
+
 # Halos
 # Each macro has a blockage over itself and its halo, and no cell enters it.
 set halo [expr {round($macro_halo * $dbu)}]
 set misses {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
-  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
-  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
-  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  if {[info exists macro_back_halo]} {
+    set side [pin_side $inst]
+    if {![dict exists $halo_list [$inst getName]]} {
+      lappend misses "[$inst getName] not in halos.txt"
+      continue
+    }
+    lassign [dict get $halo_list [$inst getName]] listed_side listed_x0 listed_y0 listed_x1 listed_y1
+    if {$listed_side ne $side} {
+      lappend misses "[$inst getName] listed with its pins $listed_side, found $side"
+    }
+    set halos {}
+    foreach edge {west south east north} {
+      lappend halos [expr {round(($edge eq $side ? $macro_halo : $macro_back_halo) * $dbu)}]
+    }
+    lassign $halos west south east north
+  } else {
+    lassign [list $halo $halo $halo $halo] west south east north
+  }
+  set x0 [expr {max([$box xMin] - $west, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $south, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $east, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $north, [$core yMax])}]
+  if {[info exists macro_back_halo]
+    && ($listed_x0 > $x0 || $listed_y0 > $y0 || $listed_x1 < $x1 || $listed_y1 < $y1)} {
+    lappend misses "[$inst getName] listed in halos.txt with a blockage short of its halo"
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
@@ -205,8 +339,19 @@ foreach inst $macros {
     }
   }
 }
-verdict halos [expr {![llength $misses]}] \
-  [format "%.1f um halo round %d macros %s" $macro_halo [llength $macros] [join [lrange $misses 0 9] {, }]]
+if {[info exists macro_back_halo]} {
+  foreach name [dict keys $halo_list] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend misses "$name of halos.txt is no macro"
+    }
+  }
+  verdict halos [expr {![llength $misses]}] \
+    [format "%.1f um halo on the pin side and %.2f um on every other side round %d macros, as halos.txt lists them %s" \
+    $macro_halo $macro_back_halo [llength $macros] [join [lrange $misses 0 9] {, }]]
+} else {
+  verdict halos [expr {![llength $misses]}] \
+    [format "%.1f um halo round %d macros %s" $macro_halo [llength $macros] [join [lrange $misses 0 9] {, }]]
+}
 
 # Macro pins facing their logic
 # The pins of a fakeram lie on one edge. The cells on its data, address and
@@ -214,9 +359,6 @@ verdict halos [expr {![llength $misses]}] \
 # the clock say nothing of the place and are left out.
 set misses {}
 foreach inst $macros {
-  set pin_x 0.0
-  set pin_y 0.0
-  set pins 0
   set cell_x 0.0
   set cell_y 0.0
   set cells 0
@@ -224,10 +366,6 @@ foreach inst $macros {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    incr pins
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
       continue
@@ -243,14 +381,9 @@ foreach inst $macros {
     }
   }
   set box [$inst getBBox]
-  set pin_x [expr {$pin_x / max($pins, 1)}]
-  set pin_y [expr {$pin_y / max($pins, 1)}]
   set cell_x [expr {$cell_x / max($cells, 1)}]
   set cell_y [expr {$cell_y / max($cells, 1)}]
-  set edges [list \
-    west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
-    south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
-  set side [lindex [lsort -stride 2 -index 1 -real $edges] 0]
+  set side [pin_side $inst]
   switch $side {
     west {set facing [expr {$cell_x < [$box xMin]}]}
     east {set facing [expr {$cell_x > [$box xMax]}]}
@@ -284,6 +417,7 @@ set misses {}
 set listed {}
 foreach {edge groups} [list south $south_groups west $west_groups] {
   set last -1
+  set last_name ""
   foreach {group first last_share names} $groups {
     if {$edge eq "south"} {
       set low [expr {[$core xMin] + $first * [$core dx] - $dbu}]
@@ -310,11 +444,13 @@ foreach {edge groups} [list south $south_groups west $west_groups] {
       if {!$on_edge} {
         lappend misses "$name off the $edge edge"
       } elseif {$along <= $last} {
-        lappend misses "$name out of order on the $edge edge"
+        lappend misses [format "%s out of order on the %s edge, at %.3f um, not past %s at %.3f um" \
+          $name $edge [expr {double($along) / $dbu}] $last_name [expr {double($last) / $dbu}]]
       } elseif {$along < $low || $along > $high} {
         lappend misses "$name outside the span of $group"
       }
       set last $along
+      set last_name $name
     }
   }
 }
@@ -487,8 +623,11 @@ proc end_gate {loads port} {
 }
 
 # Trace the scan chains
+# With REQUIRE_SCAN_OUT_GATE=1 a chain that reaches its scan_out without
+# the scan_en gate fails.
 set misses {}
 set chains 0
+set gated 0
 set chained [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
@@ -528,18 +667,23 @@ foreach bterm [$block getBTerms] {
   lassign [loads_behind_buffers [[$last findITerm QN] getNet]] loads ports
   set reaches [expr {"scan_out\[$chain\]" in $ports}]
   set through ""
-  if {!$reaches} {
+  if {$reaches && $require_gate} {
+    lappend misses "chain $chain reaches scan_out\[$chain\] with no scan_en gate"
+  } elseif {!$reaches} {
     lassign [end_gate $loads "scan_out\[$chain\]"] gate problem
     if {$problem ne ""} {
       lappend misses "chain $chain $problem"
     } elseif {$gate ne ""} {
       set through ", through $gate with scan_en"
+      incr gated
     } else {
       lappend misses "chain $chain does not reach scan_out\[$chain\]"
     }
   }
   puts "check: chain $chain holds $length registers on [join $domains { and }]$through"
 }
+puts "check: $gated of $chains chains end in a scan_en gate[expr {$require_gate ? ", every one required" : ""}]"
+
 # Count the scan flip-flops in no chain
 # Spare flip-flops with their clock on a tie net are left out.
 proc tie_net {net} {
