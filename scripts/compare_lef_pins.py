@@ -70,14 +70,108 @@ def shown(shapes, scale):
     return ", ".join(f"{layer} ({' '.join(f'{value / scale:g}' for value in box)})" for layer, *box in shapes) or "none"
 
 
+def read_size(path, top):
+    """Return the macro's width and height in um from its SIZE line."""
+    macro = None
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.replace(";", " ; ").split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif macro == top and words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
+            return float(words[1]), float(words[3])
+    raise ValueError(f"{path} has no SIZE line for {top}")
+
+
+def edge_of(shapes, width, height, scale):
+    """Return the die edge that every shape of a pin touches, or None."""
+    edges = set()
+    for _, x0, y0, x1, y1 in shapes:
+        touched = [name for name, hit in (("west", x0 == 0), ("south", y0 == 0),
+                                          ("east", x1 == round(width * scale)), ("north", y1 == round(height * scale))) if hit]
+        edges.add(touched[0] if len(touched) == 1 else None)
+    return edges.pop() if len(edges) == 1 else None
+
+
+def compare_order(reference_path, lef_path, top):
+    """Compare names, directions, layers, edges and the order along each edge; list the positions."""
+    reference_scale, reference = read_pins(reference_path, top)
+    scale, pins = read_pins(lef_path, top)
+    if scale != reference_scale:
+        raise ValueError(f"{scale} database units per um against {reference_scale}")
+    reference_size = read_size(reference_path, top)
+    size = read_size(lef_path, top)
+    print(f"lef pins: die {reference_size[0]:g} x {reference_size[1]:g} um in the reference, "
+          f"{size[0]:g} x {size[1]:g} um here", flush=True)
+
+    faults = []
+    for name in sorted(set(reference) - set(pins)):
+        faults.append(f"{name} is missing")
+    for name in sorted(set(pins) - set(reference)):
+        faults.append(f"{name} is not in the reference")
+    sequences = ({}, {})
+    for name in sorted(set(pins) & set(reference)):
+        direction, use, shapes = pins[name]
+        kept_direction, kept_use, kept_shapes = reference[name]
+        if (direction, use) != (kept_direction, kept_use):
+            faults.append(f"{name} is {direction} {use}, the reference {kept_direction} {kept_use}")
+        layers = sorted({shape[0] for shape in shapes})
+        kept_layers = sorted({shape[0] for shape in kept_shapes})
+        if layers != kept_layers:
+            faults.append(f"{name} is on {' '.join(layers)}, the reference on {' '.join(kept_layers)}")
+        if use in ("POWER", "GROUND"):
+            continue
+        edge = edge_of(shapes, *size, scale)
+        kept_edge = edge_of(kept_shapes, *reference_size, scale)
+        if edge is None or edge != kept_edge:
+            faults.append(f"{name} is on the {edge or 'no'} edge, the reference on the {kept_edge or 'no'} edge")
+            continue
+        for sequence, pin_shapes in zip(sequences, (kept_shapes, shapes)):
+            _, x0, y0, x1, y1 = pin_shapes[0]
+            along = (x0 + x1) / 2 if edge in ("south", "north") else (y0 + y1) / 2
+            sequence.setdefault(edge, []).append((along, name))
+
+    # Compare the order along each edge and list the moves
+    moved = 0
+    for edge in sorted(sequences[0]):
+        kept_order = [name for _, name in sorted(sequences[0][edge])]
+        order = [name for _, name in sorted(sequences[1].get(edge, []))]
+        if order != kept_order:
+            first = next(index for index, (a, b) in enumerate(zip(order + [None], kept_order + [None])) if a != b)
+            faults.append(f"the {edge} edge's order differs from position {first}: "
+                          f"{order[first] if first < len(order) else 'end'} where the reference has "
+                          f"{kept_order[first] if first < len(kept_order) else 'end'}")
+        places = dict((name, along) for along, name in sequences[1].get(edge, []))
+        for along, name in sorted(sequences[0][edge]):
+            if name in places:
+                if places[name] != along:
+                    moved += 1
+                print(f"lef pins: {edge:5} {name:18} {along / scale:9.3f} -> {places[name] / scale:9.3f} um")
+        print(f"lef pins: {len(kept_order)} pins on the {edge} edge in the reference, {len(order)} here")
+    for fault in faults:
+        print(f"lef pins: FAIL {fault}")
+    print(f"lef pins: {len(reference)} reference pins, {len(pins)} pins checked for name, direction, layer, edge "
+          f"and order, {moved} positions differ, {len(faults)} differences")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins of two LEF abstracts: names, directions, layers and shapes.")
     parser.add_argument("reference", type=pathlib.Path, help="LEF whose pins must be kept")
     parser.add_argument("lef", type=pathlib.Path, help="LEF to check")
     parser.add_argument("--top", default="tellurite_det")
+    parser.add_argument("--order", action="store_true",
+                        help="keep names, directions, layers, edges and the order along each edge, and list the positions")
     args = parser.parse_args()
 
     print(f"lef pins: {args.lef} against {args.reference}", flush=True)
+    if args.order:
+        try:
+            faults = compare_order(args.reference, args.lef, args.top)
+        except ValueError as error:
+            print(f"lef pins: FAIL {error}")
+            return 1
+        print("lef pins: FAIL" if faults else "lef pins: PASS")
+        return 1 if faults else 0
     try:
         reference_scale, reference = read_pins(args.reference, args.top)
         scale, pins = read_pins(args.lef, args.top)

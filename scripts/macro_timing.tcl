@@ -134,6 +134,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     $stage $corner $name $arrival [expr {$arrival - $mean}] $check $read_slack $input_slack \
     [expr {$gate_slack eq "" ? "none" : [format "%.1f ps" $gate_slack]}]]
 }
+
+# Report the weight copy path
+# The copy takes a word from a weight bank's read register and writes the
+# weight registers of both layers in the next cycle, with no port on the
+# way.
+set copy_sources {}
+set copy_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match {u_weights.g_bank*.bank.rdata*} $name]} {
+    lappend copy_sources {*}[get_pins "$name/CLK"]
+  } elseif {[string match {u_weights.g_hidden*weight_bit*} $name] || [string match {u_weights.g_output*weight_bit*} $name]} {
+    lappend copy_registers {*}[get_pins "$name/D"]
+  }
+}
+lassign [worst_slack $kind -from $copy_sources -to $copy_registers] copy_slack copy_end
+if {$copy_slack eq ""} {
+  lappend failures "no timed weight copy path at $corner"
+} else {
+  if {$copy_slack < 0} {
+    lappend failures [format "weight copy %s slack %.1f ps" $check $copy_slack]
+  }
+  puts $report [format "%-6s %-3s weight copy, %d read registers to %d weight registers: %s %6.1f ps at %s" \
+    $stage $corner [llength $copy_sources] [llength $copy_registers] $check $copy_slack $copy_end]
+}
 close $report
 
 # Print the summary

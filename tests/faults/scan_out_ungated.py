@@ -17,8 +17,9 @@ def fail(text):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file", type=Path, help="release 1.5's final DEF, changed in place")
+parser.add_argument("def_file", type=Path, help="final DEF of release 1.5 or 1.6, changed in place")
 parser.add_argument("--chain", type=int, default=0)
+parser.add_argument("--gate", default="spare_", help="name prefix of the cells that may gate a chain's end")
 args = parser.parse_args()
 buffer = f"scan_out_buffer_{args.chain}"
 
@@ -53,11 +54,11 @@ def net_of(instance, pin):
     return found[0]
 
 
-# Find the spare gate on the chain's way to its port
+# Find the gate on the chain's way to its port
 # From the cell that drives the port, the way is followed back through the
-# cells' A inputs until a spare drives one of them. That cell is the one
-# that the spare feeds. An AND2 is the spare gate itself, an inverter has
-# the NAND2 of the pair behind it.
+# cells' A inputs until a gate (a spare, or release 1.6's output gate)
+# drives one of them. That cell is the one that the gate feeds. An AND2 is
+# the gate itself, an inverter has the NAND2 of the pair behind it.
 port = f"scan_out[{args.chain}]"
 port_nets = [name for name, index in nets.items() if re.search(rf"\(\s*PIN\s+{re.escape(port)}\s*\)", statements[index])]
 if len(port_nets) != 1:
@@ -72,12 +73,12 @@ for step in range(20):
     drivers = [instance for instance, pin in pins(nets[gated]) if pin in ("Y", "QN")]
     if len(drivers) != 1:
         fail(f"{buffer}/A has {len(drivers)} drivers")
-    if drivers[0].startswith("spare_"):
+    if drivers[0].startswith(args.gate):
         gate = drivers[0]
         break
     buffer = drivers[0]
 if gate is None:
-    fail(f"no spare gate on the way to {port}")
+    fail(f"no {args.gate}* gate on the way to {port}")
 if re.search(r"_inv_\d$", gate):
     inverted = net_of(gate, "A")
     gate = [instance for instance, pin in pins(nets[inverted]) if pin == "Y"][0]
