@@ -246,6 +246,7 @@ signoff: route route-reports loop-report equiv scan-shift reset-x check-place ha
 	$(MAKE) --no-print-directory 1250lp-signoff || status=1; \
 	$(MAKE) --no-print-directory spare14-signoff || status=1; \
 	$(MAKE) --no-print-directory metal15-signoff || status=1; \
+	$(MAKE) --no-print-directory wide16-signoff || status=1; \
 	[ $$status -eq 0 ] || echo "make signoff: a release's sign-off or check failed, see above"; \
 	exit $$status
 
@@ -525,3 +526,6 @@ $(GRADE_BUILD)/final.png: $(call hashed,$(GRADE_BUILD)/final.def scripts/picture
 include flow/1250lp/stages.mk
 include flow/spare14/stages.mk
 include flow/metal15/stages.mk
+
+# Release 1.6, the grade in the SoC's 2:1 slot
+include flow/wide16/stages.mk

@@ -1,0 +1,1 @@
+../1250/open_corners.tcl

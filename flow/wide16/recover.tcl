@@ -1,0 +1,1 @@
+../1250/recover.tcl

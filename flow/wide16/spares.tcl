@@ -1,0 +1,1 @@
+../spare14/spares.tcl

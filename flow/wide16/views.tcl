@@ -1,0 +1,1 @@
+../metal15/views.tcl

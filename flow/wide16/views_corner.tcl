@@ -1,0 +1,1 @@
+../1250/views_corner.tcl
