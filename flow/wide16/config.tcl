@@ -26,7 +26,7 @@ set placed_utilization_max 0.78
 # keeps only the router's spacing from the M1 to M4 obstruction and the
 # end cap of each cut row.
 set macro_halo 2.0
-set macro_back_halo 0.54
+set macro_back_halo 0.27
 
 # Macro grid
 # Macros stand on M4 and M5 tracks (0.048 um) and on sites (0.054 um). A
@@ -48,14 +48,14 @@ set reorder_channel 14.0
 # Survivor banks
 # Two columns of two against the north edge around the traceback pocket,
 # west of the reorder banks with a channel for the soft output between.
-# The upper bank of each column stands one row pair above the lower one.
+# The upper bank of each column stands ten M4 tracks above the lower one.
 set survivor_pocket 14.0
 set survivor_reorder_channel 8.64
-set survivor_stack_gap 2.16
+set survivor_stack_gap 0.48
 
 # Power grid
-# Strap pitches of release 1.0, with the straps of M6 to M9 spread evenly
-# over the core from the core edges.
+# Release 1.0's strap pitches and offsets, which the flow guide checks
+# against the new outline and macro places.
 set strap_pitch_m5 1.35
 set strap_pitch 5.4
 
