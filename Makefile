@@ -498,8 +498,8 @@ include flow/1250/views.mk
 include flow/1250/checks.mk
 
 # Frozen releases
-# CI builds releases 1.4 and 1.5 alone and holds the layout inputs of
-# releases 1.0 to 1.3 to the content of release 1.3's commit, from which
+# CI builds release 1.6 alone and holds the layout inputs of releases 1.0
+# to 1.5 to the content of the commit of releases 1.4 and 1.5, from which
 # make signoff rebuilds their layouts. The list is written from that commit
 # by the same script.
 .PHONY: frozen-inputs

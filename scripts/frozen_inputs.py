@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Frozen inputs of releases 1.0 to 1.3
+# Frozen inputs of releases 1.0 to 1.5
 
 import argparse
 import hashlib
@@ -47,6 +47,14 @@ RELEASE_13 = ["eco/1250lp/04-macro-clock-gates.patch"] + [f"flow/1250lp/{stage}.
     "config", "open", "open_corners", "floorplan", "macros", "pins", "pin_order", "pdn", "scan",
     "gplace", "stitch", "dplace", "cts", "restitch", "groute", "droute", "recover", "fill", "final")]
 
+# Release 1.4's layout follows from release 1.3's clock tree database and
+# the spare and routing stages of flow/spare14, and release 1.5's from
+# release 1.4's final database and the fix and final stages of
+# flow/metal15.
+RELEASE_14 = [f"flow/spare14/{stage}.tcl" for stage in (
+    "config", "open", "open_corners", "spares", "groute", "droute", "recover", "fill", "final")]
+RELEASE_15 = [f"flow/metal15/{stage}.tcl" for stage in ("config", "open", "open_corners", "fix", "final")]
+
 
 def rtl_files(root):
     return sorted(str(path.relative_to(root)) for path in (root / "rtl").glob("*.sv"))
@@ -72,7 +80,8 @@ root = Path(args.root)
 # Write the list from a release commit
 if args.write:
     names = ([("1.0", name) for name in rtl_files(root) + RELEASE_10] + [("1.1", name) for name in RELEASE_11]
-             + [("1.2", name) for name in RELEASE_12] + [("1.3", name) for name in RELEASE_13])
+             + [("1.2", name) for name in RELEASE_12] + [("1.3", name) for name in RELEASE_13]
+             + [("1.4", name) for name in RELEASE_14] + [("1.5", name) for name in RELEASE_15])
     lines = ["# Written by scripts/frozen_inputs.py --write " + args.write + "; do not edit."]
     for release, name in names:
         data = subprocess.run(["git", "-C", str(root), "show", f"{args.write}:{name}"],
@@ -109,4 +118,4 @@ for message in changed:
 if changed or checked == 0:
     print(f"frozen inputs: FAIL, {len(changed)} differences over {checked} listed inputs")
     sys.exit(1)
-print(f"frozen inputs: PASS, {checked} inputs of releases 1.0 to 1.3 as released")
+print(f"frozen inputs: PASS, {checked} inputs of releases 1.0 to 1.5 as released")
