@@ -106,8 +106,24 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
       set gate_place [format "%s %s, %.2f um off the macro, %d sink, %d leaf buffers beside it" \
         [$gate getName] [[$gate getMaster] getName] $gap [expr {[llength [$macro_net getITerms]] - 1}] $leaf_loads]
-      if {$gap < $macro_halo} {
-        lappend failures [format "%s stands %.2f um off %s, inside the %.1f um halo" [$gate getName] $gap $name $macro_halo]
+      # Find the halo as the blockage over the macro
+      # A layout whose halos differ by side has a blockage of its own shape
+      # round each macro, so the gate is held to that box, which is the
+      # macro grown by the halo where every side has the same.
+      set halos 0
+      foreach blockage [[ord::get_db_block] getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] > [$box xMin] || [$area yMin] > [$box yMin] || [$area xMax] < [$box xMax] || [$area yMax] < [$box yMax]} {
+          continue
+        }
+        incr halos
+        if {[$gate_box xMax] > [$area xMin] && [$gate_box xMin] < [$area xMax] \
+          && [$gate_box yMax] > [$area yMin] && [$gate_box yMin] < [$area yMax]} {
+          lappend failures [format "%s stands %.2f um off %s, inside its halo" [$gate getName] $gap $name]
+        }
+      }
+      if {!$halos} {
+        lappend failures "$name has no blockage over its halo"
       }
       if {[llength [$macro_net getITerms]] != 2} {
         lappend failures "[$gate getName] drives more than the clock pin of $name"
