@@ -170,7 +170,7 @@ wide16-enable-timing: $(WD_BUILD)/final.odb $(WD_BUILD)/final.spef
 # Spare cells by kind and cluster
 wide16-spares: $(WD_BUILD)/final.def
 	@mkdir -p $(WD_LOGS)
-	python3 scripts/spare_list.py $(WD_BUILD)/final.def 2>&1 | tee $(WD_LOGS)/spares.log
+	python3 scripts/spare_list.py $(WD_BUILD)/final.def 2>&1 | tee $(WD_LOGS)/spare_list.log
 
 wide16-checks: wide16-check-place wide16-check-faults wide16-gate-share wide16-vt-share wide16-utilization wide16-scan-shift \
   wide16-reset-x wide16-equiv wide16-loop-report wide16-port-slacks wide16-macro-timing wide16-macro-clocks \
