@@ -10,7 +10,8 @@ from the grade's first whole sign-off. The plan of release 1.3, the grade
 with gated macro clocks, gave 32 and 33, and 34 was found while building it.
 The plan of releases 1.4 and 1.5, spare cells in the grade's base and a
 metal-only fix of ``scan_out``, gave 35 to 38, and 39 and 40 were found
-while building them.
+while building them. The plan of release 1.6, the grade in the SoC's 2:1
+slot, gave 41 to 44, and 45 and 46 were found while building it.
 Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. The status column says whether that test has run on
@@ -554,4 +555,96 @@ Findings
        run on release 1.5's final netlist.
      - Passed: 32 chains shift, every output known after reset (run 32),
        and again in the clean build of run 33
-
+   * - 41
+     - Release 1.6. The clock tree stage stitches every chain again by leaf:
+       it takes the net on ``scan_out_buffer_N``'s input as the chain's
+       tail, disconnects it and wires the new chain end straight to the
+       buffer. A gate built at the first stitch keeps an open output, every
+       ``scan_out`` bit follows a raw chain end in the functional mode, and
+       the chain walkers, which accept a chain without a gate, see nothing.
+     - High
+     - Release 1.6 has its own ``cts.tcl``, which puts an AND2 between each
+       final chain end and ``scan_out_buffer_N`` right after the restitch,
+       beside the buffer, with ``scan_en`` from the nearest leaf of even
+       parity in its tree. The released clock tree and restitch scripts
+       stay as they are.
+     - The floorplan and scan check with ``REQUIRE_SCAN_OUT_GATE=1`` on the
+       clock tree, spare and final layouts, and ``make wide16-check-faults``,
+       where it must fail on a copy with chain 0's gate bypassed; the
+       equivalence with ``scan_out`` compared and the four-state reset run
+       on the final netlist; the sign-off fault ``scan_out_ungated``.
+     - Passed: 32 of 32 chains end in a scan_en gate on all three layouts,
+       the bypassed copy fails on chain 0, equivalence and reset run pass
+       with every output known (run 34)
+   * - 42
+     - Release 1.6. Every signal pin of the weight bank lies on its x = 0
+       edge, so only the mirrored bank faces east. Two mirrored banks side by
+       side put the west bank's pins against the east bank's back, and an
+       unmirrored west bank against the west core edge has its pins, its
+       logic and its macro clock gate off the core. The stack of release
+       1.0 (84 um) does not fit the 82 um core.
+     - Medium
+     - Both banks mirrored, the west one flush with the west core edge,
+       with a channel of 5.7 um to the east bank for the west bank's
+       wrapper and macro clock gate; its read data cross the east bank on M5
+       to M7. Found while building it: the first placement drew drivers of
+       the east bank's address and data pins into that channel, behind the
+       bank, so the detailed placement stage first brings every single-load
+       macro pin driver that lies wholly behind its macro to the pin side.
+     - The floorplan check's macro orientation on the first placement and
+       every later layout; both weight gates outside their halos in the
+       macro timing report; the weight copy path in the same report on the
+       clock tree database and the final layout.
+     - Passed on every layout of run 34; see run 34 for the weight gates
+       and the copy path slack
+   * - 43
+     - Release 1.6. The [frozen] table compares with release 1.0's final
+       DEF, which CI does not build, and CI's LEF comparison holds the exact
+       pin shapes of release 1.1's LEF, which fail in the new outline by
+       design.
+     - Medium
+     - CI's sign-off subset for release 1.6 leaves out ``frozen``. The
+       floorplan check holds the edges and order against the released pin
+       order script, and ``make wide16-lef-pins`` compares the LEF with
+       release 1.5's by name, direction, layer, edge and order, listing the
+       positions. ``make signoff`` builds release 1.0 first and runs
+       ``frozen`` in full.
+     - CI on a fresh clone; the floorplan check on a copy with two ``in_*``
+       pins swapped (``tests/faults/pin_swap.py``) and the LEF comparison on
+       a LEF with the same two pins swapped (``make wide16-lef-pins-fault``),
+       each of which must fail.
+     - Passed: both swapped copies fail on ``in_sample0[4]`` and
+       ``in_sample0[5]`` alone (run 34); CI in run 35
+   * - 44
+     - Release 1.6. The 16 um spare grid cuts the 168.48 x 82.08 um core into
+       11 by 5 cells, and about 18 centres fall on macros and halos, so the
+       plan's count of about 45 grid clusters is too high.
+     - Low
+     - The plan states about 37 grid clusters and about 50 in all.
+     - The spare stage's log line with the grid and count, and the spare
+       listing on the final layout.
+     - Passed: 11 by 5 grid, 21 centres on macros, 34 grid and 13 pin
+       clusters, 658 spares, 0 cells moved (run 34)
+   * - 45
+     - Release 1.6, found while building it. The first layout broke the
+       0.32 ns slew limit at SS on nine pins of one ``scan_en`` net (0.332
+       ns), because the extracted wires came out slower than the global
+       routes that the repair had used.
+     - Medium
+     - Release 1.6's global routing repairs slew and load with a 10%
+       margin.
+     - The sign-off's ``electrical`` check.
+     - Passed from the second route on (run 34)
+   * - 46
+     - Release 1.6, found while building it. With release 1.0's back halos
+       of 0.54 um and a full row pair between stacked survivor banks, the
+       cells stood at 74.0% of the free area after routing, over the plan's
+       73%, and threshold recovery stopped at once on 3.9 ps of the flow's
+       slack, leaving 31.0% of the cells SLVT, near the 32% limit.
+     - Medium
+     - Back halos of 0.27 um and a stack gap of 0.48 um (ten M4 tracks),
+       which give 143 um2 back to the rows.
+     - The utilization report's density outside macros and halos, the Vt
+       share and the sign-off on the final layout.
+     - Passed: see run 34 for the density and SLVT share of the final
+       floorplan

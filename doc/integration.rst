@@ -468,3 +468,52 @@ a capture cycle, the first bit of the unload reaches the pin once
 so a tester that raises ``scan_en`` one shift period before it samples the
 first bit sees no change. You may now leave ``scan_out`` connected in the
 functional mode, where it stays low.
+
+The 2:1 outline
+---------------
+
+Release 1.6 is the 1.25 GHz grade laid out anew for the SoC's 2:1 slot
+along the channel's data path. Its function, registers, cycle behaviour
+and ID (version 0x02) are release 1.5's, every ``scan_out`` bit is low
+outside shift as in release 1.5, and it holds 658 spare cells in 47
+clusters, so software cannot tell release 1.6 from release 1.5. What
+changes for you is the outline and the pin places.
+
+The die is 172.800 x 86.400 um (14,929.9 um2), a rectangle of 2:1 with its
+long side south, and the core lies 2.16 um inside it. Signals use M2 to M7,
+and M8 and M9 carry the power grid only, with the supply pins on M9 as
+before. Every pin keeps its name, direction, edge, layer and place in the
+order of release 1.0, and each group keeps its share of its edge, so the
+pins spread over the new edges:
+
+=======  =====  =====  ====  ================================  ====================  ==========
+Group    Edge   Layer  Pins  First and last                    Place (um)            Pitch (um)
+=======  =====  =====  ====  ================================  ====================  ==========
+``ahb``  South  M5     87    ``ahb_hsel``, ``ahb_hrdata[0]``   x 7.212 to 57.756     0.588
+``in``   South  M5     28    ``in_valid``, ``in_prior1[0]``    x 62.796 to 86.412    0.875
+``out``  South  M5     17    ``out_valid``, ``out_llr1[0]``    x 133.596 to 162.204  1.788
+fabric   West   M4     4     ``hresetn``, ``scan_out[31]``     y 5.436 to 10.380     1.648
+control  West   M4     4     ``test_mode``, ``scan_en``        y 12.012 to 16.956    1.648
+scan     West   M4     62    ``scan_in[0]``, ``scan_out[30]``  y 18.588 to 49.788    0.511
+=======  =====  =====  ====  ================================  ====================  ==========
+
+``views/release-1.6/tellurite_det_pins.txt`` gives every pin with its
+place, in the columns described above, and ``make wide16-lef-pins``
+compares the LEF with release 1.5's: the same 204 pins, directions, layers
+and edges, in the same order along each edge, with 202 signal pins at new
+places. To take release 1.6 you therefore change:
+
+* the block's outline and keep-out in your floorplan, and its place along
+  the channel's data path;
+* the ends of your wires to the block's pins, whose order is unchanged, so
+  that your routes keep their sequence and only stretch or shrink along the
+  edge (the south pins now spread over 172.8 um, the west pins over 86.4
+  um);
+* your power straps over the block, since its M9 straps stand at release
+  1.0's pitch of 5.4 um from the new core edge.
+
+Nothing else changes: the port budgets, clocks, resets, the constraints of
+the hand-off and the scan procedure are those of release 1.5.
+``make wide16-handoff`` writes the folder into
+``build/tellurite_det_wide16/handoff/`` with the same files and checks as
+release 1.5's, and ``views/release-1.6`` holds its text views.

@@ -485,3 +485,32 @@ shifts out as before. The first bit after a capture cycle reaches the pin
 only once ``scan_en`` has risen through its buffer tree and the gate, so
 ``scan_out`` is valid only while ``scan_en`` is high. Software cannot tell
 release 1.5 from release 1.4.
+
+The 2:1 outline
+~~~~~~~~~~~~~~~
+
+Release 1.6 is the 1.25 GHz grade with release 1.5's behaviour at every
+port, laid out anew for the SoC's 2:1 slot of at most 15,000 um2 along the
+channel's data path. Its function, registers, cycle behaviour and ID
+(version 0x02) are release 1.3's, so software cannot tell it from release
+1.5. Every target of release 1.5 stands, and the die changes:
+
+============================  ===========================  ===========================
+Item                          Releases 1.0 to 1.5          Release 1.6
+============================  ===========================  ===========================
+Die                           159.840 x 99.900 um, 1.6:1   172.800 x 86.400 um, 2:1
+Die area                      15,968.0 um2                 14,929.9 um2
+Core                          155.520 x 95.580 um          168.480 x 82.080 um
+Pins                          Release 1.0's places         Release 1.0's names, edges,
+                                                           layers and order, at places
+                                                           derived from the new edges
+``scan_out`` outside shift    Last register of each chain  Low, as in release 1.5
+                              (1.0 to 1.4), low (1.5)
+Spare cells                   686 (1.4, 1.5)               658 in 47 clusters
+============================  ===========================  ===========================
+
+The die is the largest 2:1 rectangle on the site and row grid within the
+slot. Each pin group keeps its share of its edge, so the south pins spread
+over 172.8 um and the west pins over 86.4 um. Each ``scan_out`` bit is the
+last register of its chain ANDed with ``scan_en`` by a gate that the
+layout builds from library cells, as release 1.5 does from spares.
