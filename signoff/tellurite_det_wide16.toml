@@ -25,9 +25,15 @@ name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
-# Scan outputs have no functional budget
-# In the functional mode scan_en is held low, so every scan_out bit is the
-# output gate's constant low and no path reaches it.
+# Scan outputs get half a period in the functional mode
+# On the final layout every scan_out bit is its gate's constant low while
+# scan_en is low, but the first placement, which the early check reads,
+# has the chains' ends on the ports until the clock tree stage adds the
+# gates, so the budget of the constraints stands.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
 
 # Every timed port gets a fifth of the shift period
 [[timing.port]]
