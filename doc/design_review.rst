@@ -595,8 +595,10 @@ Findings
        every later layout; both weight gates outside their halos in the
        macro timing report; the weight copy path in the same report on the
        clock tree database and the final layout.
-     - Passed on every layout of run 34; see run 34 for the weight gates
-       and the copy path slack
+     - Passed on every layout of the released flow: both weight gates 2.13
+       um off their banks, outside the halos, and the copy path at +292.0 ps
+       (clock tree database) and +299.4 ps (final) setup at SS, +38.9 ps
+       hold at FF (run 34)
    * - 43
      - Release 1.6. The [frozen] table compares with release 1.0's final
        DEF, which CI does not build, and CI's LEF comparison holds the exact
@@ -646,5 +648,6 @@ Findings
        which give 143 um2 back to the rows.
      - The utilization report's density outside macros and halos, the Vt
        share and the sign-off on the final layout.
-     - Passed: see run 34 for the density and SLVT share of the final
-       floorplan
+     - Passed: 73.1% of the free area after routing and 25.8% SLVT on the
+       released layout, whose recovery started from 1.2 ps of the flow's
+       slack (run 34)

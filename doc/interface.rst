@@ -142,12 +142,12 @@ Offset       Name         Access  Fields
 ===========  ===========  ======  ===========================================
 0x000-0xFFF  WEIGHTS      RW      The weight store, byte, halfword or word
 0x1000       ID           RO      31:16 0x5444, 15:8 version (0x01 in release
-                                  1.0, 0x02 in releases 1.1 and 1.2), 7:0 ``N_HIDDEN``
+                                  1.0, 0x02 in releases 1.1 to 1.6), 7:0 ``N_HIDDEN``
 0x1004       SELECT       RW      3:0 ZONE (0 to 11), 4 HEAD; reset 0
 0x1008       COMMAND      WO      0 COPY: write 1 to request a weight copy. Reads 0
 0x100C       STATUS       RO      See below
 0x1010       LLR_SCALE    RW      2:0 S, the LLR scale; reset 0. Releases
-                                  1.1 and 1.2; release 1.0 answers ERROR here
+                                  1.1 to 1.6; release 1.0 answers ERROR here
 ===========  ===========  ======  ===========================================
 
 Unlisted fields read as zero and ignore writes.
@@ -179,8 +179,8 @@ Zone and head select
 SELECT chooses the set copied into the weight registers at the next copy:
 set ``2 * ZONE + HEAD``. A write changes nothing in a sector that is open.
 
-LLR scale (releases 1.1 and 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+LLR scale (releases 1.1 to 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 LLR_SCALE holds the scale *S* that the specification applies to every
 output LLR: a magnitude *m* leaves as ``floor((m * (8 - S) + 4) / 8)``
@@ -315,10 +315,11 @@ in a cycle that reads or writes it.
 
 In releases 1.0 to 1.4 each ``scan_out`` bit is the last register of its
 chain in every mode, so in the functional mode it follows that register and
-can be unknown after reset. In release 1.5 each bit is that register ANDed
-with ``scan_en``: low while ``scan_en`` is low, from the first cycle and
-with or without reset, and the chain's output while ``scan_en`` is high.
-After a capture cycle the first bit of the unload is at the pin once
-``scan_en`` has risen through its buffer tree and the gate (at most 1.5 ns
-at SS after the ``scan_en`` edge, shift mode report of release 1.5), well
-within the 10 ns shift period, so the tester's timing is unchanged.
+can be unknown after reset. In releases 1.5 and 1.6 each bit is that
+register ANDed with ``scan_en``: low while ``scan_en`` is low, from the
+first cycle and with or without reset, and the chain's output while
+``scan_en`` is high. After a capture cycle the first bit of the unload is
+at the pin once ``scan_en`` has risen through its buffer tree and the gate
+(at most 1.5 ns at SS after the ``scan_en`` edge, shift mode reports of
+releases 1.5 and 1.6), well within the 10 ns shift period, so the tester's
+timing is unchanged.
