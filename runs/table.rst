@@ -15,6 +15,10 @@ and their overflow is the global router's after repair. Runs 29 and 30 are
 release 1.3, the grade with gated macro clocks. Runs 31 to 33 are release
 1.4, with spare cells, and release 1.5, its metal-only fix, whose global
 routing covers the fixed nets alone; their cells include the 686 spares.
+Runs 34 and 35 are release 1.6 in the 2:1 slot; its cells include the 658
+spares. Run 34's second layout ran the sign-off's slack, electrical,
+placement, routing, power and drop checks alone, and its fourth stopped at
+the electrical check, so its slacks were not read.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -54,4 +58,9 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 32    1.5 metal fix, first      Sign-off     +76.3      0         +10.0     \-        0     14,865      43,684
 33    1.4 signed off, clean     Sign-off     +76.9      0         +10.0     3         0     14,865      43,684
 33    1.5 signed off, clean     Sign-off     +76.3      0         +10.0     \-        0     14,865      43,684
+34    1.6 try 1, 0.54 halos     Sign-off     +74.9      0         +9.6      0         0     13,829      44,562
+34    1.6 try 2, 0.27 halos     Sign-off     +64.3      0         +9.4      0         0     13,829      44,940
+34    1.6 try 3, 57 drivers     Sign-off     +41.5      0         +10.2     1         0     13,829      44,062
+34    1.6 try 4, 8 drivers      Sign-off     \-         \-        \-        0         0     13,829      44,177
+34    1.6 try 5, released       Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
