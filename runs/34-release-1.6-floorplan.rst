@@ -19,7 +19,7 @@ Outline and first floorplan
 
 The first floorplan (commit ``593ffc6``) put the weight banks side by side
 against the north edge with a 5.7 um channel, the survivor columns flush
-with the north edge 8.6 um west of the reorder banks, full 2 um halos on the
+with the north edge 8.8 um west of the reorder banks, full 2 um halos on the
 pin sides and release 1.0's 0.54 um elsewhere, and a full row pair (2.16
 um) between stacked survivor banks. It routed with no overflow after
 repair, but:
