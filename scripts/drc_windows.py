@@ -105,10 +105,14 @@ def main():
     die, placed = read_def(args.def_file)
     sizes = macro_sizes(args.project)
     # Cut the die into windows from its south-west corner
+    # The count of each side comes from the nominal pitch, and the die is
+    # then cut evenly, as the sign-off's draw cuts it.
     columns = math.ceil((die[2] - die[0]) / args.pitch - 1e-6)
     rows = math.ceil((die[3] - die[1]) / args.pitch - 1e-6)
-    pitch_x = pitch_y = args.pitch
-    print(f"drc windows: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {columns} x {rows} windows of {args.pitch:g} um")
+    pitch_x = (die[2] - die[0]) / columns
+    pitch_y = (die[3] - die[1]) / rows
+    print(f"drc windows: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {columns} x {rows} windows of "
+          f"{pitch_x:.2f} x {pitch_y:.2f} um")
 
     # Share of each window under macros
     macros = kdb.Region()
