@@ -1,6 +1,123 @@
 Tellurite-DET release notes
 ===========================
 
+Release 1.6, the grade in the SoC's 2:1 slot
+--------------------------------------------
+
+Release 1.6 is the 1.25 GHz grade laid out anew for the SoC's 2:1 slot:
+a die of 172.800 x 86.400 um (14,929.9 um2) with its long side south, 6.5%
+smaller than release 1.0's. It has release 1.5's behaviour at every port,
+its function, registers, cycle behaviour and ID (version 0x02), so
+software cannot tell the two apart, and it holds spare cells and the
+``scan_out`` gates in its base. It is built from commit ``803e72c``, and its
+layout is the final DEF with sha256 ``b03d00d2ece37bae``. A clean checkout of that
+commit gives SIGNOFF PASS with ``make signoff``, and the same build passes
+the sign-off's release bars (run 35).
+
+Changes
+~~~~~~~
+
+* A new implementation of release 1.3's patched copy from synthesis at
+  800 ps to GDS (``flow/wide16``). The floorplan stage sizes the die as the
+  largest 2:1 rectangle on the site and row grid within 15,000 um2.
+* The weight banks stand side by side in the north-west corner, both
+  mirrored, with a 5.7 um channel for the west bank's wrapper and clock
+  gate; the survivor columns stand against the north edge west of the
+  reorder banks. Each macro keeps its 2 um halo on its pin side alone and
+  0.27 um elsewhere, and the macro stage cuts the rows at these halos.
+* The pins keep release 1.0's names, edges, layers and order, at places
+  derived from the new edges.
+* The clock tree stage puts an AND2 with ``scan_en`` between each chain's
+  end and its port buffer right after the restitch, so every ``scan_out``
+  bit is low outside shift, as in release 1.5.
+* The spare stage of release 1.4 places 658 spares in 47 clusters (34 on
+  the grid, 13 by the pins) with no other cell moved.
+* Global routing repairs slew and load on the ``scan_en`` tree with the
+  case analysis lifted, and the detailed placement stage brings macro pin
+  drivers that placement left behind a macro to its pin side.
+
+Sign-off
+~~~~~~~~
+
+The clean build of ``803e72c`` (run 35) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tellurite_det_wide16: 31 passed; not applicable: antenna, levels, record
+
+On the same build, ``signoff run signoff/tellurite_det_wide16.toml
+--release`` passed 32 checks in 12 min 1 s, ``lock``, ``frozen`` (release
+1.0's pin order), ``equiv`` with ``scan_out`` compared, ``faults`` (2 of 2)
+and ``record`` among them, and gave SIGNOFF PASS.
+
+==============================  ==================  ==================
+Figure                          Release 1.5         Release 1.6
+==============================  ==================  ==================
+Die                             15,968 um2, 1.6:1   14,930 um2, 2:1
+Utilization, start and routed   63.4%, 70.4%        68.1%, 76.8%
+Setup, func, SS                 +76.3 ps            +55.7 ps
+Hold, both modes, FF            +10.0 ps            +9.2 ps
+Loop setup at SS, hold at FF    +92.8 ps, +56.1 ps  +118.8 ps, +54.8 ps
+SLVT share                      16.1%               25.8%
+Weight copy path, setup at SS   not reported        +299.4 ps
+``scan_en`` to ``scan_out``,    +4,746.5 ps         +4,841.7 ps
+shift, setup at SS
+Workload power, TT (estimate)   44.54 mW            45.63 mW
+Static drop (estimate)          0.35% VDD, 0.30%    0.35% VDD, 0.30%
+                                VSS                 VSS
+==============================  ==================  ==================
+
+The floorplan check holds the outline, the halos by side, the pin order
+against release 1.0's script, the macro orientations and the output gate
+on all 32 chains, on the first placement, the clock tree and spare
+layouts and the final one, and fails on a copy with two ``in_*`` pins
+swapped and on one with chain 0's gate bypassed (``make
+wide16-check-faults``). The sign-off's planted faults of release 1.6 are a
+macro clock gate that opens a cycle late (the bench fails) and chain 0's
+port buffer back on the chain's end (the equivalence fails).
+
+Hand-off
+~~~~~~~~
+
+``make wide16-handoff`` writes ``build/tellurite_det_wide16/handoff/`` with
+the same files and checks as release 1.5's. ``views/release-1.6`` holds the
+text views. ``make wide16-lef-pins`` compares its LEF with release 1.5's:
+the same 204 pins with the same directions, layers and edges, in the same
+order along each edge, with the die and 202 signal pin places changed and
+listed. The files of the clean build of run 35 have these sha256:
+
+============================  ==================================================================
+File                          sha256
+============================  ==================================================================
+``final.def``                 ``b03d00d2ece37bae2311389ce15efbbf9dc6d25ba462a3190060dfed79380082``
+``tellurite_det.v``           ``616b60ed372623517a1407af5587c16f46eb9eb2c72256349afdff5ba1c55023``
+``tellurite_det_SS.spef``     ``a2ac89bffa111f23326c9e7f514ccddacbc8037f2e098e1333525e61ead09394``
+``tellurite_det_FF.spef``     ``9f73e4a9cd5355ed71ef54d4ac019d6d7171151b39e9a35ff91f2912fa85acbc``
+``tellurite_det.gds``         ``9116d1d365d9588fb7da9db11a1c5d8b6597e825fe8daa7d60552d730cd6a350``
+============================  ==================================================================
+
+``make wide16-handoff-faults`` saw each of its 15 faults fail the hand-off
+checks on a damaged copy of that folder (run 35).
+
+Building
+~~~~~~~~
+
+``make wide16-route`` builds release 1.6 into
+``build/tellurite_det_wide16/``, and ``make wide16-signoff`` runs the own
+checks, the views, the hand-off and the whole sign-off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.5, and:
+
+* 25.8% of the cells are SLVT, within the 32% limit but above release
+  1.5's 16.1%, because threshold recovery started from a worst slack of 1.2
+  ps in the flow's own, more pessimistic reading (run 34).
+* The ACS settles east of the survivor columns, not in the centre.
+* The SoC must move its wires to the new pin places and its straps to the
+  new outline; the integration notes list the pins by group.
+
 Release 1.5, the scan output fix in metal
 -----------------------------------------
 

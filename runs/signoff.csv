@@ -89,3 +89,18 @@ tellurite_det_spare14,setup_slack_ns,0.076894
 tellurite_det_spare14,synth_cells,39531
 tellurite_det_spare14,timed_endpoints,29316
 tellurite_det_spare14,wire_length_um,217421
+tellurite_det_wide16,bench_latency_cycles,840
+tellurite_det_wide16,bench_symbols_per_cycle,1
+tellurite_det_wide16,cell_area_um2,6996.81
+tellurite_det_wide16,core_area_um2,13828.8
+tellurite_det_wide16,die_area_um2,14929.9
+tellurite_det_wide16,excepted_endpoints,354
+tellurite_det_wide16,exceptions,27
+tellurite_det_wide16,hold_slack_ns,0.009163
+tellurite_det_wide16,max_delays_ns,13.3
+tellurite_det_wide16,period_ns,0.8
+tellurite_det_wide16,power_mw,45.6272
+tellurite_det_wide16,setup_slack_ns,0.055663
+tellurite_det_wide16,synth_cells,39531
+tellurite_det_wide16,timed_endpoints,29284
+tellurite_det_wide16,wire_length_um,230135

@@ -63,4 +63,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 34    1.6 try 3, 57 drivers     Sign-off     +41.5      0         +10.2     1         0     13,829      44,062
 34    1.6 try 4, 8 drivers      Sign-off     \-         \-        \-        0         0     13,829      44,177
 34    1.6 try 5, released       Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
+35    1.6 signed off, clean     Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
