@@ -575,7 +575,8 @@ Findings
        on the final netlist; the sign-off fault ``scan_out_ungated``.
      - Passed: 32 of 32 chains end in a scan_en gate on all three layouts,
        the bypassed copy fails on chain 0, equivalence and reset run pass
-       with every output known (run 34)
+       with every output known (run 34), and again in the clean build of
+       run 35
    * - 42
      - Release 1.6. Every signal pin of the weight bank lies on its x = 0
        edge, so only the mirrored bank faces east. Two mirrored banks side by
@@ -616,7 +617,8 @@ Findings
        a LEF with the same two pins swapped (``make wide16-lef-pins-fault``),
        each of which must fail.
      - Passed: both swapped copies fail on ``in_sample0[4]`` and
-       ``in_sample0[5]`` alone (run 34); CI in run 35
+       ``in_sample0[5]`` alone (run 34, and in the clean build of run 35);
+       CI passed 16 of 16 steps in 15 min 32 s on a fresh clone (run 35)
    * - 44
      - Release 1.6. The 16 um spare grid cuts the 168.48 x 82.08 um core into
        11 by 5 cells, and about 18 centres fall on macros and halos, so the

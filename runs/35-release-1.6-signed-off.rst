@@ -95,6 +95,19 @@ File                        sha256
 ``tellurite_det.gds``       ``9116d1d365d9588fb7da9db11a1c5d8b6597e825fe8daa7d60552d730cd6a350``
 ==========================  ====================================================================
 
+CI
+--
+
+A fresh clone of ``9b92a20`` (``803e72c`` and commits that change only
+documents, records, the pending rows' text and the DRC window map) beside
+the lock, with an empty ``HOME`` and alone on the machine, ran ``bash
+.ci/run``: 16 of 16 steps passed in 15 min 32 s (932 s). The longest steps
+were the routed sign-off subset without ``frozen`` (250 s), the function
+checks (161 s), release 1.6's routing (147 s) and its own checks (142 s).
+A first CI run on ``c107f49`` failed its early sign-off on the functional
+budget of ``scan_out`` on the first placement, which ``803e72c`` restored
+to the configuration.
+
 Not run here
 ------------
 
