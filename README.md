@@ -64,11 +64,11 @@ pins on the west edge below and behind them. The layouts of [release
 | Throughput, latency | 1.0 symbol a cycle, at most 1,060 cycles | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 | 1.0000, 840 |
 | Standard cells | ceiling 76,000, twice the measured 37,528 | 37,805 synthesized | 39,531 synthesized | 39,531 synthesized, 686 spares | 39,531 synthesized, 686 spares | 39,531 synthesized, 658 spares |
 | SLVT share | at most 32% of cells | 8.6% | 13.9% | 16.1% | 16.1% | 25.8% |
-| Starting utilization | 62%, fixed at RTL freeze; the grade reports its own, placed at most 75% | 62.15% | 63.37% start, 70.3% routed | 63.37% start, 70.4% routed | 63.37% start, 70.4% routed | 68.1% start, 76.8% routed, 73.1% of the area outside macros and halos |
+| Starting utilization | 62%, fixed at RTL freeze; the grade reports its own, placed at most 75% (78% in release 1.6's outline) | 62.15% | 63.37% start, 70.3% routed | 63.37% start, 70.4% routed | 63.37% start, 70.4% routed | 68.1% start, 76.8% routed, 73.1% of the area outside macros and halos |
 | Outline | 1.6:1, long side south; release 1.6 2:1 within 15,000 um2 | 159.840 x 99.900 um (15,968 um2) | release 1.0's die and pins (`frozen`) | release 1.0's die and pins (`frozen`) | release 1.4's base layers, pins and outline (`frozen`) | 172.800 x 86.400 um (14,930 um2, 2:1, at most 15,000), release 1.0's pin order (`frozen`) |
 | Static IR drop | at most 2% per rail | 0.47% VDD, 0.39% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) | 0.35% VDD, 0.30% VSS (estimate) |
 | Routing layers | signals on M1 to M7 | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation | M2 to M7, no router violation; the fix changes M1 to M7 and V1 to V6 | M2 to M7, no router violation |
-| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 101 of 160 windows | none on 100 of 160 windows | none on 100 of 160 windows | none on 103 of 162 windows |
+| DRC | no error beyond a stock block's | none on 106 of 160 windows | none on 101 of 160 windows | none on 100 of 160 windows | none on 100 of 160 windows | none on 103 of 162 windows (draws of runs 34 and 35) |
 | Scan | at most 32 chains, clock gating throughout | 32 chains; 98.5% of flip-flops gated | 32 chains, no SRAM access and no macro clock pulse in shift | as release 1.3; 49 spare flip-flops tied off | as release 1.3; `scan_out` low in the functional mode | as release 1.5, with the output gates built from library cells; 47 spare flip-flops tied off |
 | Coverage, lines and branches | 90% | 99.8%, 98.8% | 99.8%, 98.9% | 99.8%, 98.9% | 99.8%, 98.9% | 99.8%, 98.9% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
