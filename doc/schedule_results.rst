@@ -1,21 +1,22 @@
 Schedule results
 ================
 
-These figures come from the cycle model of the survivor and reorder schedule (``model/schedule.py``), which runs the Schedule and Output timing sections of the specification cycle by cycle. You regenerate this page with ``python3 model/schedule.py --doc``, which took 206 s on 4 threads for the run shown here.
+These figures come from the cycle model of the survivor and reorder schedule (``model/schedule.py``), which runs the Schedule and Output timing sections of the specification cycle by cycle. You regenerate this page with ``python3 model/schedule.py --doc``, which took 249 s on 4 threads for the run shown here.
 
 Model settings
 --------------
 
 The pipeline offsets are parameters of the model. The run used the values below. A symbol takes its sector's next reorder position when it is accepted, the reader keeps a prefetch buffer of two words, and it reads only in a cycle in which its bank is not written. The model takes the output start rule with *R* counted at the ports, that is the cycle after the block's lowest word is written plus the read-to-output offset.
 
-======================================  ======
-Parameter                               Cycles
-======================================  ======
-``LATENCY``                             840
-Acceptance to survivor write of a step  16
-Survivor read to reorder write          6
-Reorder read to ``out_*``               4
-======================================  ======
+=================================================================  ======
+Parameter                                                          Cycles
+=================================================================  ======
+``LATENCY``                                                        840
+Acceptance to survivor write of a step                             16
+Survivor read to reorder write                                     6
+Reorder read to ``out_*``                                          4
+Last read of a pass to the first symbol in the bank that it frees  2
+=================================================================  ======
 
 In every run the model checks each cycle that no reorder bank is read and written in one cycle, that no unread step is overwritten, that a survivor bank is read only by the one running pass and only after its block is complete, that a block inside a sector always finds its bank and a block-list entry free, that each step is read before it is due on ``out_*``, that the steps leave once and in order, and that every step of a sector without ``in_valid`` gaps leaves exactly ``LATENCY`` cycles after it was accepted.
 
@@ -50,20 +51,20 @@ Equal sectors never stall, so their stall-free length is 1. Every block but the 
 Mixed sectors
 -------------
 
-A long sector followed closely by short ones does stall, because its last two blocks keep their banks until its final pass ends. The mixed sweep runs one sector of every length P from 1 to 1,024 followed by five sectors of every length n from 1 to 1,024, at a gap of 64, and repeats lengths up to 400 after P of 257 and more at the gaps 65, 80, 96, 128, 160, 200, 256, 300.
+A long sector followed closely by short ones does stall, because its last two blocks keep their banks until its final pass ends, and a freed bank takes a new sector's first symbol only 2 cycles after that pass's last read. The mixed sweep runs one sector of every length P from 1 to 1,024 followed by five sectors of every length n from 1 to 1,024, at a gap of 64, and repeats lengths up to 400 after P of 257 and more at the gaps 65, 80, 96, 128, 160, 200, 256, 300.
 
 ===========================================  ========================
 Result                                       Value
 ===========================================  ========================
-Points that stall                            122,228
+Points that stall                            123,740
 Points with a violation                      0
-Longest follower that stalls                 271
-Shortest leading sector that causes a stall  357
-Stall with both lengths largest              P = 513, n = 271, gap 64
-Stall-free length of any mix                 272
+Longest follower that stalls                 272
+Shortest leading sector that causes a stall  355
+Stall with both lengths largest              P = 513, n = 272, gap 64
+Stall-free length of any mix                 273
 ===========================================  ========================
 
-No run in which every sector had at least 272 symbols stalled, so 272 is the stall-free length that these runs support for any mix. As a further check, 20,000 random sequences of twelve sectors with lengths from 272 to 1,300 and gaps from 64 to 300 gave 0 stalls and 0 violations.
+No run in which every sector had at least 273 symbols stalled, so 273 is the stall-free length that these runs support for any mix. As a further check, 20,000 random sequences of twelve sectors with lengths from 273 to 1,300 and gaps from 64 to 300 gave 0 stalls and 0 violations.
 
 Directed sequences
 ------------------
@@ -73,8 +74,8 @@ The gap of a sector is the number of idle cycles before its ``in_sos`` symbol, a
 =====================================================  =======================  ===========  =============  ==========
 Sequence                                               Stalled sector (cycles)  Latency      Blocks listed  Violations
 =====================================================  =======================  ===========  =============  ==========
-513, twenty of 1, then 2, 255 and 256, gap 64          2 (142), 3 (64)          840 to 840   13             none
-513, then ten of 1, gap 65                             2 (140), 3 (63)          840 to 840   11             none
+513, twenty of 1, then 2, 255 and 256, gap 64          2 (143), 3 (64)          840 to 840   13             none
+513, then ten of 1, gap 65                             2 (141), 3 (63)          840 to 840   11             none
 36,900 then six of 548, gap 64                         none                     840 to 840   6              none
 300, hole of 100, 212 more, then 512                   none                     794 to 894   4              none
 255, hole of 100 at the block end, 257 more, then 512  none                     794 to 894   4              none

@@ -16,7 +16,8 @@ MIN_GAP = 64
 MAX_GAP = 300
 MAX_COUNT = 1024
 
-OFFSETS = {"latency": 840, "write_offset": 16, "read_offset": 6, "out_offset": 4, "prefetch": 2}
+OFFSETS = {"latency": 840, "write_offset": 16, "read_offset": 6, "out_offset": 4, "release_delay": 2,
+           "prefetch": 2}
 
 FIELDS = ["stalls", "stall_cycles", "stall_bank", "stall_list", "violations", "max_latency",
           "max_list", "min_slack", "min_read_margin", "first_violation"]
@@ -32,7 +33,7 @@ def build_core():
 
 def core_options(params):
     names = {"latency": "--latency", "write_offset": "--write-offset", "read_offset": "--read-offset",
-             "out_offset": "--out-offset", "prefetch": "--prefetch"}
+             "out_offset": "--out-offset", "release_delay": "--release-delay", "prefetch": "--prefetch"}
     return ["%s=%d" % (names[key], value) for key, value in params.items()]
 
 
@@ -228,6 +229,8 @@ def write_doc(results):
         ["Acceptance to survivor write of a step", OFFSETS["write_offset"]],
         ["Survivor read to reorder write", OFFSETS["read_offset"]],
         ["Reorder read to ``out_*``", OFFSETS["out_offset"]],
+        ["Last read of a pass to the first symbol in the bank that it frees",
+         OFFSETS["release_delay"]],
     ]))
     lines.append("")
     lines.append(
@@ -281,10 +284,11 @@ def write_doc(results):
     lines.append("")
     lines.append(
         "A long sector followed closely by short ones does stall, because its last two blocks keep "
-        "their banks until its final pass ends. The mixed sweep runs one sector of every length P from "
+        "their banks until its final pass ends, and a freed bank takes a new sector's first symbol "
+        "only %d cycles after that pass's last read. The mixed sweep runs one sector of every length P from "
         "1 to 1,024 followed by five sectors of every length n from 1 to 1,024, at a gap of 64, and "
         "repeats lengths up to 400 after P of 257 and more at the gaps %s."
-        % ", ".join(str(gap) for gap in mixed_gaps))
+        % (OFFSETS["release_delay"], ", ".join(str(gap) for gap in mixed_gaps)))
     lines.append("")
     if mixed_stalls:
         worst = max(mixed_stalls, key=lambda entry: min(entry[0], entry[1]))

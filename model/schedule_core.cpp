@@ -20,6 +20,7 @@ struct Params {
     int write_offset = 16;
     int read_offset = 6;
     int out_offset = 4;
+    int release_delay = 2;
     int banks = 4;
     int list_max = 16;
     int prefetch = 2;
@@ -368,7 +369,7 @@ Result Model::run() {
                     int bank = blocks[pass.release[r]].bank;
                     if (bank_owner[bank] == pass.release[r]) {
                         bank_owner[bank] = -1;
-                        bank_free[bank] = t + 1;
+                        bank_free[bank] = t + p.release_delay;
                     }
                 }
                 if (trace)
@@ -504,6 +505,7 @@ bool parse_param(Params &p, const char *arg) {
     } names[] = {
         {"--latency=", &p.latency}, {"--write-offset=", &p.write_offset},
         {"--read-offset=", &p.read_offset}, {"--out-offset=", &p.out_offset},
+        {"--release-delay=", &p.release_delay},
         {"--banks=", &p.banks}, {"--list=", &p.list_max}, {"--prefetch=", &p.prefetch},
         {"--reorder=", &p.reorder_steps}, {"--copy=", &p.copy_cycles},
     };
