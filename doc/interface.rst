@@ -48,9 +48,11 @@ Port               Dir  Width  Clock   Meaning
 =================  ===  =====  ======  ==============================================
 
 Every output is driven from a register, except ``in_ready``, which is the AND
-of two register outputs. When ``out_valid`` is low, every other ``out_*``
-port is zero. ``ahb_hrdata`` is zero except in the last cycle of a read that
-ends with OKAY, and ``ahb_hresp`` is low except during an ERROR response.
+of two register outputs (in test mode the second term is ``rst_n`` itself).
+When ``out_valid`` is low, every other ``out_*`` port is zero.
+``ahb_hreadyout`` is high outside this slave's data phases. ``ahb_hrdata`` is
+zero except in the last cycle of a read that ends with OKAY, and
+``ahb_hresp`` is low except during an ERROR response.
 
 Channel input
 -------------
@@ -62,9 +64,9 @@ any time while ``in_ready`` is low.
 ``in_ready`` is low in these cases, and high otherwise:
 
 * while the ``clk`` domain is in reset, from the first cycle of its reset;
-* from the cycle after an ``in_eos`` symbol is accepted until the sector-end
-  weight copy is done (about 30 cycles). A COPY command that is waiting is
-  served by this copy and adds no time;
+* from the cycle after the ``in_eos`` symbol of an open sector is accepted
+  until the sector-end weight copy is done (about 30 cycles). A COPY command
+  that is waiting is served by this copy and adds no time;
 * during the reset-end weight copy and during a commanded weight copy (at
   most 12 cycles);
 * while no sector is open, when the next survivor bank is still held or the
@@ -72,7 +74,7 @@ any time while ``in_ready`` is low.
   stall-free length follow each other closely (see the schedule results).
 
 A source that keeps the 64-cycle gap between sectors and sends sectors no
-shorter than the stall-free length (272 symbols, from the schedule results)
+shorter than the stall-free length (273 symbols, from the schedule results)
 never sees ``in_ready`` low at ``in_sos``, unless a COPY command lands in the
 gap, which can hold it low for up to 12 cycles. ``in_ready`` is never low
 inside a sector.
@@ -86,7 +88,8 @@ served the read, a few ``clk`` cycles before the read data reaches the bus.
 
 Framing errors are handled so that the output stays in step: ``in_sos``
 inside an open sector is ignored, and a symbol accepted while no sector is
-open and without ``in_sos`` is dropped.
+open and without ``in_sos`` is dropped, its ``in_eos`` included, and starts
+no turnaround.
 
 Channel output
 --------------
@@ -113,11 +116,25 @@ transfers get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are not
 used, so bursts work as sequences of single transfers.
 
 Only accesses to the ID register and reads of the COMMAND register are served
-in the ``hclk`` domain, with one wait state. Every other access crosses to
-the ``clk`` domain and back, and the slave holds ``ahb_hreadyout`` low
-meanwhile. A register access takes about 5 wait states and a weight-store
-access 7 or 8 (its read-modify-write takes about 10 ``clk`` cycles), more
-while a weight copy runs.
+in the ``hclk`` domain. Every other access crosses to the ``clk`` domain and
+back, and the slave holds ``ahb_hreadyout`` low meanwhile. With ``hclk`` at
+400 MHz and ``clk`` at 1.11 or 1.25 GHz, the wait states at any phase between
+the two clocks are:
+
+=================================  ===========  ====================
+Access                             Wait states  With a copy, at most
+=================================  ===========  ====================
+ID read, COMMAND read              1            1
+Any other register                 5 to 7       7
+Weight store                       6 to 9       13
+=================================  ===========  ====================
+
+A crossing access that follows two or more idle ``hclk`` cycles takes 5 wait
+states to a register and 6 or 7 to the weight store. One that follows
+another crossing access more closely takes up to two more, because the
+handshake of the access before must return to zero first. A weight-store
+access that meets a copy waits for it, at most 11 ``clk`` cycles, which adds
+at most 4 wait states. Register accesses never wait for a copy.
 
 An ERROR response is the usual two cycles: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high. A transfer gets ERROR when:
@@ -160,7 +177,8 @@ Bits   Name                Meaning
 0      COPY_PENDING        A commanded copy waits for the gap
 1      COPY_BUSY           A copy is running
 2      SECTOR_OPEN         A sector is open at the input
-12:8   SET                 The weight set in place (``2 * ZONE + HEAD``)
+12:8   SET                 The weight set in place (``2 * ZONE + HEAD``),
+                           which changes when a copy ends
 =====  ==================  ==================================================
 
 Weight store
@@ -217,6 +235,7 @@ COPY command and an ``in_sos`` symbol       If ``in_sos`` is accepted in the cyc
                                             sector-end copy at the end of that sector serves it.
 COPY command while a sector is open         Waits for the gap, where the sector-end copy serves it.
 Two COPY commands before a copy starts      One copy serves both.
+COPY command while a copy runs              Another copy follows it, as on an idle stream.
 SELECT write during a sector                Takes effect at the next copy, normally the sector-end
                                             copy of that sector.
 SELECT write and a copy start               If the write reaches ``clk`` before the copy starts,
@@ -251,10 +270,11 @@ Event                     Effect
 ``rst_n`` seen in hclk    An access that needs ``clk``, or that waits for its
                           answer, gets ERROR. ID reads and COMMAND reads still
                           work.
-``rst_n`` high            After the ``clk`` domain leaves reset, the selected
-                          set (set 0) is copied into the weight registers,
-                          with ``in_ready`` low for at most 20 cycles, and
-                          then symbols are taken.
+``rst_n`` high            The ``clk`` domain leaves reset two or three ``clk``
+                          edges after ``rst_n`` rises (at once in test mode).
+                          The selected set (set 0) is then copied into the
+                          weight registers, with ``in_ready`` low for at most
+                          20 cycles, and then symbols are taken.
                           Accesses that start within three ``hclk`` cycles
                           after ``rst_n`` rises can still get ERROR, later ones
                           are served.
@@ -263,7 +283,9 @@ Event                     Effect
                           ``hresetn`` is sampled low, and the slave is in
                           reset from then on. The ``clk`` side drops any answer that it
                           owes, but a weight-store word that it is writing is
-                          finished. The channel streams go on.
+                          finished. The channel streams go on. SELECT,
+                          LLR_SCALE, a waiting COPY command and the weight
+                          store are kept.
 ``hresetn`` high          ``hresetn`` is released in step with ``hclk``. An
                           address phase in the first ``hclk`` cycle after the
                           release is captured, and its data phase holds
@@ -295,11 +317,13 @@ registers. Every chain is stitched through scan flip-flops whose output is
 inverted, so a chain of odd length inverts its data. The chain order, length
 and polarity come from the flow with each layout (``scan_chains.txt``).
 
-A tester changes ``scan_in`` and samples ``scan_out`` 1.5 ns after each rising
-edge of the chain's clock. A chain that holds falling-edge registers (the
-SRAM wrappers' input registers) then comes out one cycle earlier than its
-length, because each of them shifts in the same cycle as the register ahead
-of it.
+A tester changes ``scan_in`` within 2 ns after a rising edge of the chain's
+clock and samples ``scan_out`` in the last 2 ns before the next one. Each of
+chains 0 to 30 starts with a run of falling-edge registers (the SRAM
+wrappers' input registers) and ends on a rising-edge one. The first register
+of that run takes ``scan_in`` at the falling edge in the middle of the period
+in which the tester changed it, so the chain comes out one cycle earlier than
+its length. Chain 31 holds no falling-edge register.
 
 In release 1.0, scan shift reads and writes the SRAMs, because their
 enables come from scan registers. Release 1.1 holds every macro's chip

@@ -266,16 +266,16 @@ Last block *L* complete    From ``σ`` at the sector's last step down to        
 =========================  ====================================================  =========================
 
 A normal pass takes 256 cycles (128 training and 128 decoding), and a final
-pass takes ``ceil(r / 2)`` cycles plus 128 if *L* ≥ 1. A bank is free again
-when the last pass that reads it ends. A block can start in a free bank only,
-and the banks are taken in a fixed rotation, so a sector's first symbol waits
-(``in_ready`` low at ``in_sos``) while the next bank in the rotation is not
-free. Within a sector this never happens, because the passes are never later
-than the blocks that need their banks. Between sectors it happens only when
-a sector follows a longer one closely: sectors of 272 symbols or more, with
-gaps of 64 idle cycles or more, never wait, whatever their mix. Equal
-sectors of any length never wait. These lengths come from the cycle model
-(Schedule results).
+pass takes ``ceil(r / 2)`` cycles plus 128 if *L* ≥ 1. A bank takes a new
+sector from the second cycle after the last read of the pass that frees it.
+A block can start in a free bank only, and the banks are taken in a fixed
+rotation, so a sector's first symbol waits (``in_ready`` low at ``in_sos``)
+while the next bank in the rotation is not free. Within a sector this never
+happens, because the passes are never later than the blocks that need their
+banks. Between sectors it happens only when a sector follows a longer one
+closely: sectors of 273 symbols or more, with gaps of 64 idle cycles or
+more, never wait, whatever their mix. Equal sectors of any length never
+wait. These lengths come from the cycle model (Schedule results).
 
 Reorder buffer
 ~~~~~~~~~~~~~~
