@@ -18,7 +18,9 @@ routing covers the fixed nets alone; their cells include the 686 spares.
 Runs 34 and 35 are release 1.6 in the 2:1 slot; its cells include the 658
 spares. Run 34's second layout ran the sign-off's slack, electrical,
 placement, routing, power and drop checks alone, and its fourth stopped at
-the electrical check, so its slacks were not read.
+the electrical check, so its slacks were not read. Run 36 rebuilt all seven
+releases on a clean checkout with the testbench's stall-free length of 273
+symbols; its row gives release 1.6's figures.
 
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
 Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Overflow  DRC   Core um2    Cells
@@ -64,4 +66,5 @@ Run   What                      Stage        WNS (ps)   TNS (ps)  Hold WNS  Over
 34    1.6 try 4, 8 drivers      Sign-off     \-         \-        \-        0         0     13,829      44,177
 34    1.6 try 5, released       Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
 35    1.6 signed off, clean     Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
+36    All seven, bench 273      Sign-off     +55.7      0         +9.2      0         0     13,829      44,351
 ====  ========================  ===========  =========  ========  ========  ========  ====  ==========  ======
