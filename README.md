@@ -28,9 +28,12 @@ clean checkout of `343d03e` (run 28), those of release 1.3 from one of
 `5b64409` (run 30), those of releases 1.4 and 1.5 from one of `1190f05`
 (run 33), and all seven again from a clean checkout of `803e72c` beside the
 locked limits and testbench (run 35), which gave each earlier release its
-released final DEF again. The commits after `803e72c` change only
-documents, run records, the pending rows' text and the script that maps
-the DRC windows drawn. The DEF hashes are the first 16
+released final DEF again. A clean checkout of `b2c8f32`, whose only input
+change is the locked testbench's stall-free length of 273 symbols, gave the
+same verdicts and all seven final DEFs again (run 36). The other commits
+after `803e72c` change only documents, run records, the pending rows' text,
+the schedule cycle model and the script that maps the DRC windows drawn.
+The DEF hashes are the first 16
 digits of sha256. The hand-off of each release (GDS, LEF, Liberty at SS and
 FF, netlist, SPEF, plain constraints, pin order, loop report) and its
 figures are described in the [release notes](doc/release_notes.rst) and
@@ -111,10 +114,10 @@ Closed:
   that closed are in run 34.
 - The function of releases 1.1 to 1.6: bench, coverage, mutants, gate
   simulation, the four-state reset run and the planted faults (runs 28, 30,
-  33 and 35), and every bench run at seeds 1 to 5 on two simulators (`make
+  33, 35 and 36), and every bench run at seeds 1 to 5 on two simulators (`make
   bench-set`, run 28; release 1.3's 123 runs, whose RTL releases 1.4 and
   1.5 keep, in a working tree, run 30).
-- Release 1.1's layout: every check but `equiv` (runs 28, 30 and 33).
+- Release 1.1's layout: every check but `equiv` (runs 28, 30, 33, 35 and 36).
 - CI: the function checks of the patched copy, release 1.6's flow to the
   routed layout with its early sign-off, a routed sign-off subset without
   `frozen`, its own checks and the floorplan check's faults, the LEF pin
@@ -200,6 +203,11 @@ Known weaknesses:
   gaps and ahb runs get different stimulus on each (run 27). The bench
   runner does not judge Verilator's warnings.
 - The loop report's slack comes from OpenROAD's timer, not the sign-off's.
+- The interface's AHB-Lite wait states come from the crossing's cycle
+  counts and a scratch bench on the patched RTL that the project does not
+  keep (run 36). No bench of the project checks them.
+- Not run in the clean build of run 36: release runs, hand-off fault
+  checks and `make bench-set`.
 - Not run in the clean build of run 35: DRC draws beyond the sign-off's
   own (the 103 windows of release 1.6 and the 100 of releases 1.4 and 1.5
   come from four more draws on each of the same layouts in a working
