@@ -120,3 +120,17 @@ Not run here
 
 No release run (``--release``) and no hand-off fault check ran in this
 build, and ``make bench-set`` was not run. No layout changed.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of ``42f71bd`` beside the locked limits
+and testbench, with ``HOME`` an empty folder and the machine otherwise idle,
+passed 16 of 16 steps and exited 0; its step times add up to 1,186 s
+(19 min 46 s). The routed sign-off subset took 320 s of it.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL tellurite_det_wide16 (not signed off): 8 passed; not run: lock, design, bench, ...
+   failed steps: none
+   16 passed, 0 failed

@@ -123,7 +123,7 @@ Closed:
   `frozen`, its own checks and the floorplan check's faults, the LEF pin
   order against release 1.5's, and the check that releases 1.0 to 1.5 keep
   their released inputs. CI passes on a fresh clone beside the locked limits
-  and testbench, 16 of 16 steps in 15 min 32 s on `9b92a20` (run 35).
+  and testbench, 16 of 16 steps in 19 min 46 s on `42f71bd` (run 36).
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
