@@ -14,13 +14,13 @@ fabric clock loads 24 zone-and-head weight sets.
 
 | Release | What it is | Built from | Verdict | Release bars | Rebuild and sign off |
 |---|---|---|---|---|---|
-| 1.0 | 1.11 GHz (900 ps at SS), first hand-off | `9d1ae00`, final DEF `93d29b3a33a5889c` | SIGNOFF PASS, 29 checks (run 18; again in runs 28, 30, 33 and 35) | pass (runs 18 and 28) | `make signoff` (all seven releases); alone, `make route handoff equiv scan-shift reset-x check-place`, then `signoff run signoff/tellurite_det.toml` |
-| 1.1 | LLR_SCALE register and SRAMs idle in scan shift, an ECO on release 1.0's layout | `1703d20`, final DEF `e902f9510b210868` | SIGNOFF OPEN, 30 checks pass, `equiv` open on a tool limit (runs 28, 30, 33 and 35; first in run 20) | fail on that item alone (run 28) | `make eco11-signoff` |
-| 1.2 | 1.25 GHz grade (800 ps at SS) of release 1.1, in release 1.0's die and pins | `343d03e`, final DEF `523e2bbbaddeb5d4` | SIGNOFF PASS, 31 checks (run 28; again in runs 30, 33 and 35) | pass, 32 checks (run 28) | `make 1250-signoff`, hand-off `make 1250-handoff` |
-| 1.3 | The 1.25 GHz grade with each SRAM macro clocked only when it is read or written, within the SoC's 57.9 mW | `5b64409`, final DEF `e666aee81899424d` | SIGNOFF PASS, 31 checks (run 30; again in runs 33 and 35) | pass, 32 checks (run 30) | `make 1250lp-signoff`, hand-off `make 1250lp-handoff` |
-| 1.4 | Release 1.3 with 686 spare cells in 49 clusters, the grade's base for fixes in metal | `1190f05`, final DEF `9f94bdccf447c217` | SIGNOFF PASS, 31 checks (run 33; again in run 35) | pass, 32 checks (run 33) | `make spare14-signoff`, hand-off `make spare14-handoff` |
-| 1.5 | A metal-only fix of release 1.4: every `scan_out` bit low outside scan shift, from 48 spares | `1190f05`, final DEF `475e3342226aa93a` | SIGNOFF PASS, 31 checks (run 33; again in run 35) | pass, 32 checks (run 33) | `make metal15-signoff`, hand-off `make metal15-handoff` |
-| 1.6 | The 1.25 GHz grade with release 1.5's behaviour in the SoC's 2:1 slot of 14,930 um2, a new layout with 658 spares and the scan output gates in its base | `803e72c`, final DEF `b03d00d2ece37bae` | SIGNOFF PASS, 31 checks (run 35) | pass, 32 checks (run 35) | `make wide16-signoff`, hand-off `make wide16-handoff` |
+| 1.0 | 1.11 GHz (900 ps at SS), first hand-off | `9d1ae00`, final DEF `93d29b3a33a5889c` | SIGNOFF PASS, 29 checks (run 18; again in runs 28, 30, 33, 35 and 36) | pass (runs 18 and 28) | `make signoff` (all seven releases); alone, `make route handoff equiv scan-shift reset-x check-place`, then `signoff run signoff/tellurite_det.toml` |
+| 1.1 | LLR_SCALE register and SRAMs idle in scan shift, an ECO on release 1.0's layout | `1703d20`, final DEF `e902f9510b210868` | SIGNOFF OPEN, 30 checks pass, `equiv` open on a tool limit (runs 28, 30, 33, 35 and 36; first in run 20) | fail on that item alone (run 28) | `make eco11-signoff` |
+| 1.2 | 1.25 GHz grade (800 ps at SS) of release 1.1, in release 1.0's die and pins | `343d03e`, final DEF `523e2bbbaddeb5d4` | SIGNOFF PASS, 31 checks (run 28; again in runs 30, 33, 35 and 36) | pass, 32 checks (run 28) | `make 1250-signoff`, hand-off `make 1250-handoff` |
+| 1.3 | The 1.25 GHz grade with each SRAM macro clocked only when it is read or written, within the SoC's 57.9 mW | `5b64409`, final DEF `e666aee81899424d` | SIGNOFF PASS, 31 checks (run 30; again in runs 33, 35 and 36) | pass, 32 checks (run 30) | `make 1250lp-signoff`, hand-off `make 1250lp-handoff` |
+| 1.4 | Release 1.3 with 686 spare cells in 49 clusters, the grade's base for fixes in metal | `1190f05`, final DEF `9f94bdccf447c217` | SIGNOFF PASS, 31 checks (run 33; again in runs 35 and 36) | pass, 32 checks (run 33) | `make spare14-signoff`, hand-off `make spare14-handoff` |
+| 1.5 | A metal-only fix of release 1.4: every `scan_out` bit low outside scan shift, from 48 spares | `1190f05`, final DEF `475e3342226aa93a` | SIGNOFF PASS, 31 checks (run 33; again in runs 35 and 36) | pass, 32 checks (run 33) | `make metal15-signoff`, hand-off `make metal15-handoff` |
+| 1.6 | The 1.25 GHz grade with release 1.5's behaviour in the SoC's 2:1 slot of 14,930 um2, a new layout with 658 spares and the scan output gates in its base | `803e72c`, final DEF `b03d00d2ece37bae` | SIGNOFF PASS, 31 checks (run 35; again in run 36) | pass, 32 checks (run 35) | `make wide16-signoff`, hand-off `make wide16-handoff` |
 
 `make signoff THREADS=8` rebuilds all seven from a clean checkout and signs
 each off. The verdicts of releases 1.0 to 1.2 come from that command on a
